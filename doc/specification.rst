@@ -1,0 +1,340 @@
+..
+   ---------------------------------------------------------------
+   specification.rst : function, architecture and budgets
+   ---------------------------------------------------------------
+
+=========================================
+RPC Cluster Timing Fitter: Specification
+=========================================
+
+1. Design
+=========
+
+The fitter takes hits from the six resistive-plate-chamber layers of one barrel
+sector, forms clusters, builds track candidates around a seed in layer 2, fits
+each candidate with a straight line and a crossing time, and sends one 64-bit
+track word per candidate to the sector-logic serializer. It is built in IHP
+SG13G2 at 137 MHz (7.30 ns) as a top level, ``rpc_fitter``, and four instances
+of one hardened partition, ``fit_tile``.
+
+Ports, word formats, registers and the outcome of every request that can meet
+another are given in *RPC Cluster Timing Fitter: Interface*. This document gives
+the arithmetic, which the reference model and the RTL follow bit for bit, and
+the architecture with its budgets.
+
+In the formulas below, ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity), ``sat_n(x)`` clamps x to the signed n-bit range, and
+``|x|`` is the magnitude.
+
+2. Data flow
+============
+
+Each layer has its own hit input, conditioner and clusterer. The clusterer
+writes cluster records into its own two-port 256x32 SRAM, a ring of eight
+windows of 32 records. When all six layers have closed a window of the same
+number, the candidate builder reads it and sends one candidate per seed to the
+dispatcher. The dispatcher picks a tile with a free context, reads the weight
+row of the candidate's mask from the coefficient table (four 64x64 SRAMs read
+in parallel) unless that tile already holds it, and sends candidate and word
+over the coefficient bus. A tile fits the candidate, may ask once for the row
+of a reduced mask and fit again, and returns a result. The output merger sends
+results as track words in the order in which they finish.
+
+3. Conditioner
+==============
+
+For a hit with strip ``s`` and times ``ta`` and ``tb`` on layer N:
+
+.. code-block:: text
+
+   dt       = ta - tb                                   (signed 14 bits)
+   position = sat_12((dt * VELOCITY_N) >>> 8)
+   mean     = (ta + tb) >> 1                            (unsigned 13 bits)
+   time     = sat_11(mean - OFFSET_N)
+
+4. Clusterer
+============
+
+Hits of one window are taken in arrival order. A hit joins the open cluster when
+its strip is exactly one above the strip of the cluster's last hit and
+``|time - time of the cluster's last hit| <= CLUSTER_WINDOW``. Otherwise the
+open cluster is closed and the hit opens a new one. The end marker closes the
+open cluster and the window.
+
+A closed cluster with first hit ``f`` and last hit ``l`` gives this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:20
+     - ``position``
+     - ``(position_f + position_l) >>> 1``
+   * - 19:9
+     - ``time``
+     - smallest time of the cluster's hits
+   * - 8:3
+     - ``strip``
+     - ``(strip_f + strip_l) >> 1``
+   * - 2:0
+     - ``width``
+     - ``min(strip_l - strip_f, 7)``, the number of strips less one
+
+Records are numbered 0 to 31 within a window in the order in which they close.
+The 33rd and later clusters of a window are dropped and counted in
+``CAP_DROPS_N``. A window may hold no cluster.
+
+Hits dropped for strip order (*Interface*, section 2) take no part in
+clustering. The record index is the SRAM address within the window
+(address = 32 x ring slot + index). The clusterer also keeps, for each window
+in the ring, the window number, the record count and the index of the first
+record whose strip is 8g or more, for each of the eight groups g.
+
+5. Candidate builder
+====================
+
+For window W, each record of layer 2 is a seed, taken in index order. For each
+other layer L, a record c is inside the road of seed s when
+
+.. code-block:: text
+
+   |strip_c - strip_s|       <= ROAD_STRIPS
+   |position_c - position_s| <= ROAD_POSITION
+
+The chosen record of layer L is the one inside the road with the smallest
+``|position_c - position_s|``, and of those the one with the lowest index. The
+candidate's mask has bit 2 set and bit L set for every layer with a chosen
+record. Its hit for layer L is the chosen record's position and time, and zero
+where the mask bit is 0. A seed whose mask has fewer than three bits set gives
+no candidate and is counted in ``SEED_DROPS``. The candidate's tag is the
+window number W and the seed's index.
+
+Because records are sorted by strip within a window, the builder searches each
+layer from the group index of ``strip_s - ROAD_STRIPS``, and never reads more
+than the records of that group and those inside the strip road.
+
+6. Coefficients
+===============
+
+Row m of the table holds the least-squares weights for mask m, as described in
+*Interface*, section 5.2. They are computed outside the chip from the layer
+radii ``r_L`` (the ``RADIUS_N`` settings); ``scripts/coefficient_table.py``
+writes them. For the n layers of mask m (n of 3 or more):
+
+.. code-block:: text
+
+   Sr = sum r_L,  Srr = sum r_L^2,  D = n*Srr - Sr^2
+   wa_L = div((Srr - Sr*r_L) * 2^11, D)
+   wb_L = div((n*r_L - Sr) * 2^19, D)
+   wt_L = div(2^11, n)
+
+``div(p, q)`` is the integer quotient rounded half away from zero, so the table
+is exact in integers. Weights of layers outside the mask are 0, rows with fewer
+than three layers are all 0, and every weight is clamped to the signed 14-bit
+range. The fitter itself uses only what the table holds, so
+bit-exactness depends on the table and not on this rule.
+
+7. Fit
+======
+
+7.1 Sums
+--------
+
+For a candidate with hits ``(x_L, t_L)``, mask m and the row of mask m:
+
+.. code-block:: text
+
+   A = sum over L in m of wa_L * x_L
+   B = sum over L in m of wb_L * x_L
+   T = sum over L in m of wt_L * t_L
+   intercept = sat_16((A + 2^10) >>> 11)
+   slope     = sat_16((B + 2^10) >>> 11)
+   time      = sat_16((T + 2^10) >>> 11)
+
+Rounding is half up. The sums are exact (no intermediate truncation).
+
+7.2 Residuals and refit
+-----------------------
+
+After the first pass, for each layer L in m:
+
+.. code-block:: text
+
+   predicted_L = intercept + ((slope * r_L + 128) >>> 8)
+   residual_L  = x_L - predicted_L                      (exact)
+
+The worst layer is the one with the largest ``|residual_L|``, and of those the
+lowest L. If that magnitude is greater than ``RESIDUAL_CUT`` and m has four or
+more bits set, the worst layer is removed from the mask and the candidate is
+fitted again (7.1) with the row of the reduced mask. The refit takes the three
+sums only, and there is no second refit. The result is that of the last pass,
+with the mask that it used and ``refit`` set when a refit happened.
+
+7.3 Lanes
+---------
+
+A tile has ``LANES`` signed multipliers (6 in this build). A first pass takes 24
+products: the six products of each of B, A and T, and then, once the slope is
+rounded, six slope-by-radius products. A refit takes the 18 products of its three
+sums. Products of layers outside the mask are formed all the same, with a zero
+hit and a zero weight. With six lanes a first pass occupies the lanes for 4
+cycles and a refit for 3. Lanes are shared by the tile's eight contexts; a new
+first pass starts whenever lanes are free, and a refit starts as soon as its
+word has arrived.
+
+8. Flow control
+===============
+
+8.1 Stall
+---------
+
+The stall is ``trk_valid`` and not ``trk_ready``, registered once. It is
+registered in several copies that are loaded in the same cycle: one beside each
+tile's ``stall`` pin and one for each region of the top (output merger, table
+strip, front end). While a copy is 1, every pipeline register of its region
+holds in the next cycle, through the region's clock gates. The register port,
+the register file, the stall copies, the input side of the hit skid buffers and
+the output skid buffer never stall.
+
+Because the stall depends on a waiting track word and not on ``trk_ready``
+alone, the pipeline keeps moving while no word is waiting, and a serializer that
+raises ``trk_ready`` only after it sees ``trk_valid`` cannot deadlock the chip.
+
+The SRAMs take part in the stall as pipeline stages: their read enables are
+held at 0 while their region is stalled, and their outputs hold between reads.
+
+8.2 Credits
+-----------
+
+The dispatcher holds 8 credits for each tile. Sending a candidate to a tile takes
+one, and the credit returns when that tile's result leaves its queue in the
+output merger. The merger keeps a queue of 8 results for each tile, which
+therefore never overflows.
+
+8.3 Table reads
+---------------
+
+The table gives one row each cycle. Refit requests take precedence over new
+candidates. A new candidate whose mask is already held by a tile with a credit
+goes to that tile without a table read, so a refit word and a reuse candidate
+can share a cycle. Every table write clears the dispatcher's record of held
+words.
+
+9. Units and internal interfaces
+================================
+
+The top holds these units. Each is one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``hit_input``
+     - 6
+     - Two-entry skid buffer at the pins, ``hitN_ready`` from a register;
+       per-layer window state for 2.2 and 2.3 of *Interface*
+   * - ``conditioner``
+     - 6
+     - Section 3, two register stages
+   * - ``clusterer``
+     - 6
+     - Section 4, ring control, group index, window numbers
+   * - ``sram_cluster``
+     - 6
+     - Wrapper of the 256x32 two-port SRAM
+   * - ``candidate_builder``
+     - 1
+     - Section 5, window alignment, stop control of 2.3
+   * - ``dispatcher``
+     - 1
+     - Credits, held-word record, table-read arbitration, refit queue
+   * - ``coefficient_table``
+     - 1
+     - Four ``sram_coef`` read in parallel, register access while drained
+   * - ``coefficient_bus``
+     - 1
+     - Capture registers at the SRAM pins and one register stage toward
+       each tile
+   * - ``output_merger``
+     - 1
+     - Per-tile result queues, round robin, output skid buffer
+   * - ``stall_control``
+     - 1
+     - Stall copies
+   * - ``register_port``
+     - 1
+     - ``cfg_clk`` side of the register port and its handshake
+   * - ``register_file``
+     - 1
+     - ``clk`` side: settings, counters, status, table access
+   * - ``fit_tile``
+     - 4
+     - Hardened partition
+
+Wrappers hide the kit cells: ``sram_cluster``, ``sram_coef``, ``clock_gate``
+(``sg13g2_slgcp_1``, test enable from ``scan_en``), ``synchronizer`` and
+``reset_synchronizer``.
+
+9.1 Resets inside the top
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Source
+     - Used by
+   * - ``rst_port_n``
+     - ``reset_synchronizer`` of ``rst_n`` on ``clk``
+     - The ready registers of ``hit_input`` and the valid registers of the
+       output skid buffer
+   * - ``rst_core_n``
+     - ``synchronizer`` of ``rst_port_n`` on ``clk``, bypassed in test mode
+     - Every other ``clk`` register, and the tiles' ``rst_n``
+   * - ``cfg_rst_sync_n``
+     - ``reset_synchronizer`` of ``cfg_rst_n`` on ``cfg_clk``
+     - ``register_port``
+
+Registers that drive SRAM pins have no reset. Their enables come from logic on
+``rst_core_n``, which asserts at a clock edge, so an access that has started
+completes with stable inputs.
+
+9.2 Front end to back end
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Function
+   * - ``cand_valid``, ``cand_ready``
+     - 1 each
+     - Candidate stream from the builder to the dispatcher
+   * - ``cand_hits``, ``cand_mask``, ``cand_tag``
+     - 138, 6, 13
+     - As ``fit_cand_*`` of the tile
+   * - ``front_drained``
+     - 1
+     - Every layer stopped (*Interface*, 2.3) and no window or candidate
+       left in the front end
+   * - ``order_drop``, ``cap_drop``
+     - 6 each
+     - One-cycle pulses per layer for the counters
+   * - ``seed_drop``, ``window_drop``
+     - 1 each
+     - One-cycle pulses for the counters
+
+Settings come from ``register_file`` as registered signals: ``run``,
+``cluster_window``, ``road_strips``, ``road_position``, ``residual_cut``,
+``velocity`` (6 x 8), ``offset`` (6 x 13) and ``radius`` (6 x 12).
+
+10. Throughput and latency
+==========================
+
+*(Budgets are derived here once the pipeline depths are known; the figures of
+the sustained and latency runs are recorded in runs/.)*
