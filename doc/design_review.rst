@@ -1,0 +1,215 @@
+..
+   ---------------------------------------------------------------
+   design_review.rst : faults found in the plan and their fixes
+   ---------------------------------------------------------------
+
+=========================================
+RPC Cluster Timing Fitter: Design Review
+=========================================
+
+1. Scope
+========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second reading followed. Each finding below
+is a case that fails on the plan as first written. The fix is now part of the
+specification, and the last column names the bench run (``+test=NAME``), check
+or flow step that covers it. Where the cover is not yet in place, the column
+says so.
+
+2. First review
+===============
+
+The table lists the findings of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stall was registered at the top and again at every tile input, so
+       with ``trk_ready`` low for one cycle the top froze a cycle before the
+       tiles; a result present only in that cycle was lost and the next one
+       taken twice
+     - high
+     - ``stall`` is the one tile input not registered in the tile; the top's
+       copy beside each tile is the only stage and drives the tile's clock
+       gates
+     - ``backpressure`` run (single-cycle drops, every word once and
+       bit-exact); flat timing of the stall (next issue)
+   * - R2
+     - Rewriting row 0x3F during full-mask traffic takes eight writes, so a
+       candidate could read half-old weights, and tiles kept the old word
+       while 0x3F candidates kept coming
+     - high
+     - Settings and table writes need ``RUN`` at 0 and an empty pipeline, else
+       ``reg_err``; every table write clears the held-word record
+     - ``registers`` run (write during traffic refused, results unchanged;
+       write while drained used by the next candidate, also where a held word
+       would have been reused)
+   * - R3
+     - Eight two-strip clusters a layer take 17 transfers a window, so the
+       builder got 0.47 seeds a cycle and the sustained run measured the input
+     - medium
+     - The seed rate is n/(h+1); the sustained run uses single-strip clusters,
+       equal on all layers
+     - ``workload`` run; two-strip rate checked in ``limits``
+   * - R4
+     - With 8 lane cycles for a refit the array gave exactly 0.8 candidates a
+       cycle, and fill, drain or a refit share of 0.255 gave 794 to 797
+     - high
+     - A refit takes the three sums only (3 lane cycles), so a refitted
+       candidate takes 7 and the array gives 0.84; the run counts the steady
+       span and makes exactly every fourth candidate refit
+     - ``workload`` run (``candidates_per_kcycle``, ``refit_permille``)
+   * - R5
+     - 64 clusters on one layer overran the 32 slots of a window into the
+       window being read, so both SRAM ports met on one address
+     - high
+     - The first 32 clusters of a window are kept, the rest dropped and counted,
+       in RTL and model alike
+     - ``limits`` run (33 and 64 clusters with the ring full)
+   * - R6
+     - Strips 10, 30, 12 on one layer gave an unsorted list, so the builder
+       missed strip 12 for a seed at 12
+     - medium
+     - A hit whose strip is not above the last accepted strip is dropped and
+       counted
+     - ``limits`` and ``random`` runs
+   * - R7
+     - One waiting context per tile left the lanes idle for the 6-cycle refit
+       round trip, giving 0.59 candidates a cycle
+     - high
+     - Contexts per tile, a new first pass whenever lanes are free; see also
+       R11
+     - ``workload`` run
+   * - R8
+     - Hold was timed only at the fast corner, but the SRAMs' hold times are
+       largest at the slow corner (about 1.05 ns on ``A_DIN``)
+     - high
+     - Setup and hold at both corners with 5% derates; SRAM inputs buffered
+       for hold at the slow corner; fast corner with the m55C SRAM views
+     - sign-off slack items at both corners (next issue)
+   * - R9
+     - The first outline left 1,030 um of core under the notch for 1,040 um of
+       strips, and 14 um2 a cell undercounted scan flip-flops
+     - medium
+     - The outline is derived from the stack of strips at 18 um2 a cell, and
+       again from the first synthesis
+     - floorplan check in CI; sign-off placement and macros
+   * - R10
+     - A seed at strip 62 with 31 clusters before the road cost about 28 extra
+       reads, so the latency reached about 73 cycles
+     - medium
+     - The clusterer keeps the first index of each 8-strip group, and the
+       builder starts there
+     - ``latency`` run
+
+3. Findings of this project
+===========================
+
+The plan's figures were recomputed against the pipeline as built. These
+findings changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Four contexts a tile do not cover the time that a candidate holds one.
+       A credit is out from dispatch (about 5 cycles to the tile) through the
+       first pass (about 11), the refit round trip and pass (about 17 more
+       for one in four) and the merger (about 3), about 28 cycles on average.
+       At 0.21 candidates a cycle per tile that needs 5.9 contexts, and four
+       contexts give at most 4 x 4 / 28 = 0.57 candidates a cycle
+     - high
+     - Eight contexts a tile and eight credits; the credit returns when the
+       result leaves the merger's queue for that tile
+     - ``workload`` run
+   * - R12
+     - A result that left a tile was counted free at once, while the merger
+       could hold several results of that tile behind the output; with four
+       tiles finishing together its queues could overflow
+     - medium
+     - The merger keeps a queue of eight results a tile, and the credit of a
+       candidate returns only when its result leaves that queue
+     - ``backpressure`` and ``workload`` runs
+
+4. Second review
+================
+
+A second reading of the plan gave six cases. Each held for the plan as
+written. The table gives the decision taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The road and the fit use position along the strip, but the lists are
+       sorted by strip: a seed at strip 10, position 500, missed the cluster
+       at strip 60, position 505, or the full search cost 30 reads a seed
+     - high
+     - The road is defined on strip and position together, and the record
+       carries its strip, so the strip-ordered search from the group index
+       is complete
+     - ``limits`` run (a cluster near in position but outside the strip road
+       is not chosen)
+   * - S2
+     - One first-pass and one refit word register per tile: a waiting
+       candidate's word was overwritten by the next candidate's, or a second
+       refit's
+     - high
+     - Each context holds its own word; a reuse copies the held word into the
+       context; a refit word replaces only its own context's word
+     - ``random`` and ``workload`` runs (mixed masks, several refits in
+       flight)
+   * - S3
+     - A serializer that raises ``trk_ready`` only after ``trk_valid`` saw the
+       stall active from the start and the chip hung
+     - high
+     - The stall is ``trk_valid`` and not ``trk_ready``, registered; the
+       output skid buffer holds two words
+     - ``ready_after_valid`` run
+   * - S4
+     - After ``rst_n`` with the detector running, one layer closed window 8 as
+       its first and another window 7, and windows stayed one apart for good
+     - high
+     - End markers carry the window number; each layer discards up to its
+       first marker after reset, and the builder drops heads that are behind
+       until all six numbers agree
+     - ``realign`` and ``resets`` runs
+   * - S5
+     - The asynchronous assertion of ``rst_n`` could change SRAM address and
+       enables between clock edges and corrupt table rows that are meant to
+       survive the reset
+     - high
+     - Inside the ``clk`` domain the reset asserts at a clock edge, two edges
+       after ``rst_n``; registers that drive SRAM pins have no reset, so an
+       access that started completes with stable inputs. Only ``hitN_ready``
+       and ``trk_valid`` clear at once
+     - not shown by RTL simulation; recovery and removal of the internal
+       reset are timed at sign-off, and the structure is to be checked on the
+       netlist (next issue)
+   * - S6
+     - Clearing ``RUN`` while one layer had closed window 7 and another had
+       not left the window open for good, so every write got ``reg_err``
+     - high
+     - On a stop each layer keeps accepting until all six have closed the same
+       window, then stops; ``STATUS.DRAINED`` reports it
+     - ``drain`` run

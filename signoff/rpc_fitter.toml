@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------
+# rpc_fitter.toml : sign-off configuration of the top level
+# ---------------------------------------------------------------
+include = "signoff/rpc_fitter.limits.toml"
+design  = "designs/rpc_fitter.json"
+patience = 4
+
+[files]
+synth = "build/rpc_fitter/synth.v"
+def   = "build/rpc_fitter/final.def"
+gds   = "build/rpc_fitter/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rpc_fitter.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rpc_fitter.sdc"]
+vars = { MODE = "shift" }
+
+# Memories and the hardened partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "fit_tile"
+lef  = "build/fit_tile/fit_tile.lef"
+gds  = "build/fit_tile/final.gds"
+lib  = { slow = "build/fit_tile/fit_tile_slow.lib", typical = "build/fit_tile/fit_tile_typ.lib", fast = "build/fit_tile/fit_tile_fast.lib" }
+report = "build/signoff/fit_tile/report.json"
+
+# Scan added in the layout
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "outside resets, asserted asynchronously and released through reset synchronizers"
