@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------
+# tools.mk : the team's synthesis, layout and proof tools
+# ---------------------------------------------------------------
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+EQUIV_TOOL := eqcheck
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+# tools/synth.tcl reads the level from DESIGN, RTL_FILES, SDC_FILE and the
+# views from the kit settings of the layout flow.
+SYNTH         = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SCRIPTS = tools/synth.tcl flow/common/kit.tcl
+
+# ----------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------
+# Each stage is one session on a stage script of flow/common
+PNR      = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------
+# tools/equiv.sh LEVEL NETLIST FOLDER proves a layout netlist against the RTL
+EQUIV = tools/equiv.sh
