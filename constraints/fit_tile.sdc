@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------
+# fit_tile.sdc : constraints of the fit partition
+# ---------------------------------------------------------------
+
+# One file serves every mode. MODE is func or shift as the sign-off
+# configuration sets it; the layout flow leaves it unset, which times the
+# functional clock with scan_en and test_mode free so that shift paths get
+# their hold repair too.
+if {[info exists ::MODE]} {
+  set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+} else {
+  set mode flow
+}
+
+# ----------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------
+if {$mode eq "shift"} {
+  set period        40.0
+  set setup_margin  1.2
+} else {
+  set period        7.30
+  set setup_margin  0.219
+}
+set hold_margin     0.05
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_margin [get_clocks clk]
+set_clock_uncertainty -hold  $hold_margin  [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------
+# Functional mode holds both test controls at 0 and shift mode at 1, so each
+# mode times only the paths that its scan multiplexers select.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ----------------------------------------------------------------
+# Interface budgets
+# ----------------------------------------------------------------
+# Every input but stall leaves a distribution register of the top placed
+# beside the tile, and every output goes to a capture register of the top.
+# The budgets count from the mean clock arrival at the tile's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set request_inputs [get_ports {fit_* setting_* rst_n}]
+set test_inputs    [get_ports {scan_en test_mode scan_in*}]
+set result_outputs [get_ports {res_* refit_*}]
+set test_outputs   [get_ports scan_out*]
+
+# Request bus: clock-to-output of the distribution register and a short wire
+set_input_delay {*}$outside -max 1.0 $request_inputs
+set_input_delay {*}$outside -min 0.0 $request_inputs
+
+# Stall copy beside the pin: clock-to-output and wire, straight into the
+# clock gate enables
+set_input_delay {*}$outside -max 0.8 [get_ports stall]
+set_input_delay {*}$outside -min 0.0 [get_ports stall]
+
+# Results: the wire to the capture register and its setup
+set_output_delay {*}$outside -max 2.5 $result_outputs
+set_output_delay {*}$outside -min 0.0 $result_outputs
+
+# Scan ports take the top's scan budget in shift mode
+if {$mode eq "shift"} {
+  set test_budget 10.0
+} else {
+  set test_budget 1.0
+}
+set_input_delay  {*}$outside -max $test_budget $test_inputs
+set_input_delay  {*}$outside -min 0.0          $test_inputs
+set_output_delay {*}$outside -max $test_budget $test_outputs
+set_output_delay {*}$outside -min 0.0          $test_outputs
