@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------
+# Makefile : synthesis and layout of each level
+# ---------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS      ?= 8
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SIGNOFF_DIR  ?= /opt/signoff
+export THREADS PLATFORM_DIR
+
+include tools/tools.mk
+
+.PHONY: help FORCE
+help:
+	@echo "Stages of the fit partition, each from the database of the one before:"
+	@echo "  make tile-synth      synthesis at the slow corner"
+	@echo "  make tile-floorplan  outline, tracks, pins and scan flops"
+	@echo "  make tile-pdn        power grid"
+	@echo "  make tile-place      placement, scan chains and repair"
+	@echo "  make tile-check      floorplan and scan targets on the placed tile"
+	@echo "  make tile-equiv      placed netlist against the RTL"
+	@echo "  make tile-early      sign-off's early checks on the placed tile"
+	@echo "  make ci              the flow that CI runs"
+
+FORCE:
+
+# ----------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------
+# $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the
+# inputs or the words change, so that a stage follows content, not dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Sources of a design, from its design file
+design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
+
+# ----------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------
+# $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
+# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv and
+# PREFIX-early for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
+# DESIGN_CLOCKS and,
+# where it holds macros, DESIGN_MACRO_LEFS, _LIBS_SLOW and _LIBS_FAST.
+define level_flow
+$(2)_BUILD   ?= $$(BUILD)/$(2)
+$(2)_SDC     ?= constraints/$(2).sdc
+$(2)_LEVEL   := flow/$(2)
+$(2)_COMMON  := flow/common/kit.tcl flow/common/setup.tcl $$($(2)_SDC) $$($(2)_LEVEL)/settings.tcl
+$(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SDC_FILE=$$($(2)_SDC) \
+                RTL_FILES="$$($(2)_RTL)" RESET_INPUTS="$$($(2)_RESETS)" \
+                MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_LIBS_SLOW="$$($(2)_MACRO_LIBS_SLOW)" \
+                MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" \
+                CLOCKS="$$($(2)_CLOCKS)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early
+$(1)-synth:     $$($(2)_BUILD)/synth.v
+$(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
+$(1)-pdn:       $$($(2)_BUILD)/pdn.odb
+$(1)-place:     $$($(2)_BUILD)/place.odb
+
+# Synthesis
+$$($(2)_BUILD)/synth.stamp: FORCE
+	$$(call stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) $$(SYNTH_SCRIPTS) $$($(2)_MACRO_LIBS_SLOW),$$(SYNTH) $$($(2)_RESETS))
+
+$$($(2)_BUILD)/synth.v: $$($(2)_BUILD)/synth.stamp
+	@mkdir -p $$($(2)_BUILD)/logs $$($(2)_BUILD)/reports
+	$$($(2)_ENV) $$(SYNTH) 2>&1 | tee $$($(2)_BUILD)/logs/synth.log
+
+# Floorplan
+$$($(2)_BUILD)/floorplan.stamp: $$($(2)_BUILD)/synth.v FORCE
+	$$(call stamp,$$@,$$< $$($(2)_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+	  $$($(2)_LEVEL)/floorplan.tcl $$($(2)_LEVEL)/pins.tcl,$$(PNR))
+
+$$($(2)_BUILD)/floorplan.odb: $$($(2)_BUILD)/floorplan.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/floorplan.tcl 2>&1 | tee $$($(2)_BUILD)/logs/floorplan.log
+
+# Power grid
+$$($(2)_BUILD)/pdn.stamp: $$($(2)_BUILD)/floorplan.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/floorplan.def $$($(2)_COMMON) flow/common/pdn.tcl \
+	  $$($(2)_LEVEL)/pdn.tcl,$$(PNR))
+
+$$($(2)_BUILD)/pdn.odb: $$($(2)_BUILD)/pdn.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/pdn.tcl 2>&1 | tee $$($(2)_BUILD)/logs/pdn.log
+
+# Placement
+$$($(2)_BUILD)/place.stamp: $$($(2)_BUILD)/pdn.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/pdn.def $$($(2)_COMMON) flow/common/place.tcl \
+	  flow/common/scan_stitch.tcl $$($(2)_LEVEL)/pins.tcl,$$(PNR))
+
+$$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/place.tcl 2>&1 | tee $$($(2)_BUILD)/logs/place.log
+
+# Checks of the last layout
+$(2)_LAST ?= place
+
+$(1)-check: $$($(2)_BUILD)/$$($(2)_LAST).odb
+	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(2)_BUILD)/logs/check_floorplan.log
+
+$(1)-equiv: $$($(2)_BUILD)/$$($(2)_LAST).odb
+	$$($(2)_ENV) $$(EQUIV) $$($(2)_BUILD)/$$($(2)_LAST).v $$($(2)_BUILD)/equiv 2>&1 \
+	  | tee $$($(2)_BUILD)/logs/equiv.log
+
+$(1)-early: $$($(2)_BUILD)/$$($(2)_LAST).odb
+	signoff run signoff/$(2).toml --early $$($(2)_BUILD)/$$($(2)_LAST).def
+endef
+
+# ----------------------------------------------------------------
+# Fit partition
+# ----------------------------------------------------------------
+fit_tile_RTL    ?= $(call design_files,fit_tile)
+fit_tile_RESETS ?= rst_n
+fit_tile_CLOCKS ?= clk
+
+$(eval $(call level_flow,tile,fit_tile))
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+.PHONY: ci
+ci: tile-place tile-check tile-equiv tile-early

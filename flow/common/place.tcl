@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------
+# place.tcl : placement, scan stitching and repair
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+load_design $build_dir/pdn.odb
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------
+# First placement, scan chains and pins
+# ----------------------------------------------------------------
+global_placement -skip_io -density $place_density
+source $flow_dir/scan_stitch.tcl
+source $level_dir/pins.tcl
+
+# ----------------------------------------------------------------
+# Timing-driven placement and repair
+# ----------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------
+global_connect
+check_supplies
+check_placement -verbose
+check_macros
+estimate_parasitics -placement
+check_constraints
+
+set reports $build_dir/reports
+file mkdir $reports
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 > $reports/place_hold.rpt
+report_tns  -digits 3 > $reports/place_summary.rpt
+report_wns  -digits 3 >> $reports/place_summary.rpt
+report_worst_slack -max -digits 3 >> $reports/place_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+report_cell_usage > $reports/place_cells.rpt
+
+save_stage place
+write_verilog $build_dir/place.v

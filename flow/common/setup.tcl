@@ -1,0 +1,160 @@
+# ---------------------------------------------------------------
+# setup.tcl : level settings, design loading and stage checks
+# ---------------------------------------------------------------
+
+set flow_dir  [file dirname [file normalize [info script]]]
+source $flow_dir/kit.tcl
+
+set design    $::env(DESIGN)
+set level_dir $::env(LEVEL_DIR)
+set build_dir $::env(BUILD_DIR)
+set sdc_file  $::env(SDC_FILE)
+set macro_lefs      $::env(MACRO_LEFS)
+set macro_libs(slow) $::env(MACRO_LIBS_SLOW)
+set macro_libs(fast) $::env(MACRO_LIBS_FAST)
+
+source $level_dir/settings.tcl
+
+# ----------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------
+proc load_design {input} {
+  global tech_lef cell_lef macro_lefs cell_libs macro_libs design rc_settings dont_use
+
+  if {[file extension $input] ne ".odb"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+      read_lef $lef
+    }
+  }
+
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $cell_libs($corner)
+    foreach lib $macro_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+  } else {
+    read_verilog $input
+    link_design $design
+  }
+
+  read_constraints
+  source $rc_settings
+  set_dont_use $dont_use
+}
+
+# A constraint whose objects match nothing stops the stage, because it
+# would silently leave its paths untimed or unbounded.
+proc read_constraints {} {
+  global sdc_file
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc_file} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints: $message"
+  }
+  set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $text]
+  if {[llength $unmatched]} {
+    error "constraints match nothing: [join $unmatched {; }]"
+  }
+}
+
+# ----------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------
+proc check_constraints {} {
+  utl::redirectStringBegin
+  set clean [check_setup -verbose]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {!$clean} {
+    error "constraints leave endpoints or ports untimed"
+  }
+}
+
+# Every macro lies inside the core, on the manufacturing grid, and clear of
+# the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+  return [llength $macros]
+}
+
+# Every supply pin of every instance is on a supply net.
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}
+
+# ----------------------------------------------------------------
+# Area and saving
+# ----------------------------------------------------------------
+# Cell area as the floorplan counts it, with each flop at its scan twin's
+# size.
+proc cell_area_with_scan {} {
+  global scan_twins
+  set db [ord::get_db]
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+      set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+  }
+  return $area
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db  $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
