@@ -1,0 +1,231 @@
+// ---------------------------------------------------------------
+// output_merger.sv : result queues and track-word skid buffer
+// ---------------------------------------------------------------
+module output_merger
+  import fitter_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              rst_port_n,
+  input  logic                              scan_en,
+  input  logic                              stall,
+
+  input  logic [TILES-1:0]                  res_valid,
+  input  logic [TILES-1:0][TAG_BITS-1:0]    res_tag,
+  input  logic [TILES-1:0][LAYERS-1:0]      res_mask,
+  input  logic [TILES-1:0]                  res_refit,
+  input  logic [TILES-1:0][OUT_BITS-1:0]    res_intercept,
+  input  logic [TILES-1:0][OUT_BITS-1:0]    res_slope,
+  input  logic [TILES-1:0][OUT_BITS-1:0]    res_time,
+
+  output logic [TRACK_BITS-1:0]             trk_data,
+  output logic                              trk_valid,
+  input  logic                              trk_ready,
+
+  output logic [TILES-1:0]                  credit_return,
+  output logic                              track_sent,
+  output logic                              output_empty
+);
+
+  localparam int TILE_BITS  = $clog2(TILES);
+  localparam int QUEUE_BITS = $clog2(CONTEXTS);
+
+  function automatic logic [TILES-1:0] first_from(
+    input logic [TILES-1:0]     request,
+    input logic [TILE_BITS-1:0] pointer
+  );
+    logic [TILES-1:0]     grant;
+    logic                 found;
+    logic [TILE_BITS-1:0] tile;
+    grant = '0;
+    found = 1'b0;
+    for (int step = 0; step < TILES; step++) begin
+      tile = pointer + TILE_BITS'(step);
+      if (request[tile] && !found) begin
+        grant[tile] = 1'b1;
+        found       = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------
+
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // ---------------------------------------------------------------
+  // Result capture
+  // ---------------------------------------------------------------
+
+  logic [TILES-1:0]                 capture_valid;
+  logic [TILES-1:0][TRACK_BITS-1:0] capture_word;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= '0;
+    end else begin
+      capture_valid <= res_valid;
+    end
+  end
+
+  // Track word: window keeps tag bits 8:5, index tag bits 4:0
+  always_ff @(posedge gclk) begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      capture_word[tile] <= {res_intercept[tile],
+                             res_slope[tile],
+                             res_time[tile],
+                             res_mask[tile],
+                             res_refit[tile],
+                             res_tag[tile][INDEX_BITS-1:0],
+                             res_tag[tile][INDEX_BITS+3:INDEX_BITS]};
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Per-tile queues
+  // ---------------------------------------------------------------
+
+  // Credits bound each queue to CONTEXTS entries, so a push never
+  // finds it full.
+  logic [TILES-1:0][CONTEXTS-1:0][TRACK_BITS-1:0] queue;
+  logic [TILES-1:0][QUEUE_BITS-1:0]               queue_write;
+  logic [TILES-1:0][QUEUE_BITS-1:0]               queue_read;
+  logic [TILES-1:0][QUEUE_BITS:0]                 queue_count;
+  logic [TILES-1:0]                               queue_nonempty;
+  logic [TILES-1:0]                               grant;
+  logic [TILE_BITS-1:0]                           pointer;
+  logic [TRACK_BITS-1:0]                          head;
+  logic                                           spare_valid;
+  logic                                           pop;
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      queue_nonempty[tile] = queue_count[tile] != '0;
+    end
+  end
+
+  assign grant = first_from(queue_nonempty, pointer);
+  assign pop   = (|queue_nonempty) & ~spare_valid & ~stall;
+
+  always_comb begin
+    head = '0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (grant[tile]) begin
+        head = queue[tile][queue_read[tile]];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      pointer       <= '0;
+      credit_return <= '0;
+    end else begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (capture_valid[tile]) begin
+          queue_write[tile] <= queue_write[tile] + 1'b1;
+        end
+        if (pop && grant[tile]) begin
+          queue_read[tile] <= queue_read[tile] + 1'b1;
+        end
+        if (capture_valid[tile] && !(pop && grant[tile])) begin
+          queue_count[tile] <= queue_count[tile] + 1'b1;
+        end else if (!capture_valid[tile] && pop && grant[tile]) begin
+          queue_count[tile] <= queue_count[tile] - 1'b1;
+        end
+        if (pop && grant[tile]) begin
+          pointer <= TILE_BITS'(tile + 1);
+        end
+      end
+      credit_return <= pop ? grant : '0;
+    end
+  end
+
+  // Each entry has its own clock gate, in place of 2,048 load
+  // multiplexers. The gate folds in the stall.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_queue
+    for (genvar slot = 0; slot < CONTEXTS; slot++) begin : g_entry
+      logic                  gclk_entry;
+      logic [TRACK_BITS-1:0] word;
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (~stall & capture_valid[tile] & (queue_write[tile] == QUEUE_BITS'(slot))),
+        .test_enable (scan_en),
+        .gclk        (gclk_entry)
+      );
+
+      always_ff @(posedge gclk_entry) begin
+        word <= capture_word[tile];
+      end
+
+      assign queue[tile][slot] = word;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Output skid buffer
+  // ---------------------------------------------------------------
+
+  // Never stalls. The valids are on the port reset so that trk_valid
+  // falls as soon as rst_n does.
+  logic                  output_load;
+  logic [TRACK_BITS-1:0] spare_data;
+
+  assign output_load = ~trk_valid | trk_ready;
+
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      trk_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (output_load) begin
+      trk_valid   <= spare_valid | pop;
+      spare_valid <= 1'b0;
+    end else if (pop) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load && spare_valid) begin
+      trk_data <= spare_data;
+    end else if (output_load && pop) begin
+      trk_data <= head;
+    end
+    if (pop && !output_load) begin
+      spare_data <= head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_sent <= 1'b0;
+    end else begin
+      track_sent <= trk_valid & trk_ready;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Drain status
+  // ---------------------------------------------------------------
+
+  always_comb begin
+    output_empty = ~trk_valid & ~spare_valid & ~(|capture_valid);
+    for (int tile = 0; tile < TILES; tile++) begin
+      output_empty = output_empty & ~queue_nonempty[tile];
+    end
+  end
+
+endmodule
