@@ -40,7 +40,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# Sources of a design, from its design file
+# Sources of a design, from its design file where there is one
 design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 
 # ----------------------------------------------------------------
@@ -118,7 +118,8 @@ endef
 # ----------------------------------------------------------------
 # Fit partition
 # ----------------------------------------------------------------
-fit_tile_RTL    ?= $(call design_files,fit_tile)
+fit_tile_RTL    ?= $(or $(call design_files,fit_tile),rtl/fitter_pkg.sv rtl/clock_gate.sv \
+                     $(filter-out rtl/fit_tile.sv,$(wildcard rtl/fit_*.sv)) rtl/fit_tile.sv)
 fit_tile_RESETS ?= rst_n
 fit_tile_CLOCKS ?= clk
 

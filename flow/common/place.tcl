@@ -50,6 +50,7 @@ report_worst_slack -max -digits 3 >> $reports/place_summary.rpt
 report_worst_slack -min -digits 3 >> $reports/place_summary.rpt
 report_design_area >> $reports/place_summary.rpt
 report_cell_usage > $reports/place_cells.rpt
+report_worst_paths $reports/place_paths.rpt 20
 
 save_stage place
 write_verilog $build_dir/place.v

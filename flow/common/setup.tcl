@@ -153,6 +153,29 @@ proc cell_area_with_scan {} {
   return $area
 }
 
+# Worst setup paths at the slow corner, one a line: slack, cells on the
+# path and its ends
+proc report_worst_paths {file count} {
+  set out [open $file w]
+  puts $out [format "%8s %6s  %s" slack cells "startpoint -> endpoint"]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -corner slow -sort_by_slack] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [$pin instance]]
+      }
+    }
+    set start [$path_end startpoint]
+    set depth [llength [lsort -unique $cells]]
+    if {![$start is_top_level_port]} {
+      incr depth -1
+    }
+    puts $out [format "%8.3f %6d  %s -> %s" [expr {[$path_end slack] * 1e9}] $depth \
+      [get_full_name $start] [get_full_name [$path_end endpoint]]]
+  }
+  close $out
+}
+
 proc save_stage {name} {
   global build_dir
   write_db  $build_dir/$name.odb
