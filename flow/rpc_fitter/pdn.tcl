@@ -11,7 +11,6 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -39,7 +38,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Metal1 to Metal4. Metal5 stripes cross every pin and take the TopMetal1
 # straps that pass over the macro. At a 9 um pitch two VDD stripes fall on
 # the array supply of the 64-row macros, whose pins are only 19 um long.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo 2.0 -starts_with POWER
+define_pdn_grid -name sram -macro -cells [list $store_master $table_master] -halo 2.0 \
+  -starts_with POWER
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 9.0 -offset 2.0
 
@@ -51,8 +51,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # ----------------------------------------------------------------
 # A tile's supply pins are its own Metal5 straps. The TopMetal1 straps that
 # cross the tile drop onto them, and no other layer of the top enters it.
-define_pdn_grid -name tile -macro -cells {fit_tile} -halo 2.0
+define_pdn_grid -name tile -macro -cells [list $tile_master] -halo 2.0
 
 add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
-
-pdngen

@@ -16,65 +16,75 @@ proc ports_matching {args} {
   return $names
 }
 
-# Pins are 1 um deep from the die edge and six tracks apart. Vertical
-# edges take Metal3 and horizontal edges Metal2.
-set pin_tracks 6
-
-proc place_along {ports edge edge_position inward first} {
-  set depth 1.0
-  set across [expr {$edge_position + $inward * $depth / 2}]
-  if {$edge eq "vertical"} {
-    set pitch $::track_pitch_y
-  } else {
-    set pitch $::track_pitch_x
-  }
-  set along [snap_down $first $pitch]
-  foreach port $ports {
-    if {$edge eq "vertical"} {
-      place_pin -pin_name $port -layer Metal3 -location [list $across $along] \
-        -pin_size [list $depth 0.2]
-    } else {
-      place_pin -pin_name $port -layer Metal2 -location [list $along $across] \
-        -pin_size [list 0.2 $depth]
-    }
-    set along [expr {$along + $::pin_tracks * $pitch}]
-  }
-}
-
-proc span {ports edge} {
-  if {$edge eq "vertical"} {
-    return [expr {[llength $ports] * $::pin_tracks * $::track_pitch_y}]
-  }
-  return [expr {[llength $ports] * $::pin_tracks * $::track_pitch_x}]
-}
-
 proc hit_ports {layer} {
   return [ports_matching "hit${layer}_data*" "hit${layer}_end" "hit${layer}_valid" "hit${layer}_ready"]
 }
 
+# Pins are 1 um deep from the die edge and six tracks apart, Metal3 on
+# upright edges and Metal2 on flat ones. Every pin is fixed where it is put,
+# so the pins stay put when this file is read again after placement.
+set pin_tracks 6
+set pin_depth  1.0
+
+proc pin_pitch {edge} {
+  if {$edge eq "upright"} {
+    return [expr {$::pin_tracks * $::track_pitch_y}]
+  }
+  return [expr {$::pin_tracks * $::track_pitch_x}]
+}
+
+proc place_along {ports edge edge_position inward first} {
+  set across [expr {$edge_position + $inward * $::pin_depth / 2}]
+  set pitch  [pin_pitch $edge]
+  set along  [expr {round($first / $pitch) * $pitch}]
+  foreach port $ports {
+    if {$edge eq "upright"} {
+      place_pin -pin_name $port -layer Metal3 -location [list $across $along] \
+        -pin_size [list $::pin_depth 0.2]
+    } else {
+      place_pin -pin_name $port -layer Metal2 -location [list $along $across] \
+        -pin_size [list 0.2 $::pin_depth]
+    }
+    set along [expr {$along + $pitch}]
+  }
+}
+
+proc span {ports edge} {
+  return [expr {[llength $ports] * [pin_pitch $edge]}]
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set stores {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $store_master} {
+    lappend stores [$inst getName]
+  }
+}
+set stores [lsort -dictionary $stores]
+
 # ----------------------------------------------------------------
 # Hit streams on the notch edges
 # ----------------------------------------------------------------
-# Layers 0 to 2 enter on the vertical notch edge, each beside the band under
+# Layers 0 to 2 enter on the upright notch edge, each beside the band under
 # its own cluster store but clear of the inner corner. Layers 3 to 5 enter
-# on the horizontal notch edge, from the inner corner outward.
+# on the flat notch edge, from the inner corner outward.
 set corner_clearance [expr {2 * $core_margin}]
 
 foreach layer {0 1 2} {
-  set store [[ord::get_db_block] findInst [lindex $stores $layer]]
-  set band_middle [expr {double([[$store getBBox] yMin]) / $dbu - $store_band / 2}]
+  set store_bottom [expr {double([[[$block findInst [lindex $stores $layer]] getBBox] yMin]) / $dbu}]
   set ports [hit_ports $layer]
-  set first [expr {$band_middle - [span $ports vertical] / 2}]
+  set first [expr {$store_bottom - $store_band / 2 - [span $ports upright] / 2}]
   set first [expr {max($first, $notch_y + $corner_clearance)}]
-  place_along $ports vertical $notch_x -1 $first
+  place_along $ports upright $notch_x -1 $first
 }
 
 set hit_group_gap 20.0
 set first [expr {$notch_x + $corner_clearance}]
 foreach layer {3 4 5} {
   set ports [hit_ports $layer]
-  place_along $ports horizontal $notch_y -1 $first
-  set first [expr {$first + [span $ports horizontal] + $hit_group_gap}]
+  place_along $ports flat $notch_y -1 $first
+  set first [expr {$first + [span $ports flat] + $hit_group_gap}]
 }
 
 # ----------------------------------------------------------------
@@ -82,7 +92,6 @@ foreach layer {3 4 5} {
 # ----------------------------------------------------------------
 # Clocks and the reset sit in the middle, under the output merger, with the
 # track word on either side.
-set bottom_middle [expr {$die_width / 2}]
 set clock_ports [ports_matching clk cfg_clk rst_n]
 set track_ports [ports_matching trk_valid trk_ready trk_data*]
 set track_half  [expr {[llength $track_ports] / 2}]
@@ -90,24 +99,23 @@ set track_low   [lrange $track_ports 0 [expr {$track_half - 1}]]
 set track_high  [lrange $track_ports $track_half end]
 
 set clock_gap 20.0
-set first [expr {$bottom_middle - [span $clock_ports horizontal] / 2}]
-place_along $clock_ports horizontal 0 1 $first
-place_along $track_low horizontal 0 1 [expr {$first - $clock_gap - [span $track_low horizontal]}]
-place_along $track_high horizontal 0 1 [expr {$first + [span $clock_ports horizontal] + $clock_gap}]
+set first [expr {$die_width / 2 - [span $clock_ports flat] / 2}]
+place_along $clock_ports flat 0 1 $first
+place_along $track_low   flat 0 1 [expr {$first - $clock_gap - [span $track_low flat]}]
+place_along $track_high  flat 0 1 [expr {$first + [span $clock_ports flat] + $clock_gap}]
 
 # ----------------------------------------------------------------
 # Register port and test on the left edge
 # ----------------------------------------------------------------
 # The register port sits above the cluster stores, where the register file
-# has room. Test pins sit low, near tile 0 and the bottom strip that carry
-# the tiles' chains.
-set store_top 0
+# has room. Test pins sit low, beside tile 0 and the bottom strip, which
+# carry the tiles' chains.
+set store_top 0.0
 foreach store $stores {
-  set bbox [[[ord::get_db_block] findInst $store] getBBox]
-  set store_top [expr {max($store_top, double([$bbox yMax]) / $dbu)}]
+  set store_top [expr {max($store_top, double([[[$block findInst $store] getBBox] yMax]) / $dbu)}]
 }
 set register_ports [ports_matching cfg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_err reg_rdata*]
-place_along $register_ports vertical 0 1 [expr {$store_top + $store_band}]
+place_along $register_ports upright 0 1 [expr {$store_top + $store_band}]
 
 set test_ports [ports_matching scan_en test_mode scan_in* scan_out*]
-place_along $test_ports vertical 0 1 [expr {$core_bottom + $bottom_strip}]
+place_along $test_ports upright 0 1 [expr {$core_margin + $bottom_strip}]
