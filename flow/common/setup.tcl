@@ -69,12 +69,28 @@ proc read_constraints {} {
 # ----------------------------------------------------------------
 # Stage checks
 # ----------------------------------------------------------------
+# Inputs named in asynchronous_inputs (level settings) are bounded by a
+# maximum delay alone and may lack an input delay.
 proc check_constraints {} {
+  global asynchronous_inputs
   utl::redirectStringBegin
-  set clean [check_setup -verbose]
+  set clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+    -loops -generated_clocks -clock_gating]
   set text [utl::redirectStringEnd]
   puts -nonewline $text
-  if {!$clean} {
+
+  utl::redirectStringBegin
+  check_setup -verbose -no_input_delay
+  set text [utl::redirectStringEnd]
+  set open_inputs [lmap line [split $text \n] {
+    if {![string match "  *" $line] || [string trim $line] in $asynchronous_inputs} continue
+    string trim $line
+  }]
+  if {[llength $open_inputs]} {
+    puts "inputs without delay: $open_inputs"
+  }
+
+  if {!$clean || [llength $open_inputs]} {
     error "constraints leave endpoints or ports untimed"
   }
 }
