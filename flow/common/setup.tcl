@@ -13,6 +13,11 @@ set macro_lefs      $::env(MACRO_LEFS)
 set macro_libs(slow) $::env(MACRO_LIBS_SLOW)
 set macro_libs(fast) $::env(MACRO_LIBS_FAST)
 
+# Defaults that a level's settings may replace
+set asynchronous_inputs {}
+set keepouts            {}
+set scan_pair_pattern   *stage1*
+
 source $level_dir/settings.tcl
 
 # ----------------------------------------------------------------
