@@ -19,6 +19,7 @@ source $flow_dir/kit.tcl
 set design    $::env(DESIGN)
 set settings  [expr {[info exists ::env(SETTINGS_FILE)] ? $::env(SETTINGS_FILE) : "$::env(LEVEL_DIR)/settings.tcl"}]
 set keepouts  {}
+set scan_pair_pattern *stage1*
 source $settings
 set target    [dict get $targets $design]
 
