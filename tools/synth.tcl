@@ -39,7 +39,12 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs $::env(RESET_INPUTS)
 
-read_rtl -top $design {*}$::env(RTL_FILES)
+# Hardened blocks stay instances
+set boxes {}
+foreach box $::env(BLACKBOXES) {
+  lappend boxes -blackbox $box
+}
+read_rtl -top $design {*}$boxes {*}$::env(RTL_FILES)
 
 # ----------------------------------------------------------------
 # Constraints and build

@@ -6,6 +6,9 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL   := laypnr
 EQUIV_TOOL := eqcheck
 
+# Each tool answers with its version, or CI stops
+TOOL_VERSIONS = $(SYNTH_TOOL) --version && $(PNR_TOOL) --version && $(EQUIV_TOOL) --version && poppy --version
+
 # ----------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------
