@@ -25,6 +25,7 @@ help:
 	@echo "  make tile-check      floorplan and scan targets on the placed tile"
 	@echo "  make tile-equiv      placed netlist against the RTL"
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
+	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make ci              the flow that CI runs"
 
 FORCE:
@@ -49,7 +50,7 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
 # PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv and
 # PREFIX-early for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
-# DESIGN_CLOCKS and,
+# DESIGN_CLOCKS, DESIGN_BLACKBOXES (hardened blocks inside it) and,
 # where it holds macros, DESIGN_MACRO_LEFS, _LIBS_SLOW and _LIBS_FAST.
 define level_flow
 $(2)_BUILD   ?= $$(BUILD)/$(2)
@@ -60,7 +61,7 @@ $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SD
                 RTL_FILES="$$($(2)_RTL)" RESET_INPUTS="$$($(2)_RESETS)" \
                 MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_LIBS_SLOW="$$($(2)_MACRO_LIBS_SLOW)" \
                 MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" \
-                CLOCKS="$$($(2)_CLOCKS)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
+                CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early
 $(1)-synth:     $$($(2)_BUILD)/synth.v
@@ -126,7 +127,51 @@ fit_tile_CLOCKS ?= clk
 $(eval $(call level_flow,tile,fit_tile))
 
 # ----------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------
+# The kit's macro views, from the kit's flow copy where it has one, as
+# sign-off takes them. The tiles enter as the partition's own views once it
+# has written them, and as black boxes until then.
+SRAM_DIR   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+macro_view  = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+rpc_fitter_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+rpc_fitter_RTL    ?= $(or $(call design_files,rpc_fitter),rtl/fitter_pkg.sv \
+                       $(filter-out rtl/fitter_pkg.sv,$(wildcard rtl/*.sv)))
+rpc_fitter_RESETS ?= rst_n cfg_rst_n
+rpc_fitter_CLOCKS ?= clk cfg_clk
+rpc_fitter_BLACKBOXES ?= fit_tile
+rpc_fitter_MACRO_LEFS ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lef,.lef)) \
+                         $(wildcard $(fit_tile_BUILD)/fit_tile.lef)
+rpc_fitter_MACRO_LIBS_SLOW ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_slow_1p08V_125C.lib)) \
+                              $(wildcard $(fit_tile_BUILD)/fit_tile_slow.lib)
+rpc_fitter_MACRO_LIBS_FAST ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_fast_1p32V_m55C.lib)) \
+                              $(wildcard $(fit_tile_BUILD)/fit_tile_fast.lib)
+
+$(eval $(call level_flow,top,rpc_fitter))
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
-.PHONY: ci
-ci: tile-place tile-check tile-equiv tile-early
+.PHONY: ci ci-tools ci-signoff-tile ci-signoff-top ci-tile-place ci-tile-equivalence
+.PHONY: ci-floorplan-check ci-early-tile ci-early-top
+ci: ci-tools ci-signoff-tile ci-signoff-top ci-tile-place ci-tile-equivalence ci-floorplan-check \
+    ci-early-tile ci-early-top
+
+ci-tools:
+	$(TOOL_VERSIONS)
+
+ci-signoff-tile:
+	signoff run signoff/fit_tile.toml --only lock,design,bench
+
+ci-signoff-top:
+	signoff run signoff/rpc_fitter.toml --only lock,design,bench
+
+ci-tile-place: tile-place
+ci-tile-equivalence: tile-equiv
+ci-floorplan-check: tile-check
+ci-early-tile: tile-early
+
+# The top is not placed in CI, so its early checks read the synthesized netlist
+ci-early-top: top-synth
+	signoff run signoff/rpc_fitter.toml --early $(rpc_fitter_BUILD)/synth.v
