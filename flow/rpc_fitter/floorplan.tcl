@@ -30,10 +30,57 @@ proc master_size {master_name} {
                [expr {double([$master getHeight]) / $dbu}]]
 }
 
+set tiles  [instances_of $tile_master]
+set tables [instances_of $table_master]
+set stores [instances_of $store_master]
+lassign [master_size $tile_master]  tile_width  tile_height
+lassign [master_size $table_master] table_width table_height
+lassign [master_size $store_master] store_width store_height
+
+# ----------------------------------------------------------------
+# Legs
+# ----------------------------------------------------------------
+# Bottom leg: the tile row with room at both ends, under it the bottom
+# strip, over it two table rows each with its band. Heights count from the
+# core's bottom edge, in whole rows.
+set tile_step     [snap_down [expr {$tile_width + $tile_channel}] $site_width]
+set tile_row      [expr {[llength $tiles] * $tile_step - ($tile_step - $tile_width)}]
+set row_end       [snap_up $tile_end $site_width]
+set bottom_width  [expr {$tile_row + 2 * $row_end}]
+
+set tile_offset   [snap_up $bottom_strip $row_height]
+set lower_offset  [snap_up [expr {$tile_offset + $tile_height + $table_band}] $row_height]
+set upper_offset  [snap_up [expr {$lower_offset + $table_height + $table_band}] $row_height]
+set bottom_height [snap_up [expr {$upper_offset + $table_height + $macro_halo}] $row_height]
+
+# Left leg: two columns of stores with the channel between them. Its height
+# brings the L to the planned utilization, and never falls below three
+# store rows with their bands and one more band above them.
+set left_width    [snap_up [expr {2 * $store_width + $store_channel}] $site_width]
+set store_stack   [expr {3 * ($store_band + $store_height) + $store_band}]
+set core_target   [expr {[cell_area_with_scan] / $utilization}]
+set left_height   [expr {($core_target - $bottom_width * $bottom_height) / $left_width}]
+set left_height   [snap_up [expr {max($left_height, $store_stack)}] $row_height]
+
 # ----------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------
 # The die is a polygon, so rows, straps and routes stay out of the notch.
+# Core edges fall on the site grid, and die edges at least the margin out on
+# the grid where both track pitches meet (7 x 0.48 and 8 x 0.42 um).
+set die_grid 3.36
+set core_left    [snap_up $core_margin $site_width]
+set core_bottom  [snap_up $core_margin $row_height]
+set core_right   [expr {$core_left + $bottom_width}]
+set core_notch_x [expr {$core_left + $left_width}]
+set core_notch_y [expr {$core_bottom + $bottom_height}]
+set core_top     [expr {$core_notch_y + $left_height}]
+
+set die_width    [snap_up [expr {$core_right + $core_margin}] $die_grid]
+set die_height   [snap_up [expr {$core_top + $core_margin}] $die_grid]
+set notch_x      [snap_up [expr {$core_notch_x + $core_margin}] $die_grid]
+set notch_y      [snap_up [expr {$core_notch_y + $core_margin}] $die_grid]
+
 set die_area [list \
   0          0 \
   $die_width 0 \
@@ -41,15 +88,6 @@ set die_area [list \
   $notch_x   $notch_y \
   $notch_x   $die_height \
   0          $die_height]
-
-# Core edges keep the margin from every die edge and fall on the site
-# grid, so the rows fill the core exactly.
-set core_left    [snap_up   $core_margin $site_width]
-set core_bottom  [snap_up   $core_margin $row_height]
-set core_right   [snap_down [expr {$die_width - $core_margin}] $site_width]
-set core_top     [snap_down [expr {$die_height - $core_margin}] $row_height]
-set core_notch_x [snap_down [expr {$notch_x - $core_margin}] $site_width]
-set core_notch_y [snap_down [expr {$notch_y - $core_margin}] $row_height]
 
 set core_area [list \
   $core_left    $core_bottom \
@@ -61,26 +99,23 @@ set core_area [list \
 
 initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 
+puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+
 # TopMetal1 carries signals at the top, on its own pitch
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # ----------------------------------------------------------------
 # Tile row
 # ----------------------------------------------------------------
-# Four tiles left to right above the bottom strip, centered in the bottom
-# leg. The step is rounded down so the plain channels stay within 40 um.
-set tiles [instances_of $tile_master]
-lassign [master_size $tile_master] tile_width tile_height
-set tile_step [snap_down [expr {$tile_width + $tile_channel}] $site_width]
-set tile_row_width [expr {[llength $tiles] * $tile_step - ($tile_step - $tile_width)}]
-set tile_x [snap_down [expr {($core_left + $core_right - $tile_row_width) / 2}] $site_width]
-set tile_y [snap_up [expr {$core_bottom + $bottom_strip}] $row_height]
-
+# Tiles 0 to 3 left to right above the bottom strip. The step is rounded
+# down so the plain channels stay within 40 um.
+set tile_x [expr {$core_left + $row_end}]
+set tile_y [expr {$core_bottom + $tile_offset}]
 foreach tile $tiles {
   place_macro -macro_name $tile -location [list $tile_x $tile_y] -orientation R0 -exact
   set tile_x [expr {$tile_x + $tile_step}]
 }
-set tile_top [expr {$tile_y + $tile_height}]
 
 # ----------------------------------------------------------------
 # Coefficient table
@@ -88,13 +123,11 @@ set tile_top [expr {$tile_y + $tile_height}]
 # Two rows of two above the tile row, centered on it, pins down toward the
 # tiles. Each row has a band of logic under its pins for the capture and
 # distribution registers.
-set tables [instances_of $table_master]
-lassign [master_size $table_master] table_width table_height
 set table_center [expr {($core_left + $core_right) / 2}]
-set table_left  [snap_down [expr {$table_center - $table_gap / 2 - $table_width}] $site_width]
-set table_right [snap_up   [expr {$table_center + $table_gap / 2}] $site_width]
-set table_lower [snap_up [expr {$tile_top + $table_band}] $row_height]
-set table_upper [snap_up [expr {$table_lower + $table_height + $table_band}] $row_height]
+set table_left   [snap_down [expr {$table_center - $table_gap / 2 - $table_width}] $site_width]
+set table_right  [snap_up   [expr {$table_center + $table_gap / 2}] $site_width]
+set table_lower  [expr {$core_bottom + $lower_offset}]
+set table_upper  [expr {$core_bottom + $upper_offset}]
 
 foreach table $tables place [list \
     [list $table_left  $table_lower] [list $table_right $table_lower] \
@@ -105,13 +138,10 @@ foreach table $tables place [list \
 # ----------------------------------------------------------------
 # Cluster stores
 # ----------------------------------------------------------------
-# Two columns of three in the left leg, low in the leg next to the
-# candidate builder and flush with the core's edges, so the channel between
-# the columns is wide enough for rows. Layers 0 to 2 take the column along
-# the notch, where their hits enter, and layers 3 to 5 the column at the
-# left edge. Pins face down onto a band of logic under each row.
-set stores [instances_of $store_master]
-lassign [master_size $store_master] store_width store_height
+# Two columns of three low in the left leg, next to the candidate builder
+# and flush with the core's edges. Layers 0 to 2 take the column along the
+# notch, where their hits enter, and layers 3 to 5 the column at the left
+# edge. Pins face down onto a band of logic under each row.
 set store_columns [list \
   [snap_down [expr {$core_notch_x - $store_width}] $site_width] \
   $core_left]
@@ -145,8 +175,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # ----------------------------------------------------------------
 # The floorplan's own figure divides by the bounding box, so the one that
 # counts is given here on the L, flops at their scan size.
-set core_l_area [expr {($core_right - $core_left) * ($core_notch_y - $core_bottom)
-                     + ($core_notch_x - $core_left) * ($core_top - $core_notch_y)}]
-set instance_area [cell_area_with_scan]
+set core_l_area [expr {$bottom_width * $bottom_height + $left_width * $left_height}]
 puts [format "floorplan: core on the L %.0f um2, instances %.0f um2, utilization %.1f%%" \
-  $core_l_area $instance_area [expr {100.0 * $instance_area / $core_l_area}]]
+  $core_l_area [cell_area_with_scan] [expr {100.0 * [cell_area_with_scan] / $core_l_area}]]

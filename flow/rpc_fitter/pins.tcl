@@ -2,6 +2,18 @@
 # pins.tcl : top-level pins by edge
 # ---------------------------------------------------------------
 
+# Pins are fixed at the floorplan, from the outline that it derives.
+# Placement reads this file again and then finds nothing left to place.
+set unplaced 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    incr unplaced
+  }
+}
+if {$unplaced == 0} {
+  return
+}
+
 proc ports_matching {args} {
   set names {}
   foreach pattern $args {
@@ -21,8 +33,7 @@ proc hit_ports {layer} {
 }
 
 # Pins are 1 um deep from the die edge and six tracks apart, Metal3 on
-# upright edges and Metal2 on flat ones. Every pin is fixed where it is put,
-# so the pins stay put when this file is read again after placement.
+# upright edges and Metal2 on flat ones.
 set pin_tracks 6
 set pin_depth  1.0
 

@@ -5,34 +5,31 @@
 # ----------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------
-# The die is an L, with the notch at the upper right for the TDC block.
-# The bottom leg holds the bottom strip, the tile row and the table strip,
-# the left leg the cluster stores and the front end.
-set die_width      3000.0
-set die_height     2780.0
-set notch_width    1460.0
-set notch_height   1575.0
-set core_margin    20.0
-
-# Planned instance area over the core of the L, tiles and SRAMs included
+# The die is an L, with the notch at the upper right for the TDC block. Its
+# bottom leg holds the bottom strip, the tile row and the table strip, and
+# its left leg the cluster stores and the front end. The floorplan derives
+# the legs from the macros and these figures, and makes the left leg tall
+# enough for the planned utilization.
 set utilization    0.52
+set core_margin    20.0
 
 set tile_master    fit_tile
 set store_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 set table_master   RM_IHPSG13_1P_64x64_c2_bm_bist
 
-# Heights of the logic bands beside the macros, and the plain channel
-# between tiles
+# Bands of logic beside the macros, the plain channel between tiles and the
+# room at the ends of the tile row and between the store columns
 set bottom_strip   100.0
 set tile_channel   40.0
-set table_band     95.0
+set tile_end       60.0
+set table_band     120.0
 set table_gap      40.0
 set store_band     100.0
+set store_channel  94.0
 set macro_halo     20.0
 
-set notch_x [expr {$die_width - $notch_width}]
-set notch_y [expr {$die_height - $notch_height}]
-set keepouts [list [list $notch_x $notch_y $die_width $die_height]]
+# Inputs that a maximum delay alone bounds
+set asynchronous_inputs {rst_n cfg_rst_n}
 
 # ----------------------------------------------------------------
 # Layers
