@@ -158,13 +158,12 @@ dict for {port flops} $domains {
       }
     }
 
-    # The last flop drives scan_out through a buffer of its own
-    set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-      }
-    }
+    # The last flop drives scan_out through a buffer and a net of its own.
+    # Removing synthesis buffers can leave all scan outputs on one tie net.
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    $scan_out disconnect
+    set out_net [odb::dbNet_create $block "scan_chain_out_$bit"]
+    $scan_out connect $out_net
     set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "scan_out_buffer_$bit"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out_net
