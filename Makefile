@@ -25,6 +25,7 @@ help:
 	@echo "  make tile-check      floorplan and scan targets on the placed tile"
 	@echo "  make tile-equiv      placed netlist against the RTL"
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
+	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make ci              the flow that CI runs"
 
@@ -48,8 +49,8 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # Levels
 # ----------------------------------------------------------------
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
-# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv and
-# PREFIX-early for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
+# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv,
+# PREFIX-early and PREFIX-image for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
 # DESIGN_CLOCKS, DESIGN_BLACKBOXES (hardened blocks inside it) and,
 # where it holds macros, DESIGN_MACRO_LEFS, _LIBS_SLOW and _LIBS_FAST.
 define level_flow
@@ -63,7 +64,7 @@ $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SD
                 MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" \
                 CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
 $(1)-synth:     $$($(2)_BUILD)/synth.v
 $(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
 $(1)-pdn:       $$($(2)_BUILD)/pdn.odb
@@ -114,6 +115,12 @@ $(1)-equiv: $$($(2)_BUILD)/$$($(2)_LAST).odb
 
 $(1)-early: $$($(2)_BUILD)/$$($(2)_LAST).odb
 	signoff run signoff/$(2).toml --early $$($(2)_BUILD)/$$($(2)_LAST).def
+
+# Picture of the last layout, in 32 colours to stay small
+$(1)-image: $$($(2)_BUILD)/$$($(2)_LAST).odb
+	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def IMAGE=$$($(2)_BUILD)/reports/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+	magick $$($(2)_BUILD)/reports/layout.png -colors 32 PNG8:$$($(2)_BUILD)/reports/$(2)_$$($(2)_LAST).png
 endef
 
 # ----------------------------------------------------------------
