@@ -13,6 +13,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SIGNOFF_DIR  ?= /opt/signoff
 export THREADS PLATFORM_DIR
 
+# The layout stages run in the flow's own mode; only the timing reports
+# choose a sign-off mode
+unexport MODE
+
 include tools/tools.mk
 
 .PHONY: help FORCE
@@ -25,6 +29,7 @@ help:
 	@echo "  make tile-check      floorplan and scan targets on the placed tile"
 	@echo "  make tile-equiv      placed netlist against the RTL"
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
+	@echo "  make tile-timing     setup and hold of the placed tile in each mode"
 	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make ci              the flow that CI runs"
@@ -50,7 +55,7 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # ----------------------------------------------------------------
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
 # PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv,
-# PREFIX-early and PREFIX-image for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
+# PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
 # DESIGN_CLOCKS, DESIGN_BLACKBOXES (hardened blocks inside it) and,
 # where it holds macros, DESIGN_MACRO_LEFS, _LIBS_SLOW and _LIBS_FAST.
 define level_flow
@@ -65,6 +70,7 @@ $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SD
                 CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
+.PHONY: $(1)-timing
 $(1)-synth:     $$($(2)_BUILD)/synth.v
 $(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
 $(1)-pdn:       $$($(2)_BUILD)/pdn.odb
@@ -115,6 +121,14 @@ $(1)-equiv: $$($(2)_BUILD)/$$($(2)_LAST).odb
 
 $(1)-early: $$($(2)_BUILD)/$$($(2)_LAST).odb
 	signoff run signoff/$(2).toml --early $$($(2)_BUILD)/$$($(2)_LAST).def
+
+# Timing of the last layout in each sign-off mode
+$(1)-timing: $$($(2)_BUILD)/$$($(2)_LAST).odb
+	for mode in func shift; do \
+	  $$($(2)_ENV) STAGE=$$($(2)_LAST) MODE=$$$$mode $$(PNR) flow/common/timing.tcl \
+	    > $$($(2)_BUILD)/logs/timing_$$$$mode.log 2>&1; \
+	done
+	cat $$($(2)_BUILD)/reports/$$($(2)_LAST)_timing_*.rpt
 
 # Picture of the last layout, in 32 colours to stay small
 $(1)-image: $$($(2)_BUILD)/$$($(2)_LAST).odb

@@ -44,10 +44,7 @@ file mkdir $reports
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} \
   -format full_clock_expanded > $reports/place_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 > $reports/place_hold.rpt
-report_tns  -digits 3 > $reports/place_summary.rpt
-report_wns  -digits 3 >> $reports/place_summary.rpt
-report_worst_slack -max -digits 3 >> $reports/place_summary.rpt
-report_worst_slack -min -digits 3 >> $reports/place_summary.rpt
+report_timing_summary $reports/place_summary.rpt
 report_design_area >> $reports/place_summary.rpt
 report_cell_usage > $reports/place_cells.rpt
 report_worst_paths $reports/place_paths.rpt 20

@@ -174,6 +174,17 @@ proc cell_area_with_scan {} {
   return $area
 }
 
+# Worst and total slack of setup and hold at each corner
+proc report_timing_summary {file} {
+  set out [open $file w]
+  foreach corner {slow fast} {
+    puts $out [format "%-6s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $out
+}
+
 # Worst setup paths at the slow corner, one a line: slack, cells on the
 # path and its ends
 proc report_worst_paths {file count} {
