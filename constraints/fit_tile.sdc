@@ -56,7 +56,11 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views of the tile leave the drivers out, since a driver's delay
+# would enter every arc and the top's own cells drive these pins
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ----------------------------------------------------------------
