@@ -30,6 +30,7 @@ help:
 	@echo "  make tile-equiv      placed netlist against the RTL"
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
 	@echo "  make tile-timing     setup and hold of the placed tile in each mode"
+	@echo "  make tile-views      abstract and timing views of the placed tile"
 	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make ci              the flow that CI runs"
@@ -55,7 +56,7 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # ----------------------------------------------------------------
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
 # PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv,
-# PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
+# PREFIX-early, PREFIX-timing, PREFIX-views and PREFIX-image for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
 # DESIGN_CLOCKS, DESIGN_BLACKBOXES (hardened blocks inside it) and,
 # where it holds macros, DESIGN_MACRO_LEFS, _LIBS_SLOW and _LIBS_FAST.
 define level_flow
@@ -66,11 +67,11 @@ $(2)_COMMON  := flow/common/kit.tcl flow/common/setup.tcl $$($(2)_SDC) $$($(2)_L
 $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SDC_FILE=$$($(2)_SDC) \
                 RTL_FILES="$$($(2)_RTL)" RESET_INPUTS="$$($(2)_RESETS)" \
                 MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_LIBS_SLOW="$$($(2)_MACRO_LIBS_SLOW)" \
-                MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" \
+                MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" MACRO_LIBS_TYP="$$($(2)_MACRO_LIBS_TYP)" \
                 CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
-.PHONY: $(1)-timing
+.PHONY: $(1)-timing $(1)-views
 $(1)-synth:     $$($(2)_BUILD)/synth.v
 $(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
 $(1)-pdn:       $$($(2)_BUILD)/pdn.odb
@@ -108,8 +109,20 @@ $$($(2)_BUILD)/place.stamp: $$($(2)_BUILD)/pdn.odb FORCE
 $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/place.tcl 2>&1 | tee $$($(2)_BUILD)/logs/place.log
 
-# Checks of the last layout
+# Abstract and timing views of the last layout, one session a corner
 $(2)_LAST ?= place
+$(1)-views: $$($(2)_BUILD)/$(2).lef
+
+$$($(2)_BUILD)/views.stamp: $$($(2)_BUILD)/$$($(2)_LAST).odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_LAST).def $$($(2)_COMMON) flow/common/views.tcl,$$(PNR))
+
+$$($(2)_BUILD)/$(2).lef: $$($(2)_BUILD)/views.stamp
+	for corner in slow typ fast; do \
+	  $$($(2)_ENV) STAGE=$$($(2)_LAST) VIEW_CORNER=$$$$corner $$(PNR) flow/common/views.tcl \
+	    2>&1 | tee $$($(2)_BUILD)/logs/views_$$$$corner.log; \
+	done
+
+# Checks of the last layout
 
 $(1)-check: $$($(2)_BUILD)/$$($(2)_LAST).odb
 	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def \
@@ -166,6 +179,9 @@ rpc_fitter_MACRO_LEFS ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(
                          $(wildcard $(fit_tile_BUILD)/fit_tile.lef)
 rpc_fitter_MACRO_LIBS_SLOW ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_slow_1p08V_125C.lib)) \
                               $(wildcard $(fit_tile_BUILD)/fit_tile_slow.lib)
+rpc_fitter_MACRO_LIBS_TYP  ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_typ_1p20V_25C.lib)) \
+                              $(wildcard $(fit_tile_BUILD)/fit_tile_typ.lib)
+# The SRAMs' fast views are characterized at -55 C, the cells' at -40 C
 rpc_fitter_MACRO_LIBS_FAST ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_fast_1p32V_m55C.lib)) \
                               $(wildcard $(fit_tile_BUILD)/fit_tile_fast.lib)
 

@@ -11,13 +11,10 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set cell_libs(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(typ)  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_libs(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_settings  $platform_dir/setRC.tcl
 set site         CoreSite
-
-# The SRAMs' fast views are characterized at -55 C, not -40 C
-set macro_corner(slow) slow_1p08V_125C
-set macro_corner(fast) fast_1p32V_m55C
 
 # ----------------------------------------------------------------
 # Cells

@@ -12,6 +12,7 @@ set sdc_file  $::env(SDC_FILE)
 set macro_lefs      $::env(MACRO_LEFS)
 set macro_libs(slow) $::env(MACRO_LIBS_SLOW)
 set macro_libs(fast) $::env(MACRO_LIBS_FAST)
+set macro_libs(typ)  [expr {[info exists ::env(MACRO_LIBS_TYP)] ? $::env(MACRO_LIBS_TYP) : ""}]
 
 # Defaults that a level's settings may replace
 set asynchronous_inputs {}
@@ -23,7 +24,9 @@ source $level_dir/settings.tcl
 # ----------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------
-proc load_design {input} {
+# The layout times the slow and fast corners together; a timing view takes
+# one corner alone.
+proc load_design {input {corners {slow fast}}} {
   global tech_lef cell_lef macro_lefs cell_libs macro_libs design rc_settings dont_use
 
   if {[file extension $input] ne ".odb"} {
@@ -34,8 +37,8 @@ proc load_design {input} {
     }
   }
 
-  define_corners slow fast
-  foreach corner {slow fast} {
+  define_corners {*}$corners
+  foreach corner $corners {
     read_liberty -corner $corner $cell_libs($corner)
     foreach lib $macro_libs($corner) {
       read_liberty -corner $corner $lib
