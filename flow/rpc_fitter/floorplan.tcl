@@ -53,14 +53,20 @@ set lower_offset  [snap_up [expr {$tile_offset + $tile_height + $table_band}] $r
 set upper_offset  [snap_up [expr {$lower_offset + $table_height + $table_band}] $row_height]
 set bottom_height [snap_up [expr {$upper_offset + $table_height + $macro_halo}] $row_height]
 
-# Left leg: two columns of stores with the channel between them. Its height
-# brings the L to the planned utilization, and never falls below three
-# store rows with their bands and one more band above them.
-set left_width    [snap_up [expr {2 * $store_width + $store_channel}] $site_width]
+# Left leg: two columns of stores with at least the channel between them.
+# It brings the L to the planned utilization, at its narrowest unless that
+# would make the die taller than wide; then it keeps the die square and
+# widens. It never falls below three store rows with their bands and one
+# more band above them.
+set left_minimum  [snap_up [expr {2 * $store_width + $store_channel}] $site_width]
 set store_stack   [expr {3 * ($store_band + $store_height) + $store_band}]
-set core_target   [expr {[cell_area_with_scan] / $utilization}]
-set left_height   [expr {($core_target - $bottom_width * $bottom_height) / $left_width}]
+set left_area     [expr {[cell_area_with_scan] / $utilization - $bottom_width * $bottom_height}]
+set left_height   [expr {min($left_area / $left_minimum, $bottom_width - $bottom_height)}]
 set left_height   [snap_up [expr {max($left_height, $store_stack)}] $row_height]
+set left_width    [snap_up [expr {max($left_area / $left_height, $left_minimum)}] $site_width]
+if {$left_width >= $bottom_width} {
+  error "floorplan: the L has no notch left, its left leg is $left_width um wide"
+}
 
 # ----------------------------------------------------------------
 # Outline
