@@ -1,0 +1,48 @@
+..
+   ---------------------------------------------------------------
+   table.rst : runs of the flow and their figures
+   ---------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something is listed below, with the commit of the
+flow that made it. Slacks are at the slow corner for setup and the fast corner
+for hold, in nanoseconds, with ideal clocks before the clock tree. Overflow is
+that of a trial global route on the placed database, counted in gcell edges.
+Area is the cell area of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - ``fit_tile``
+     - 0c5c43e
+     - Placement, scan check failed
+     - +0.553
+     - 0
+     - +0.050
+     - not run
+     - not routed
+     - 578,133
+   * - 002
+     - ``fit_tile``
+     - 0bada25
+     - Placement
+     - +0.611
+     - 0
+     - +0.050
+     - 55
+     - not routed
+     - 578,955
