@@ -46,3 +46,13 @@ Area is the cell area of the layout.
      - 55
      - not routed
      - 578,955
+   * - 003
+     - ``fit_tile``
+     - 5e66dd2
+     - Placement
+     - +0.599
+     - 0
+     - +0.050
+     - 45
+     - not routed
+     - 577,866
