@@ -55,10 +55,11 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # Levels
 # ----------------------------------------------------------------
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
-# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-check, PREFIX-equiv,
-# PREFIX-early, PREFIX-timing, PREFIX-views and PREFIX-image for DESIGN. The level gives DESIGN_RTL, DESIGN_RESETS,
-# DESIGN_CLOCKS, DESIGN_BLACKBOXES (hardened blocks inside it) and,
-# where it holds macros, DESIGN_MACRO_LEFS, _LIBS_SLOW and _LIBS_FAST.
+# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-views, PREFIX-check,
+# PREFIX-equiv, PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN.
+# The level gives DESIGN_RTL, DESIGN_RESETS, DESIGN_CLOCKS, DESIGN_BLACKBOXES
+# (hardened blocks inside it) and, where it holds macros, DESIGN_MACRO_LEFS
+# and DESIGN_MACRO_LIBS_SLOW, _TYP and _FAST.
 define level_flow
 $(2)_BUILD   ?= $$(BUILD)/$(2)
 $(2)_SDC     ?= constraints/$(2).sdc
@@ -79,7 +80,7 @@ $(1)-place:     $$($(2)_BUILD)/place.odb
 
 # Synthesis
 $$($(2)_BUILD)/synth.stamp: FORCE
-	$$(call stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) $$(SYNTH_SCRIPTS) $$($(2)_MACRO_LIBS_SLOW),$$(SYNTH) $$($(2)_RESETS))
+	$$(call stamp,$$@,$$($(2)_RTL) $$($(2)_SDC) $$(SYNTH_SCRIPTS) $$($(2)_MACRO_LIBS_SLOW),$$(SYNTH) $$($(2)_RESETS) $$($(2)_BLACKBOXES))
 
 $$($(2)_BUILD)/synth.v: $$($(2)_BUILD)/synth.stamp
 	@mkdir -p $$($(2)_BUILD)/logs $$($(2)_BUILD)/reports
@@ -123,7 +124,6 @@ $$($(2)_BUILD)/$(2).lef: $$($(2)_BUILD)/views.stamp
 	done
 
 # Checks of the last layout
-
 $(1)-check: $$($(2)_BUILD)/$$($(2)_LAST).odb
 	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(2)_BUILD)/logs/check_floorplan.log

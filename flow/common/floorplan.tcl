@@ -19,8 +19,7 @@ foreach layer $track_layers {
 source $level_dir/pins.tcl
 check_macros
 
-# Scan flops before the grid, since the grid's vias would otherwise have
-# to be mended around the larger cells
+# Flops become scan twins before any placement sees their size
 source $flow_dir/scan_swap.tcl
 
 report_design_area
