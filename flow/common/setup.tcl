@@ -68,7 +68,7 @@ proc read_constraints {} {
   if {$failed} {
     error "constraints: $message"
   }
-  set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $text]
+  set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
   if {[llength $unmatched]} {
     error "constraints match nothing: [join $unmatched {; }]"
   }
