@@ -22,7 +22,7 @@ set table_master   RM_IHPSG13_1P_64x64_c2_bm_bist
 set bottom_strip   100.0
 set tile_channel   40.0
 set tile_end       60.0
-set table_band     120.0
+set table_band     160.0
 set table_gap      40.0
 set store_band     100.0
 set store_channel  94.0
@@ -39,9 +39,11 @@ set signal_layers  Metal2-TopMetal1
 set clock_layers   Metal2-TopMetal1
 set top_layer      TopMetal1
 
+# The coefficient bus runs along the table strip to all four tiles, so the
+# top keeps more of Metal3 for it than the tile does.
 set layer_adjustments {
-  Metal2    0.65
-  Metal3    0.50
+  Metal2    0.50
+  Metal3    0.30
   Metal4    0.15
   Metal5    0.15
   TopMetal1 0.15
