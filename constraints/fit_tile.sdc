@@ -3,9 +3,8 @@
 # ---------------------------------------------------------------
 
 # One file serves every mode. MODE is func or shift as the sign-off
-# configuration sets it; the layout flow leaves it unset, which times the
-# functional clock with scan_en and test_mode free so that shift paths get
-# their hold repair too.
+# configuration sets it. The layout flow leaves it unset, which times the
+# functional clock with scan_en free.
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
@@ -43,15 +42,22 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------
-# Functional mode holds both test controls at 0 and shift mode at 1, so each
-# mode times only the paths that its scan multiplexers select.
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+# test_mode is static: functional and layout timing hold it at 0, shift
+# mode at 1
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
 }
+
+# Shift mode holds scan_en at 1 and functional mode at 0. The layout flow
+# leaves it free, so that shift paths get their hold repair.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 
 # ----------------------------------------------------------------
 # Drivers and loads
@@ -73,7 +79,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set request_inputs [get_ports {fit_* setting_* rst_n}]
-set test_inputs    [get_ports {scan_en test_mode scan_in*}]
+set test_inputs    [get_ports {test_mode scan_in*}]
 set result_outputs [get_ports {res_* refit_*}]
 set test_outputs   [get_ports scan_out*]
 
@@ -100,3 +106,13 @@ set_input_delay  {*}$outside -max $test_budget $test_inputs
 set_input_delay  {*}$outside -min 0.0          $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0.0          $test_outputs
+
+# The layout flow frees scan_en only for the hold of the shift paths, so its
+# own tree counts from the clock edge there
+if {$mode eq "flow"} {
+  set enable_budget 0.0
+} else {
+  set enable_budget $test_budget
+}
+set_input_delay  {*}$outside -max $enable_budget [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0            [get_ports scan_en]

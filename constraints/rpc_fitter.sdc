@@ -3,9 +3,8 @@
 # ---------------------------------------------------------------
 
 # One file serves every mode. MODE is func or shift as the sign-off
-# configuration sets it; the layout flow leaves it unset, which times the
-# functional clocks with scan_en and test_mode free so that shift paths get
-# their hold repair too.
+# configuration sets it. The layout flow leaves it unset, which times the
+# functional clocks with scan_en free.
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)]} {
@@ -74,15 +73,22 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # ----------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------
-# Functional mode holds both test controls at 0 and shift mode at 1, so each
-# mode times only the paths that its scan multiplexers select.
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+# test_mode is static: functional and layout timing hold it at 0, shift
+# mode at 1
+if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
 }
+
+# Shift mode holds scan_en at 1 and functional mode at 0. The layout flow
+# leaves it free, so that shift paths get their hold repair.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 
 # ----------------------------------------------------------------
 # Drivers and loads
@@ -130,7 +136,7 @@ for {set bit 0} {$bit < 24} {incr bit} {
     lappend compute_chains $bit
   }
 }
-set compute_inputs [get_ports [concat scan_en test_mode [lmap bit $compute_chains { string cat scan_in\[ $bit \] }]]]
+set compute_inputs [get_ports [concat test_mode [lmap bit $compute_chains { string cat scan_in\[ $bit \] }]]]
 set compute_scan   [get_ports [lmap bit $compute_chains { string cat scan_out\[ $bit \] }]]
 
 set_input_delay  {*}$compute -max $test_budget $compute_inputs
@@ -141,3 +147,13 @@ set_input_delay  {*}$control -max $test_budget [get_ports {scan_in[7]}]
 set_input_delay  {*}$control -min 0.0          [get_ports {scan_in[7]}]
 set_output_delay {*}$control -max $test_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$control -min 0.0          [get_ports {scan_out[7]}]
+
+# The layout flow frees scan_en only for the hold of the shift paths, so its
+# own tree counts from the clock edge there
+if {$mode eq "flow"} {
+  set enable_budget 0.0
+} else {
+  set enable_budget $test_budget
+}
+set_input_delay  {*}$compute -max $enable_budget [get_ports scan_en]
+set_input_delay  {*}$compute -min 0.0            [get_ports scan_en]
