@@ -209,6 +209,10 @@ ci-tile-equivalence: tile-equiv
 ci-floorplan-check: tile-check
 ci-early-tile: tile-early
 
-# The top is not placed in CI, so its early checks read the synthesized netlist
-ci-early-top: top-synth
+# The top is not placed in CI, so its early checks read the synthesized
+# netlist, with the placed tile's views so that paths through the tiles count.
+# The second make picks up the views written by the first.
+ci-early-top:
+	$(MAKE) tile-views
+	$(MAKE) top-synth
 	signoff run signoff/rpc_fitter.toml --early $(rpc_fitter_BUILD)/synth.v
