@@ -7,6 +7,7 @@ module coefficient_bus
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
+  input  logic                                  test_mode,
   input  logic                                  stall_strip,
   input  logic [TILES-1:0]                      stall_tile,
 
@@ -35,7 +36,8 @@ module coefficient_bus
   output logic [TILES-1:0][CONTEXT_BITS-1:0]    fit_word_context,
   output logic [TILES-1:0][WORD_BITS-1:0]       fit_word,
   output logic [TILES-1:0][CUT_BITS-1:0]        setting_cut,
-  output logic [TILES-1:0][RADII_BITS-1:0]      setting_radius
+  output logic [TILES-1:0][RADII_BITS-1:0]      setting_radius,
+  output logic [TILES-1:0]                      tile_rst_n
 );
 
   // Candidate and word fields travel as one slot
@@ -99,7 +101,8 @@ module coefficient_bus
     end
   end
 
-  // Macro outputs go straight into the capture register
+  // The macro output settles 5.4 ns after the clock at the slow corner,
+  // so it goes into the capture register with no logic in between.
   always_ff @(posedge gclk_strip) begin
     slot_read    <= slot_in;
     slot_capture <= slot_read;
@@ -112,6 +115,8 @@ module coefficient_bus
   // Distribution, one register copy beside each tile
   // ---------------------------------------------------------------
 
+  // Each copy is gated by the stall copy of its own tile, which is
+  // placed beside it.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic                    gclk_tile;
     logic                    cand_valid;
@@ -120,6 +125,7 @@ module coefficient_bus
     logic [WORD_BITS-1:0]    word;
     logic [CUT_BITS-1:0]     cut;
     logic [RADII_BITS-1:0]   radii;
+    logic                    reset_copy;
 
     clock_gate u_gate_tile (
       .clk         (clk),
@@ -137,6 +143,15 @@ module coefficient_bus
         word_valid <= strip_word_valid[tile];
       end
     end
+
+    // The tile's reset also leaves a register beside it. It follows the
+    // core reset one edge later, and test mode takes the core reset
+    // straight through as the synchronizers do.
+    always_ff @(posedge clk) begin
+      reset_copy <= rst_n;
+    end
+
+    assign tile_rst_n[tile] = test_mode ? rst_n : reset_copy;
 
     always_ff @(posedge gclk_tile) begin
       slot  <= slot_strip;

@@ -78,8 +78,8 @@ module coefficient_table
   // Macros
   // ---------------------------------------------------------------
 
-  // The enable is cut by the stall so that read data holds while the
-  // strip is frozen; the macro output acts as one pipeline register.
+  // The stall cuts the enable. Read data then holds while the strip is
+  // frozen, and the macro output acts as one pipeline register.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     sram_coef u_sram (
       .clk   (clk),

@@ -153,8 +153,8 @@ module output_merger
     end
   end
 
-  // Each entry has its own clock gate, in place of 2,048 load
-  // multiplexers. The gate folds in the stall.
+  // Each entry has its own clock gate in place of a load multiplexer
+  // on every bit. The gate also takes the stall.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_queue
     for (genvar slot = 0; slot < CONTEXTS; slot++) begin : g_entry
       logic                  gclk_entry;
@@ -180,7 +180,8 @@ module output_merger
   // ---------------------------------------------------------------
 
   // Never stalls. The valids are on the port reset so that trk_valid
-  // falls as soon as rst_n does.
+  // falls as soon as rst_n does. The spare entry loads on every pop,
+  // which keeps trk_ready off its 64 enables.
   logic                  output_load;
   logic [TRACK_BITS-1:0] spare_data;
 
@@ -204,7 +205,7 @@ module output_merger
     end else if (output_load && pop) begin
       trk_data <= head;
     end
-    if (pop && !output_load) begin
+    if (pop) begin
       spare_data <= head;
     end
   end

@@ -459,11 +459,13 @@ module rpc_fitter
   logic [TILES-1:0][WORD_BITS-1:0]     fit_word;
   logic [TILES-1:0][CUT_BITS-1:0]      setting_cut;
   logic [TILES-1:0][RADII_BITS-1:0]    setting_radius;
+  logic [TILES-1:0]                    tile_rst_n;
 
   coefficient_bus u_coefficient_bus (
     .clk               (clk),
     .rst_n             (rst_core_n),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .stall_strip       (stall_strip),
     .stall_tile        (stall_tile),
     .slot_cand_valid   (slot_cand_valid),
@@ -488,7 +490,8 @@ module rpc_fitter
     .fit_word_context  (fit_word_context),
     .fit_word          (fit_word),
     .setting_cut       (setting_cut),
-    .setting_radius    (setting_radius)
+    .setting_radius    (setting_radius),
+    .tile_rst_n        (tile_rst_n)
   );
 
   // ---------------------------------------------------------------
@@ -505,7 +508,7 @@ module rpc_fitter
 
   fit_tile u_tile0 (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (tile_rst_n[0]),
     .stall            (stall_tile[0]),
     .fit_cand_valid   (fit_cand_valid[0]),
     .fit_cand_hits    (fit_cand_hits[0]),
@@ -536,7 +539,7 @@ module rpc_fitter
 
   fit_tile u_tile1 (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (tile_rst_n[1]),
     .stall            (stall_tile[1]),
     .fit_cand_valid   (fit_cand_valid[1]),
     .fit_cand_hits    (fit_cand_hits[1]),
@@ -567,7 +570,7 @@ module rpc_fitter
 
   fit_tile u_tile2 (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (tile_rst_n[2]),
     .stall            (stall_tile[2]),
     .fit_cand_valid   (fit_cand_valid[2]),
     .fit_cand_hits    (fit_cand_hits[2]),
@@ -598,7 +601,7 @@ module rpc_fitter
 
   fit_tile u_tile3 (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (tile_rst_n[3]),
     .stall            (stall_tile[3]),
     .fit_cand_valid   (fit_cand_valid[3]),
     .fit_cand_hits    (fit_cand_hits[3]),
