@@ -13,6 +13,8 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------
 # First placement, scan chains and pins
 # ----------------------------------------------------------------
+# The chains are stitched on a rough placement and the pins follow their
+# cells, so that the timing-driven placement sees both.
 global_placement -skip_io -density $place_density
 source $flow_dir/scan_stitch.tcl
 source $level_dir/pins.tcl

@@ -95,7 +95,7 @@ proc serpentine {units band upward} {
     set across [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list [expr {$upward ? $row : -$row}] $across $unit]
   }
-  lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
 set chain_report {}
