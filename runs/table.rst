@@ -56,3 +56,13 @@ Area is the cell area of the layout.
      - 45
      - not routed
      - 577,866
+   * - 004
+     - ``fit_tile``
+     - b46a902
+     - Placement
+     - +1.142
+     - 0
+     - +0.047
+     - 0
+     - not routed
+     - 521,638
