@@ -19,9 +19,6 @@ clock with ``scan_en`` and ``test_mode`` free, which holds every path of the
 clock gates, 5% derates and the setup uncertainty of 0.219 ns, with ideal
 clocks.
 
-.. image:: fit_tile_place.png
-   :width: 480
-
 2. Figures
 ==========
 
