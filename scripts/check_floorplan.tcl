@@ -2,7 +2,9 @@
 # check_floorplan.tcl : placed layout against floorplan and scan targets
 # ---------------------------------------------------------------
 
-# Targets of each level from the specification and its plan
+# Targets of each level: utilization, top layer and chain count from the
+# specification, pin sides from its plan, and a ceiling on the placed
+# utilization that leaves room for the clock tree and hold repair
 set targets {
   fit_tile {
     utilization     0.60
