@@ -36,6 +36,9 @@ optimize_mirroring
 # ----------------------------------------------------------------
 global_connect
 check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 check_placement -verbose
 check_macros
 estimate_parasitics -placement
