@@ -157,7 +157,17 @@ judge macro_orientation [expr {![llength $turned]}] "$macros macros, [llength $t
 # ----------------------------------------------------------------
 # Scan loads of a net, looking through the buffers and inverters that repair
 # may have added; each load comes with the number of inversions before it.
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_loads {net} {
+  global repeater_cells inverter_cells
   set found {}
   set nets [list $net 0]
   while {[llength $nets]} {
@@ -170,10 +180,10 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list $inst $inversions]
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      } elseif {[matches_any $repeater_cells $master]} {
         set out [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
         if {[$out getNet] ne "NULL"} {
-          lappend nets [$out getNet] [expr {$inversions + [string match sg13g2_inv_* $master]}]
+          lappend nets [$out getNet] [expr {$inversions + [matches_any $inverter_cells $master]}]
         }
       }
     }
@@ -220,6 +230,7 @@ foreach inst [$block getInsts] {
 }
 
 set lengths {}
+set domain_lengths {}
 set faults {}
 set inverted 0
 foreach bterm [$block getBTerms] {
@@ -227,6 +238,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set bit [string trim [string range [$bterm getName] 7 end] {[]}]
+  if {$bit ni [concat {*}[dict values $scan_chains]]} {
+    continue
+  }
   set net [$bterm getNet]
   set length 0
   set clocks {}
@@ -274,6 +288,7 @@ foreach bterm [$block getBTerms] {
     lappend faults "chain $bit ends on the synchronizer stage [$last getName]"
   }
   lappend lengths $length
+  dict lappend domain_lengths [lindex [dict keys $clocks] 0] $length
 }
 
 set unchained [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]]
@@ -283,12 +298,12 @@ judge chain_count [expr {[llength $lengths] == $expected && $configured == $expe
   "[llength $lengths] chains in the layout, $configured in the settings, target $expected"
 judge chain_membership [expr {$unchained == 0 && ![llength $faults]}] \
   "[dict size $scan_flops] scan flops, $unchained on no chain, $inverted links inverted [lrange $faults 0 4]"
-if {[llength $lengths]} {
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-} else {
-  set spread 0
+# Chains of one clock domain differ by two flops at most
+set spread 0
+dict for {clock domain} $domain_lengths {
+  set spread [expr {max($spread, [tcl::mathfunc::max {*}$domain] - [tcl::mathfunc::min {*}$domain])}]
 }
-judge chain_lengths [expr {[llength $lengths] && $spread <= 2}] "lengths $lengths"
+judge chain_lengths [expr {[llength $lengths] && $spread <= 2}] "lengths by clock $domain_lengths"
 
 # ----------------------------------------------------------------
 # Routing layers

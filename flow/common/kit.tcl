@@ -36,6 +36,10 @@ set scan_twins {
 }
 
 set buffer_cell  sg13g2_buf_1
+
+# Cells that repair puts into nets: one input, one output, no logic
+set repeater_cells {sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*}
+set inverter_cells {sg13g2_inv_*}
 set tie_cells    {sg13g2_tielo sg13g2_tiehi}
 
 # ----------------------------------------------------------------
