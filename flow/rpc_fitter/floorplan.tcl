@@ -41,15 +41,15 @@ lassign [master_size $store_master] store_width store_height
 # Legs
 # ----------------------------------------------------------------
 # Bottom leg: the tile row with room at both ends, under it the bottom
-# strip, over it two table rows each with its band. Heights count from the
-# core's bottom edge, in whole rows.
+# strip, over it the band of the bus and the two table rows with the band
+# between them. Heights count from the core's bottom edge, in whole rows.
 set tile_step     [snap_down [expr {$tile_width + $tile_channel}] $site_width]
 set tile_row      [expr {[llength $tiles] * $tile_step - ($tile_step - $tile_width)}]
 set row_end       [snap_up $tile_end $site_width]
 set bottom_width  [expr {$tile_row + 2 * $row_end}]
 
 set tile_offset   [snap_up $bottom_strip $row_height]
-set lower_offset  [snap_up [expr {$tile_offset + $tile_height + $table_band}] $row_height]
+set lower_offset  [snap_up [expr {$tile_offset + $tile_height + $tile_band}] $row_height]
 set upper_offset  [snap_up [expr {$lower_offset + $table_height + $table_band}] $row_height]
 set bottom_height [snap_up [expr {$upper_offset + $table_height + $macro_halo}] $row_height]
 
@@ -126,9 +126,11 @@ foreach tile $tiles {
 # ----------------------------------------------------------------
 # Coefficient table
 # ----------------------------------------------------------------
-# Two rows of two above the tile row, centered on it, pins down toward the
-# tiles. Each row has a band of logic under its pins for the capture and
-# distribution registers.
+# Two rows of two above the tile row, centered on it, with their pins
+# facing each other across the band between the rows, where the capture
+# registers sit. The band over the tiles is then left to the bus and the
+# tiles' register stages, which overflowed global routing when the lower
+# row's pins faced the tiles.
 set table_center [expr {($core_left + $core_right) / 2}]
 set table_left   [snap_down [expr {$table_center - $table_gap / 2 - $table_width}] $site_width]
 set table_right  [snap_up   [expr {$table_center + $table_gap / 2}] $site_width]
@@ -136,9 +138,10 @@ set table_lower  [expr {$core_bottom + $lower_offset}]
 set table_upper  [expr {$core_bottom + $upper_offset}]
 
 foreach table $tables place [list \
-    [list $table_left  $table_lower] [list $table_right $table_lower] \
-    [list $table_left  $table_upper] [list $table_right $table_upper]] {
-  place_macro -macro_name $table -location $place -orientation R0 -exact
+    [list $table_left  $table_lower MX] [list $table_right $table_lower MX] \
+    [list $table_left  $table_upper R0] [list $table_right $table_upper R0]] {
+  lassign $place x y orientation
+  place_macro -macro_name $table -location [list $x $y] -orientation $orientation -exact
 }
 
 # ----------------------------------------------------------------
