@@ -18,14 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------
 # Metal1 rails, Metal4 and Metal5 straps, and TopMetal1 straps that are the
-# block's supply pins. Straps sit on routing tracks. Upright ones repeat at
-# 78.72 um, a whole number of Metal4 and TopMetal1 pitches, and flat ones at
-# 75.6 um, twenty rows. TopMetal1 straps are 12 um wide so that they alone
-# cover over a quarter of the core, the layer's least density.
+# block's supply pins. Straps sit on routing tracks, the upright ones at
+# whole numbers of both Metal4 and TopMetal1 pitches. Most of the drop lies
+# in the rails and their via stacks, so Metal4 repeats at 39.36 um, which
+# halved the worst drop at placement against 78.72. TopMetal1 straps are
+# 12 um wide so that they alone cover over a quarter of the core, the
+# layer's least density.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4    -width 2.0  -pitch 78.72 -offset 9.6   -snap_to_grid
+add_pdn_stripe -grid core -layer Metal4    -width 2.0  -pitch 39.36 -offset 9.6   -snap_to_grid
 add_pdn_stripe -grid core -layer Metal5    -width 2.0  -pitch 75.6  -offset 9.45  -snap_to_grid
 add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 78.72 -offset 19.68 -snap_to_grid
 
