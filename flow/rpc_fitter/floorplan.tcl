@@ -30,6 +30,7 @@ proc master_size {master_name} {
                [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# Macros by master
 set tiles  [instances_of $tile_master]
 set tables [instances_of $table_master]
 set stores [instances_of $store_master]
@@ -60,7 +61,8 @@ set bottom_height [snap_up [expr {$upper_offset + $table_height + $macro_halo}] 
 # more band above them.
 set left_minimum  [snap_up [expr {2 * $store_width + $store_channel}] $site_width]
 set store_stack   [expr {3 * ($store_band + $store_height) + $store_band}]
-set left_area     [expr {[cell_area_with_scan] / $utilization - $bottom_width * $bottom_height}]
+set instance_area [cell_area_with_scan]
+set left_area     [expr {$instance_area / $utilization - $bottom_width * $bottom_height}]
 set left_height   [expr {min($left_area / $left_minimum, $bottom_width - $bottom_height)}]
 set left_height   [snap_up [expr {max($left_height, $store_stack)}] $row_height]
 set left_width    [snap_up [expr {max($left_area / $left_height, $left_minimum)}] $site_width]
@@ -186,4 +188,4 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # counts is given here on the L, flops at their scan size.
 set core_l_area [expr {$bottom_width * $bottom_height + $left_width * $left_height}]
 puts [format "floorplan: core on the L %.0f um2, instances %.0f um2, utilization %.1f%%" \
-  $core_l_area [cell_area_with_scan] [expr {100.0 * [cell_area_with_scan] / $core_l_area}]]
+  $core_l_area $instance_area [expr {100.0 * $instance_area / $core_l_area}]]
