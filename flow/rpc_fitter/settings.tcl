@@ -8,8 +8,8 @@
 # The die is an L, with the notch at the upper right for the TDC block. Its
 # bottom leg holds the bottom strip, the tile row and the table strip, and
 # its left leg the cluster stores and the front end. The floorplan derives
-# the legs from the macros and these figures, and makes the left leg tall
-# enough for the planned utilization.
+# the legs from the macros and these figures, and sizes the left leg for
+# the planned utilization.
 set utilization    0.52
 set core_margin    20.0
 
