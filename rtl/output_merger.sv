@@ -199,12 +199,17 @@ module output_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load && spare_valid) begin
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      trk_data <= '0;
+    end else if (output_load && spare_valid) begin
       trk_data <= spare_data;
     end else if (output_load && pop) begin
       trk_data <= head;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (pop) begin
       spare_data <= head;
     end
