@@ -16,9 +16,6 @@ them flops, 427,061 um2. The layout flow now holds ``test_mode`` at 0 and
 times ``scan_en`` from the clock edge (commit 0cf30bc), and orders each scan
 chain by bands of rows first.
 
-.. image:: fit_tile_place.png
-   :width: 480
-
 2. Cause and fix
 ================
 

@@ -66,3 +66,13 @@ Area is the cell area of the layout.
      - 0
      - not routed
      - 521,638
+   * - 005
+     - ``fit_tile``
+     - acf97fb
+     - Placement
+     - +1.043
+     - 0
+     - +0.032
+     - 0
+     - not routed
+     - 523,244
