@@ -60,8 +60,9 @@ The table gives the figures of synthesis and placement.
 A trial global route found no overflow and 2.12 m of wire. The grid's own
 analysis gave a static drop of 0.29% on each supply at 40 mW, an estimate with
 an input activity of 0.1 and no clock tree. The placed netlist is equal to the
-RTL, the floorplan check passes all ten checks, and sign-off's early checks
-pass with the port budgets of section 4 added to the configuration.
+RTL and the floorplan check passes all ten checks. Sign-off's early checks,
+run with a provisional design file since the tile has none yet, pass with the
+port budgets of section 4 added to the configuration.
 
 3. Worst paths
 ==============
