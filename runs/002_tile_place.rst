@@ -55,7 +55,7 @@ The table gives the figures of each stage.
      -
      - 4 x 1,270 flops
 
-The placed netlist is equal to the RTL (eqcheck, ``scan_en`` held at 0), and
+The placed netlist is equal to the RTL (with ``scan_en`` held at 0), and
 the floorplan check passes all ten of its checks. The ``func`` and ``shift``
 constraints give +0.611 ns and +26.813 ns of setup slack on the same database.
 A trial global route overflowed on 55 gcell edges, all with free tracks, with
