@@ -7,7 +7,7 @@ package fitter_pkg;
   localparam int LAYERS        = 6;
   localparam int SEED_LAYER    = 2;
   localparam int TILES         = 4;
-  localparam int LANES         = 6;
+  localparam int LANES         = 3;
   localparam int CONTEXTS      = 8;
   localparam int CONTEXT_BITS  = 3;
 
