@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------
-   004_lane_count.rst : choice of the tile's lane count
+   006_lane_count.rst : choice of the tile's lane count
    ---------------------------------------------------------------
 
 ============================
-Run 004: Tile Lane Count
+Run 006: Tile Lane Count
 ============================
 
 1. Run
