@@ -23,6 +23,40 @@ vars = { MODE = "shift" }
 
 # Tile ports, timed against the top's registers beside them
 [[timing.port]]
+name      = ["fit_*", "setting_*", "rst_n"]
+input_ns  = [0.0, 1.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["stall"]
+input_ns  = [0.0, 0.8]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["res_*", "refit_*"]
+output_ns = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
 name      = ["*"]
 driver    = "sg13g2_buf_4"
 load_ff   = 10

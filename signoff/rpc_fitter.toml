@@ -35,6 +35,39 @@ gds  = "build/fit_tile/final.gds"
 lib  = { slow = "build/fit_tile/fit_tile_slow.lib", typical = "build/fit_tile/fit_tile_typ.lib", fast = "build/fit_tile/fit_tile_fast.lib" }
 report = "build/signoff/fit_tile/report.json"
 
+# Port budgets in the mode that the locked limits leave open
+[[timing.port]]
+name      = ["hit*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.55]
+output_ns = [0.0, 2.55]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["trk_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # Scan added in the layout
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
