@@ -460,9 +460,11 @@ synchronizers of both domains and the request handshake see the reset before
 it ends. Both clocks must run during a reset.
 
 Inside the ``clk`` domain, ``hitN_ready`` and ``trk_valid`` clear as soon as
-``rst_n`` falls. The rest of the domain enters reset two ``clk`` edges later,
-at a clock edge, so that an SRAM never sees its inputs change between edges.
-Both leave reset two ``clk`` edges after ``rst_n`` rises.
+``rst_n`` falls. The rest of the top enters reset two ``clk`` edges later, at a
+clock edge, so that an SRAM never sees its inputs change between edges, and
+the tiles one edge after that. The port logic leaves reset two ``clk`` edges
+after ``rst_n`` rises, the rest of the top four and the tiles five. ``RUN`` is
+0 after the reset, so no hit is accepted until it is set.
 
 8. Partition ``fit_tile``
 =========================

@@ -294,7 +294,11 @@ Wrappers hide the kit cells: ``sram_cluster``, ``sram_coef``, ``clock_gate``
        output skid buffer
    * - ``rst_core_n``
      - ``synchronizer`` of ``rst_port_n`` on ``clk``, bypassed in test mode
-     - Every other ``clk`` register, and the tiles' ``rst_n``
+     - Every other ``clk`` register of the top
+   * - tile reset copies
+     - one register of ``rst_core_n`` beside each tile, bypassed in test mode
+     - The tiles' ``rst_n``, so that each tile's reset tree starts at its
+       own pin
    * - ``cfg_rst_sync_n``
      - ``reset_synchronizer`` of ``cfg_rst_n`` on ``cfg_clk``
      - ``register_port``
@@ -336,5 +340,280 @@ Settings come from ``register_file`` as registered signals: ``run``,
 10. Throughput and latency
 ==========================
 
-*(Budgets are derived here once the pipeline depths are known; the figures of
-the sustained and latency runs are recorded in runs/.)*
+10.1 Throughput
+---------------
+
+A tile with ``LANES`` lanes spends 24/``LANES`` cycles on a first pass and
+18/``LANES`` on a refit. With one candidate in four refitted, the array of four
+tiles gives
+
+.. code-block:: text
+
+   capacity = 4 / (0.75 x 24/LANES + 0.25 x (24 + 18)/LANES)
+
+which is 0.84 candidates a cycle with six lanes and 0.42 with three. This build
+has three lanes (runs/006_lane_count.rst), so its goal is 400 candidates per
+1,000 cycles, the specification's 800 scaled by ``LANES``/6.
+
+The windows feed seeds at n/(h+1) a cycle, for n seeds and h hits on the
+busiest layer, so the sustained run uses single-strip clusters, equal on all
+layers. A candidate holds a context and a credit from dispatch until its result
+leaves the merger. With the depths of 10.2 that is about 22 cycles without a
+refit and 39 with one, 26 on average, which at 0.105 candidates a cycle per tile
+keeps about three of the eight contexts busy.
+
+10.2 Latency
+------------
+
+The latency limit is 56 cycles from the transfer of the last hit of a window
+(its last end marker) to its track word, with no other traffic and the
+candidate refitted. The table gives the depths of this build at three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Hit input, conditioner, clusterer and builder, to the first candidate
+     - 16
+   * - Dispatch, table read, capture, strip and tile register stages
+     - 6
+   * - First pass, residuals and refit decision, to ``refit_valid``
+     - 12
+   * - Refit request to the refit word in the tile's input register
+     - 9
+   * - Refit pass, rounding and saturation, to ``res_valid``
+     - 10
+   * - Merger capture, queue and output skid buffer, to ``trk_valid``
+     - 3
+   * - Total
+     - 56
+
+The latency run measures 56 cycles (runs/006_lane_count.rst), so the chain has
+no cycle to spare at three lanes. With six lanes the fit stages are three
+cycles shorter each and the run measures 50.
+
+11. Floorplan and power grid
+============================
+
+11.1 Outline
+------------
+
+The die is an L with the notch at the upper right, where the TDC block abuts.
+It is a polygon in the layout database, so rows, supply straps, routes and pins
+end at its edges, and no shape of the design lies in the notch. The core keeps
+at least 20 um from every die edge, notch edges included. Core edges lie on
+the site grid (0.48 um across, 3.78 um up) and die edges on a 3.36 um grid,
+where both track pitches meet.
+
+The floorplan derives the outline from the macros and the synthesized cell
+area. The bottom leg is as wide as the tile row with 60 um at each end, and as
+high as the bottom strip, the tile row, the band over it and the two table rows
+with the band between them. The left leg brings the core to the planned
+utilization of 52%, counted as every instance (flops at their scan size, SRAMs
+and tile outlines) over the area of the L. It is as narrow as two store columns
+with a 94 um channel allow, and widens once a narrower leg would make the die
+taller than wide.
+
+The figures below were measured on the first synthesized top (69,200 cells,
+six-lane tiles) with the tile's abstract of 899.52 x 956.34 um. They are
+derived again by the same rule at each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die bounding box
+     - 3880.80 x 3884.16 um
+   * - Notch
+     - 1700.16 x 2224.32 um
+   * - Core area of the L
+     - 10.96 mm2
+   * - Instance area
+     - 5.70 mm2
+   * - Utilization on the L
+     - 52.0%
+
+11.2 Regions
+------------
+
+The regions follow the data flow, as the table below gives. The placer is free
+within the rows, so the table names where each unit is pulled, not a fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Height
+     - Contents
+   * - Bottom strip
+     - 100 um
+     - Output merger, track and clock pins, stall copies by the tiles' stall
+       pins
+   * - Tile row
+     - tile height
+     - ``u_tile0`` to ``u_tile3`` left to right, plain channels of 39.84 um
+   * - Band over the tiles
+     - 240 um
+     - Coefficient bus along the strip, each tile's register stage
+   * - Table rows
+     - 2 x 64.36 um and a 160 um band
+     - Coefficient SRAMs, their capture registers, dispatcher
+   * - Left leg
+     - rest of the L
+     - Cluster stores, conditioners, clusterers, candidate builder, register
+       port and file
+
+11.3 Macros
+-----------
+
+Macros are found by master name and placed in the order of their instance
+names. Rows are removed under every macro and 20 um around it, which also keeps
+the channels between tiles free of cells. The four coefficient SRAMs stand in
+two rows of two, centered on the tile row. The lower row is mirrored, so that
+the pins of both rows face the band between them and the band over the tiles is
+left to the bus. With the lower row's pins facing the tiles, as first planned,
+global routing overflowed in that band on 2.7% of the die; with the rows facing
+each other, on 0.3%. The cluster stores stand in two columns of three, low in
+the left leg. Layers 0 to 2 take the column along the notch and layers 3 to 5
+the column at the left edge, pins down onto a 100 um band under each row.
+
+11.4 Pins
+---------
+
+Every pin is placed on a track, six tracks from its neighbour and 1 um deep, on
+the edges below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - Upright notch edge
+     - ``hit0`` to ``hit2``, each beside the band under its own store
+     - Metal3
+   * - Flat notch edge
+     - ``hit3`` to ``hit5``, from 40 um beside the inner corner outward
+     - Metal2
+   * - Bottom
+     - ``clk``, ``cfg_clk`` and ``rst_n`` in the middle, ``trk_`` on both
+       sides
+     - Metal2
+   * - Left
+     - ``cfg_rst_n`` and ``reg_`` above the stores, test pins beside tile 0
+     - Metal3
+
+The tile has ``fit_*``, ``refit_*`` and ``setting_*`` on its top edge, facing
+the table, and every other pin on its bottom edge.
+
+11.5 Power grid
+---------------
+
+The top's grid has the layers below. The TopMetal1 straps are the top's supply
+pins and drop onto the tiles' Metal5 pins. Metal5 stripes cross the SRAMs'
+supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, upright on Metal4). Nothing
+is drawn on TopMetal2. The tile's grid is Metal1 rails, Metal4 straps of 1.0 um
+every 25.2 um and Metal5 straps of 2.2 um every 50.4 um, which are its supply
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of one net (um)
+     - Role
+   * - Metal1
+     - 0.44
+     - every row
+     - Rails
+   * - Metal4
+     - 2.0
+     - 39.36
+     - Straps
+   * - Metal5
+     - 2.0
+     - 75.6
+     - Straps
+   * - TopMetal1
+     - 12.0
+     - 78.72
+     - Straps and supply pins, 30% of the core
+   * - Metal5 over each SRAM
+     - 2.0
+     - 9.0
+     - Macro grid
+
+11.6 Static IR drop
+-------------------
+
+The 3% limit per rail is shared out as 1.2% in the tile and 1.8% at the top,
+since the drops add. The top's share is 19.4 mV of 1.08 V. At a current density
+of 110 mA/mm2 (a tile of 100 mW on 0.86 mm2), the path from a TopMetal1 strap
+to a cell adds the drops below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+   * - Metal1 rail between Metal4 straps
+     - 0.05
+   * - Via stack from Metal1 to Metal4
+     - 0.45
+   * - Metal4 between Metal5 straps
+     - 0.15
+   * - Via from Metal4 to Metal5
+     - 0.37
+   * - Metal5 between TopMetal1 straps
+     - 0.30
+   * - Via from Metal5 to TopMetal1
+     - 0.09
+   * - Total
+     - 1.4
+
+A TopMetal1 strap adds 1.7e-9 x s^2 V between feed points s um apart, so the
+chip grid must feed every strap at least every 3.2 mm. Static analysis of the
+placed top at 524 mW, with the tiles estimated at 100 mW each and 15% input
+activity, gave a worst drop of 0.89% on VDD and 0.97% on VSS, both at clock
+gates not yet buffered by the clock tree. These figures are estimates until
+the power of the sign-off workload is known.
+
+12. Clocks and modes
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk``
+     - 7.30 ns
+     - 0.219 ns
+     - 0.05 ns
+     - Compute pipeline, SRAMs, tiles
+   * - ``cfg_clk``
+     - 25.0 ns
+     - 0.75 ns
+     - 0.05 ns
+     - Register port, asynchronous to ``clk``
+   * - both, in ``shift``
+     - 40.0 ns
+     - 1.2 ns
+     - 0.05 ns
+     - Scan shift
+
+Setup and hold are timed at slow_1p08V_125C and fast_1p32V_m40C (SRAM views
+fast_1p32V_m55C) with 5% early and late derates on cells and nets. In ``func``
+mode ``scan_en`` and ``test_mode`` are 0; in ``shift`` both are 1. The only
+paths between ``clk`` and ``cfg_clk`` are the register port's handshake
+(through two-stage synchronizers, with request data held stable) and the
+synchronized view of the ``clk`` domain's reset; they are bounded by a maximum
+delay of one ``clk`` period and have no hold check. Scan chains stay within one
+clock domain: eight at the top (chain 7 on ``cfg_clk``) and four in each tile,
+passed to the top's ports.
