@@ -105,7 +105,7 @@ $$($(2)_BUILD)/pdn.odb: $$($(2)_BUILD)/pdn.stamp
 # Placement
 $$($(2)_BUILD)/place.stamp: $$($(2)_BUILD)/pdn.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/pdn.def $$($(2)_COMMON) flow/common/place.tcl \
-	  flow/common/scan_stitch.tcl $$($(2)_LEVEL)/pins.tcl,$$(PNR))
+	  flow/common/scan_stitch.tcl $$($(2)_LEVEL)/pins.tcl $$(wildcard $$($(2)_LEVEL)/post_place.tcl),$$(PNR))
 
 $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/place.tcl 2>&1 | tee $$($(2)_BUILD)/logs/place.log

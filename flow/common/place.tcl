@@ -31,6 +31,11 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 
+# Repair of the level's own, where it has one
+if {[file exists $level_dir/post_place.tcl]} {
+  source $level_dir/post_place.tcl
+}
+
 # ----------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------

@@ -58,6 +58,9 @@ set layer_adjustments {
 # ----------------------------------------------------------------
 set place_density  0.68
 
+# Hold slack kept beyond the uncertainty at placement, for the SRAM inputs
+set place_hold_margin 0.10
+
 # ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
