@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------
+# gate_tests.mk : state recovery, reset and scan checks in poppy
+# ---------------------------------------------------------------
+
+GATE_BUILD   ?= $(BUILD)/gate_tests
+GATE_THREADS ?= 4
+GATE_SIM      = poppy sim -nospecify --threads $(GATE_THREADS) --build-threads $(GATE_THREADS)
+
+CELL_MODEL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODEL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS     = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+SRAM_MODELS     = $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# ----------------------------------------------------------------
+# Netlists under test
+# ----------------------------------------------------------------
+# Synthesized netlists for the state checks and placed, stitched ones for
+# the scan shift. Give the final netlists and chain reports here once the
+# layout has them. The top reads the tile's netlist for u_tile0 to u_tile3.
+GATE_TILE_SYNTH  ?= $(fit_tile_BUILD)/synth.v
+GATE_TOP_SYNTH   ?= $(rpc_fitter_BUILD)/synth.v
+GATE_TILE_SCAN   ?= $(fit_tile_BUILD)/place.v
+GATE_TOP_SCAN    ?= $(rpc_fitter_BUILD)/place.v
+GATE_TILE_CHAINS ?= $(fit_tile_BUILD)/scan_chains.txt
+GATE_TOP_CHAINS  ?= $(rpc_fitter_BUILD)/scan_chains.txt
+
+# A run passes on exit 0 with its PASS line; anything else fails
+gate_run = mkdir -p $(dir $(2)) && \
+  { $(GATE_SIM) $(1) > $(2) 2>&1 || { grep -m 20 '^$(3): FAIL' $(2); tail -n 5 $(2); false; }; } && \
+  grep -E '^$(3): PASS' $(2)
+
+.PHONY: gate-fsm gate-fsm-tile gate-fsm-top
+.PHONY: gate-xreset gate-xreset-tile gate-xreset-top
+.PHONY: gate-scan gate-scan-tile gate-scan-top gate-faults
+
+gate-fsm: gate-fsm-tile gate-fsm-top
+gate-xreset: gate-xreset-tile gate-xreset-top
+gate-scan: gate-scan-tile gate-scan-top
+
+# ----------------------------------------------------------------
+# Unused state codes on the synthesized netlists
+# ----------------------------------------------------------------
+gate-fsm-tile: $(GATE_TILE_SYNTH)
+	mkdir -p $(GATE_BUILD)/fsm_tile
+	tclsh scripts/state_flops.tcl $(GATE_TILE_SYNTH) tests/gate/fit_tile_states.txt \
+	  $(GATE_BUILD)/fsm_tile/states.svh
+	$(call gate_run,+incdir+$(GATE_BUILD)/fsm_tile +incdir+tests/gate $(CELL_MODELS) \
+	  $(GATE_TILE_SYNTH) tests/gate/fsm_tile_tb.sv --top fsm_tile_tb,$(GATE_BUILD)/fsm_tile/sim.log,fsm)
+
+gate-fsm-top: $(GATE_TOP_SYNTH) $(GATE_TILE_SYNTH)
+	mkdir -p $(GATE_BUILD)/fsm_top
+	tclsh scripts/state_flops.tcl $(GATE_TOP_SYNTH) tests/gate/rpc_fitter_states.txt \
+	  $(GATE_BUILD)/fsm_top/states.svh
+	$(call gate_run,+incdir+$(GATE_BUILD)/fsm_top +incdir+tests/gate $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(GATE_TILE_SYNTH) $(GATE_TOP_SYNTH) tests/gate/fsm_top_tb.sv --top fsm_top_tb,$(GATE_BUILD)/fsm_top/sim.log,fsm)
+
+# ----------------------------------------------------------------
+# Four-state reset of the RTL
+# ----------------------------------------------------------------
+GATE_TILE_RTL ?= $(fit_tile_RTL)
+GATE_TOP_RTL  ?= $(rpc_fitter_RTL)
+
+gate-xreset-tile:
+	$(call gate_run,$(CELL_MODELS) $(GATE_TILE_RTL) tests/gate/xreset_tile_tb.sv \
+	  --top xreset_tile_tb,$(GATE_BUILD)/xreset_tile/sim.log,xreset)
+
+gate-xreset-top:
+	$(call gate_run,$(CELL_MODELS) $(SRAM_MODELS) $(GATE_TOP_RTL) tests/gate/xreset_top_tb.sv \
+	  --top xreset_top_tb,$(GATE_BUILD)/xreset_top/sim.log,xreset)
+
+# ----------------------------------------------------------------
+# Scan shift on the stitched netlists
+# ----------------------------------------------------------------
+# Chain lengths come from the stitch reports. Top chains 8 + 4t + k run
+# through chain k of tile t.
+tile_chain_args = $(shell awk 'NR > 1 { printf "+chain%d=%d ", $$1, $$3 }' $(GATE_TILE_CHAINS))
+top_chain_args  = $(shell awk 'NR > 1 && FNR == NR { printf "+chain%d=%d ", $$1, $$3 } \
+                    NR > 1 && FNR > 1 && FNR != NR { for (t = 0; t < 4; t++) printf "+chain%d=%d ", 8 + 4 * t + $$1, $$3 }' \
+                    $(GATE_TOP_CHAINS) $(GATE_TILE_CHAINS))
+
+gate-scan-tile: $(GATE_TILE_SCAN) $(GATE_TILE_CHAINS)
+	$(call gate_run,$(CELL_MODELS) $(GATE_TILE_SCAN) tests/gate/scan_flush.sv tests/gate/scan_tile_tb.sv \
+	  --top scan_tile_tb $(tile_chain_args),$(GATE_BUILD)/scan_tile/sim.log,scan)
+
+gate-scan-top: $(GATE_TOP_SCAN) $(GATE_TOP_CHAINS) $(GATE_TILE_SCAN) $(GATE_TILE_CHAINS)
+	$(call gate_run,$(CELL_MODELS) $(SRAM_MODELS) $(GATE_TILE_SCAN) $(GATE_TOP_SCAN) \
+	  tests/gate/scan_flush.sv tests/gate/scan_top_tb.sv --top scan_top_tb $(top_chain_args),$(GATE_BUILD)/scan_top/sim.log,scan)
+
+# ----------------------------------------------------------------
+# Deliberate faults
+# ----------------------------------------------------------------
+# Each check runs once on a broken input from tests/cases and must fail
+# with its own FAIL lines. The state fault is synthesized as the tile is.
+FAULT_BUILD = $(GATE_BUILD)/faults
+fault_rtl   = rm -rf $(FAULT_BUILD)/$(1) && mkdir -p $(FAULT_BUILD)/$(1) && cp -r rtl $(FAULT_BUILD)/$(1)/ && \
+              patch -s -d $(FAULT_BUILD)/$(1) -p1 < tests/cases/$(2)
+must_fail   = if $(MAKE) -s $(1) > $(FAULT_BUILD)/$(2).log 2>&1; then \
+                echo "$(2): the check passed on a deliberate fault"; false; \
+              elif grep -q '^$(3): FAIL' $(FAULT_BUILD)/$(2).log; then \
+                echo "$(2): failed as it must"; grep -m 3 '^$(3): FAIL' $(FAULT_BUILD)/$(2).log; \
+              else \
+                echo "$(2): the check did not run"; tail -n 20 $(FAULT_BUILD)/$(2).log; false; \
+              fi
+
+gate-faults:
+	$(call fault_rtl,fsm,fsm_hold_unused_state.patch)
+	$(MAKE) -s tile-synth BUILD=$(FAULT_BUILD)/fsm/build fit_tile_BUILD=$(FAULT_BUILD)/fsm/build/fit_tile \
+	  THREADS=$(GATE_THREADS) \
+	  fit_tile_RTL="$(addprefix $(FAULT_BUILD)/fsm/,$(fit_tile_RTL))" > $(FAULT_BUILD)/fsm_synth.log 2>&1
+	$(call must_fail,gate-fsm-tile GATE_TILE_SYNTH=$(FAULT_BUILD)/fsm/build/fit_tile/synth.v \
+	  GATE_BUILD=$(FAULT_BUILD)/fsm/run,fsm_tile,fsm)
+	$(call fault_rtl,xreset_tile,xreset_no_res_valid_reset.patch)
+	$(call must_fail,gate-xreset-tile GATE_TILE_RTL="$(addprefix $(FAULT_BUILD)/xreset_tile/,$(fit_tile_RTL))" \
+	  GATE_BUILD=$(FAULT_BUILD)/xreset_tile/run,xreset_tile,xreset)
+	$(call fault_rtl,xreset_top,xreset_no_trk_valid_reset.patch)
+	$(call must_fail,gate-xreset-top GATE_TOP_RTL="$(addprefix $(FAULT_BUILD)/xreset_top/,$(rpc_fitter_RTL))" \
+	  GATE_BUILD=$(FAULT_BUILD)/xreset_top/run,xreset_top,xreset)
+	mkdir -p $(FAULT_BUILD)/scan
+	perl -p tests/cases/scan_link_cut.pl $(GATE_TILE_SCAN) > $(FAULT_BUILD)/scan/place.v
+	$(call must_fail,gate-scan-tile GATE_TILE_SCAN=$(FAULT_BUILD)/scan/place.v \
+	  GATE_BUILD=$(FAULT_BUILD)/scan/run,scan_tile,scan)
