@@ -216,3 +216,5 @@ ci-early-top:
 	$(MAKE) tile-views
 	$(MAKE) top-synth
 	signoff run signoff/rpc_fitter.toml --early $(rpc_fitter_BUILD)/synth.v
+
+include tools/gate_tests.mk
