@@ -3,16 +3,33 @@
 # ---------------------------------------------------------------
 
 # Targets of each level: utilization, top layer and chain count from the
-# specification, pin sides from its plan, and a ceiling on the placed
-# utilization that leaves room for the clock tree and hold repair
+# specification, pin sides, macro orientations and chain clocks from its
+# plan, and a ceiling on the placed utilization that leaves room for the
+# clock tree and hold repair. Pin sides name the die's edges, the two edges
+# of a notch included, and the first pattern that matches a pin decides.
 set targets {
   fit_tile {
     utilization     0.60
     placed_max      0.70
     top_layer       Metal5
     chains          4
+    chain_clocks    {clk {0 1 2 3}}
     pin_sides       {top {fit_* refit_* setting_*} bottom *}
     macro_orients   {}
+  }
+  rpc_fitter {
+    utilization     0.52
+    placed_max      0.62
+    top_layer       TopMetal1
+    chains          8
+    chain_clocks    {clk {0 1 2 3 4 5 6} cfg_clk {7}}
+    pin_sides       {
+      notch_upright {hit0_* hit1_* hit2_*}
+      notch_flat    {hit3_* hit4_* hit5_*}
+      bottom        {clk cfg_clk rst_n trk_*}
+      left          {cfg_rst_n reg_* scan_* test_mode}
+    }
+    macro_orients   {u_coefficient_table.g_macro?[01]?.* MX * R0}
   }
 }
 
@@ -44,6 +61,62 @@ set die    [$block getDieArea]
 set passed 0
 set failed 0
 
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+# Corners of the die polygon, in database units
+set outline {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend outline [list [$point getX] [$point getY]]
+}
+if {[lindex $outline 0] eq [lindex $outline end]} {
+  set outline [lrange $outline 0 end-1]
+}
+
+# A notch is the corner of the bounding box that the polygon leaves out.
+# Its inner corner is the one vertex off every edge of the box. The core's
+# notch lies inside by the margins of the two outer edges that it cuts.
+set notch {}
+set core_notch {}
+set corners [list [list [$die xMin] [$die yMin]] [list [$die xMax] [$die yMin]] \
+                  [list [$die xMax] [$die yMax]] [list [$die xMin] [$die yMax]]]
+foreach corner $corners {
+  if {$corner in $outline} {
+    continue
+  }
+  lassign $corner corner_x corner_y
+  foreach vertex $outline {
+    lassign $vertex x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      set notch [list [expr {min($x, $corner_x)}] [expr {min($y, $corner_y)}] \
+                      [expr {max($x, $corner_x)}] [expr {max($y, $corner_y)}]]
+      if {$corner_x == [$die xMax]} {
+        set inner_x [expr {$x - ([$die xMax] - [$core xMax])}]
+        set outer_x [$core xMax]
+      } else {
+        set inner_x [expr {$x + ([$core xMin] - [$die xMin])}]
+        set outer_x [$core xMin]
+      }
+      if {$corner_y == [$die yMax]} {
+        set inner_y [expr {$y - ([$die yMax] - [$core yMax])}]
+        set outer_y [$core yMax]
+      } else {
+        set inner_y [expr {$y + ([$core yMin] - [$die yMin])}]
+        set outer_y [$core yMin]
+      }
+      set core_notch [list [expr {min($inner_x, $outer_x)}] [expr {min($inner_y, $outer_y)}] \
+                           [expr {max($inner_x, $outer_x)}] [expr {max($inner_y, $outer_y)}]]
+    }
+  }
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  expr {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0}
+}
+
 proc judge {name ok detail} {
   global passed failed
   if {$ok} {
@@ -73,16 +146,23 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
+if {[llength $core_notch]} {
+  lassign $core_notch x0 y0 x1 y1
+  set core_area [expr {$core_area - ($x1 - $x0) * ($y1 - $y0) / $units / $units}]
+}
 set placed [expr {$cell_area / $core_area}]
 
 judge settings_utilization [expr {abs($utilization - [dict get $target utilization]) < 0.005}] \
   "settings $utilization, target [dict get $target utilization]"
 judge placed_utilization [expr {$placed <= [dict get $target placed_max]}] \
-  [format "%.3f of the core, at most %.2f" $placed [dict get $target placed_max]]
+  [format "%.3f of the core (%.0f um2), at most %.2f" $placed $core_area [dict get $target placed_max]]
 
 # ----------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------
+# Boxes of the level's settings keep cells out. A notch keeps out every
+# shape on every layer: cells, pins, supply and signal wires.
+# The halo of a macro (macro_halo in the settings) keeps out other cells.
 set intruders {}
 foreach box $keepouts {
   lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
@@ -93,20 +173,145 @@ foreach box $keepouts {
     }
   }
 }
-judge keepouts [expr {![llength $outside] && ![llength $intruders]}] \
-  "[llength $outside] cells outside the core, [llength $intruders] in [llength $keepouts] keep-outs"
+
+set in_notch {}
+if {[llength $notch]} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[overlaps $notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend in_notch "cell [$inst getName]"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[overlaps $notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          lappend in_notch "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[overlaps $notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          lappend in_notch "supply [$net getName] on [[$box getTechLayer] getName]"
+          break
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path  [odb::dbWirePath]
+      set item  [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+          set shape [$item cget -shape]
+          if {[overlaps $notch [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            lappend in_notch "net [$net getName]"
+            break
+          }
+        }
+      }
+    }
+  }
+
+  # The database closes a notch with an obstruction on each layer and a
+  # placement blockage; every routing layer must have its own.
+  set closed {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $notch} {
+      lappend closed [[$box getTechLayer] getName]
+    }
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $closed} {
+      lappend in_notch "no obstruction on [$layer getName]"
+    }
+  }
+  set placement_closed 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $notch} {
+      set placement_closed 1
+    }
+  }
+  if {!$placement_closed} {
+    lappend in_notch "no placement blockage"
+  }
+}
+
+set in_halo {}
+if {[info exists macro_halo]} {
+  set halo [expr {round($macro_halo * $units)}]
+  set halos {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $halos {
+      if {[overlaps $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend in_halo [$inst getName]
+        break
+      }
+    }
+  }
+}
+
+if {[llength $notch]} {
+  set notch_text [format "%d faults in the %.2f x %.2f um notch" [llength $in_notch] \
+    [expr {([lindex $notch 2] - [lindex $notch 0]) / $units}] [expr {([lindex $notch 3] - [lindex $notch 1]) / $units}]]
+} else {
+  set notch_text "no notch"
+}
+judge keepouts [expr {![llength $outside] && ![llength $intruders] && ![llength $in_notch] && ![llength $in_halo]}] \
+  "[llength $outside] cells outside the core, [llength $intruders] in [llength $keepouts] keep-outs,\
+ $notch_text, [llength $in_halo] cells in macro halos [lrange [concat $in_notch $in_halo] 0 4]"
 
 # ----------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------
-proc pin_side {bterm} {
+# The side of a pin is the nearest edge of the die polygon. Outer edges are
+# bottom, top, left and right, and the edges of a notch are notch_flat and
+# notch_upright.
+proc edge_name {x0 y0 x1 y1} {
   global die
+  if {$y0 == $y1} {
+    return [expr {$y0 == [$die yMin] ? "bottom" : $y0 == [$die yMax] ? "top" : "notch_flat"}]
+  }
+  return [expr {$x0 == [$die xMin] ? "left" : $x0 == [$die xMax] ? "right" : "notch_upright"}]
+}
+
+proc pin_side {bterm} {
+  global outline
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set gaps [list [expr {$y - [$die yMin]}] bottom [expr {[$die yMax] - $y}] top \
-                 [expr {$x - [$die xMin]}] left [expr {[$die xMax] - $x}] right]
-  return [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+  set best ""
+  set best_gap ""
+  foreach start $outline end [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set near_x [expr {max(min($x, max($x0, $x1)), min($x0, $x1))}]
+    set near_y [expr {max(min($y, max($y0, $y1)), min($y0, $y1))}]
+    set gap [expr {hypot($x - $near_x, $y - $near_y)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best_gap $gap
+      set best [edge_name $x0 $y0 $x1 $y1]
+    }
+  }
+  return $best
 }
 
 set wrong {}
@@ -118,8 +323,10 @@ foreach bterm [$block getBTerms] {
   incr pins
   set name [$bterm getName]
   set side [pin_side $bterm]
-  foreach {expected patterns} [dict get $target pin_sides] {
+  set expected "no side"
+  foreach {edge patterns} [dict get $target pin_sides] {
     if {[llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} {
+      set expected $edge
       break
     }
   }
@@ -140,14 +347,15 @@ foreach inst [$block getInsts] {
   }
   incr macros
   set allowed {}
+  set name [string map {\\ {}} [$inst getName]]
   foreach {pattern orients} [dict get $target macro_orients] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern $name]} {
       set allowed $orients
       break
     }
   }
   if {[$inst getOrient] ni $allowed} {
-    lappend turned "[$inst getName] [$inst getOrient]"
+    lappend turned "$name [$inst getOrient]"
   }
 }
 judge macro_orientation [expr {![llength $turned]}] "$macros macros, [llength $turned] turned [lrange $turned 0 4]"
@@ -155,8 +363,9 @@ judge macro_orientation [expr {![llength $turned]}] "$macros macros, [llength $t
 # ----------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------
-# Scan loads of a net, looking through the buffers and inverters that repair
-# may have added; each load comes with the number of inversions before it.
+# Scan loads of a net (or its loads on another flop pin), looking through
+# the buffers and inverters that repair may have added; each load comes with
+# the number of inversions before it.
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -166,7 +375,7 @@ proc matches_any {patterns name} {
   return 0
 }
 
-proc scan_loads {net} {
+proc scan_loads {net {load_pin SCD}} {
   global repeater_cells inverter_cells
   set found {}
   set nets [list $net 0]
@@ -178,7 +387,7 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      if {[[$iterm getMTerm] getName] eq $load_pin} {
         lappend found [list $inst $inversions]
       } elseif {[matches_any $repeater_cells $master]} {
         set out [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
@@ -231,6 +440,7 @@ foreach inst [$block getInsts] {
 
 set lengths {}
 set domain_lengths {}
+set chain_clock {}
 set faults {}
 set inverted 0
 foreach bterm [$block getBTerms] {
@@ -266,8 +476,8 @@ foreach bterm [$block getBTerms] {
     dict set scan_flops $next 1
     dict set clocks [clock_port [[$next findITerm CLK] getNet]] 1
     if {$last ne "" && [string match $scan_pair_pattern [$last getName]]} {
-      set stage1_net [[$last findITerm Q] getNet]
-      if {[[$next findITerm D] getNet] ne $stage1_net} {
+      set stage2 [lmap load [scan_loads [[$last findITerm Q] getNet] D] { lindex $load 0 }]
+      if {$next ni $stage2} {
         lappend faults "chain $bit leaves the synchronizer stage [$last getName] for another flop"
       }
     }
@@ -289,6 +499,7 @@ foreach bterm [$block getBTerms] {
   }
   lappend lengths $length
   dict lappend domain_lengths [lindex [dict keys $clocks] 0] $length
+  dict set chain_clock $bit [dict keys $clocks]
 }
 
 set unchained [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]]
@@ -298,6 +509,18 @@ judge chain_count [expr {[llength $lengths] == $expected && $configured == $expe
   "[llength $lengths] chains in the layout, $configured in the settings, target $expected"
 judge chain_membership [expr {$unchained == 0 && ![llength $faults]}] \
   "[dict size $scan_flops] scan flops, $unchained on no chain, $inverted links inverted [lrange $faults 0 4]"
+# Each chain on the clock that the plan gives it
+set misclocked {}
+dict for {clock bits} [dict get $target chain_clocks] {
+  foreach bit $bits {
+    if {![dict exists $chain_clock $bit] || [dict get $chain_clock $bit] ne $clock} {
+      lappend misclocked "chain $bit on '[expr {[dict exists $chain_clock $bit] ? [dict get $chain_clock $bit] : {}}]', not $clock"
+    }
+  }
+}
+judge chain_clocks [expr {![llength $misclocked]}] \
+  "[dict size $chain_clock] chains by clock [lsort -stride 2 -integer -index 0 $chain_clock] [lrange $misclocked 0 4]"
+
 # Chains of one clock domain differ by two flops at most
 set spread 0
 dict for {clock domain} $domain_lengths {
@@ -341,8 +564,9 @@ foreach net [$block getNets] {
     }
   }
 }
-judge settings_layers [expr {$top_layer eq [dict get $target top_layer] && [lindex [split $signal_layers -] end] eq $top_layer}] \
-  "signal layers $signal_layers, top $top_layer, target [dict get $target top_layer]"
+judge settings_layers [expr {$top_layer eq [dict get $target top_layer]
+    && [lindex [split $signal_layers -] end] eq $top_layer && [lindex [split $clock_layers -] end] eq $top_layer}] \
+  "signal layers $signal_layers, clock layers $clock_layers, top $top_layer, target [dict get $target top_layer]"
 judge layers [expr {![llength $above]}] "[llength $above] shapes above [dict get $target top_layer] [lrange [lsort -unique $above] 0 4]"
 
 puts "check_floorplan: $passed passed, $failed failed"
