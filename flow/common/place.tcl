@@ -23,6 +23,9 @@ source $level_dir/pins.tcl
 # Timing-driven placement and repair
 # ----------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+
+# Every port that switches meets a buffer of its own first
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
