@@ -26,11 +26,15 @@ help:
 	@echo "  make tile-floorplan  outline, tracks, pins and scan flops"
 	@echo "  make tile-pdn        power grid"
 	@echo "  make tile-place      placement, scan chains and repair"
+	@echo "  make tile-cts        clock tree, port budgets and repair at both corners"
+	@echo "  make tile-groute     global route, repair and antenna diodes"
+	@echo "  make tile-route      detailed route"
+	@echo "  make tile-finish     fill, final netlist, parasitics and GDS"
 	@echo "  make tile-check      floorplan and scan targets on the placed tile"
 	@echo "  make tile-equiv      placed netlist against the RTL"
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
 	@echo "  make tile-timing     setup and hold of the placed tile in each mode"
-	@echo "  make tile-views      abstract and timing views of the placed tile"
+	@echo "  make tile-views      abstract and timing views of the finished tile"
 	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make ci              the flow that CI runs"
@@ -55,11 +59,12 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # Levels
 # ----------------------------------------------------------------
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
-# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-views, PREFIX-check,
-# PREFIX-equiv, PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN.
+# PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-cts, PREFIX-groute,
+# PREFIX-route, PREFIX-finish, PREFIX-views, PREFIX-check, PREFIX-equiv,
+# PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN.
 # The level gives DESIGN_RTL, DESIGN_RESETS, DESIGN_CLOCKS, DESIGN_BLACKBOXES
-# (hardened blocks inside it) and, where it holds macros, DESIGN_MACRO_LEFS
-# and DESIGN_MACRO_LIBS_SLOW, _TYP and _FAST.
+# (hardened blocks inside it) and, where it holds macros, DESIGN_MACRO_LEFS,
+# DESIGN_MACRO_GDS and DESIGN_MACRO_LIBS_SLOW, _TYP and _FAST.
 define level_flow
 $(2)_BUILD   ?= $$(BUILD)/$(2)
 $(2)_SDC     ?= constraints/$(2).sdc
@@ -67,16 +72,21 @@ $(2)_LEVEL   := flow/$(2)
 $(2)_COMMON  := flow/common/kit.tcl flow/common/setup.tcl $$($(2)_SDC) $$($(2)_LEVEL)/settings.tcl
 $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SDC_FILE=$$($(2)_SDC) \
                 RTL_FILES="$$($(2)_RTL)" RESET_INPUTS="$$($(2)_RESETS)" \
-                MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_LIBS_SLOW="$$($(2)_MACRO_LIBS_SLOW)" \
+                MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_GDS="$$($(2)_MACRO_GDS)" \
+                MACRO_LIBS_SLOW="$$($(2)_MACRO_LIBS_SLOW)" \
                 MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" MACRO_LIBS_TYP="$$($(2)_MACRO_LIBS_TYP)" \
                 CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
-.PHONY: $(1)-timing $(1)-views
+.PHONY: $(1)-timing $(1)-views $(1)-cts $(1)-groute $(1)-route $(1)-finish
 $(1)-synth:     $$($(2)_BUILD)/synth.v
 $(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
 $(1)-pdn:       $$($(2)_BUILD)/pdn.odb
 $(1)-place:     $$($(2)_BUILD)/place.odb
+$(1)-cts:       $$($(2)_BUILD)/cts.odb
+$(1)-groute:    $$($(2)_BUILD)/groute.odb
+$(1)-route:     $$($(2)_BUILD)/route.odb
+$(1)-finish:    $$($(2)_BUILD)/final.odb
 
 # Synthesis
 $$($(2)_BUILD)/synth.stamp: FORCE
@@ -110,16 +120,47 @@ $$($(2)_BUILD)/place.stamp: $$($(2)_BUILD)/pdn.odb FORCE
 $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/place.tcl 2>&1 | tee $$($(2)_BUILD)/logs/place.log
 
-# Abstract and timing views of the last layout, one session a corner
-$(2)_LAST ?= place
+# Clock tree
+$$($(2)_BUILD)/cts.stamp: $$($(2)_BUILD)/place.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/place.def $$($(2)_COMMON) flow/common/cts.tcl,$$(PNR))
+
+$$($(2)_BUILD)/cts.odb: $$($(2)_BUILD)/cts.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/cts.tcl 2>&1 | tee $$($(2)_BUILD)/logs/cts.log
+
+# Global route
+$$($(2)_BUILD)/groute.stamp: $$($(2)_BUILD)/cts.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/cts.def $$($(2)_COMMON) flow/common/groute.tcl,$$(PNR))
+
+$$($(2)_BUILD)/groute.odb: $$($(2)_BUILD)/groute.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/groute.tcl 2>&1 | tee $$($(2)_BUILD)/logs/groute.log
+
+# Detailed route
+$$($(2)_BUILD)/route.stamp: $$($(2)_BUILD)/groute.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/groute.def $$($(2)_COMMON) flow/common/route.tcl \
+	  flow/common/scale_spef.py,$$(PNR))
+
+$$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/route.tcl 2>&1 | tee $$($(2)_BUILD)/logs/route.log
+
+# Fill, final netlist, parasitics and GDS
+$$($(2)_BUILD)/final.stamp: $$($(2)_BUILD)/route.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/finish.tcl \
+	  flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
+
+$$($(2)_BUILD)/final.odb: $$($(2)_BUILD)/final.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/finish.tcl 2>&1 | tee $$($(2)_BUILD)/logs/finish.log
+
+# Abstract and timing views, one session a corner, of the hand-off layout
+$(2)_LAST    ?= place
+$(2)_HANDOFF ?= $$($(2)_LAST)
 $(1)-views: $$($(2)_BUILD)/$(2).lef
 
-$$($(2)_BUILD)/views.stamp: $$($(2)_BUILD)/$$($(2)_LAST).odb FORCE
-	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_LAST).def $$($(2)_COMMON) flow/common/views.tcl,$$(PNR))
+$$($(2)_BUILD)/views.stamp: $$($(2)_BUILD)/$$($(2)_HANDOFF).odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_HANDOFF).def $$($(2)_COMMON) flow/common/views.tcl,$$(PNR))
 
 $$($(2)_BUILD)/$(2).lef: $$($(2)_BUILD)/views.stamp
 	for corner in slow typ fast; do \
-	  $$($(2)_ENV) STAGE=$$($(2)_LAST) VIEW_CORNER=$$$$corner $$(PNR) flow/common/views.tcl \
+	  $$($(2)_ENV) STAGE=$$($(2)_HANDOFF) VIEW_CORNER=$$$$corner $$(PNR) flow/common/views.tcl \
 	    2>&1 | tee $$($(2)_BUILD)/logs/views_$$$$corner.log; \
 	done
 
@@ -157,6 +198,7 @@ fit_tile_RTL    ?= $(or $(call design_files,fit_tile),rtl/fitter_pkg.sv rtl/cloc
                      $(filter-out rtl/fit_tile.sv,$(wildcard rtl/fit_*.sv)) rtl/fit_tile.sv)
 fit_tile_RESETS ?= rst_n
 fit_tile_CLOCKS ?= clk
+fit_tile_HANDOFF ?= final
 
 $(eval $(call level_flow,tile,fit_tile))
 

@@ -15,6 +15,16 @@ set cell_libs(typ)  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_libs(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_settings  $platform_dir/setRC.tcl
 set site         CoreSite
+set cell_gds     $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map    $platform_dir/sg13g2.map
+
+# The kit's extraction rules are nominal. The slow and fast wires scale
+# them by the spread of its maximum and minimum rule sets for Magic, as
+# measured on the routed tile: resistance, then capacitance.
+set rc_rules     $platform_dir/IHP_rcx_patterns.rules
+set rc_scale(typ)  {1.00 1.00}
+set rc_scale(slow) {1.10 1.12}
+set rc_scale(fast) {0.90 0.88}
 
 # ----------------------------------------------------------------
 # Cells
@@ -41,6 +51,16 @@ set buffer_cell  sg13g2_buf_1
 set repeater_cells {sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*}
 set inverter_cells {sg13g2_inv_*}
 set tie_cells    {sg13g2_tielo sg13g2_tiehi}
+
+# Clock tree cells. The kit has no clock buffers, so the tree is built of
+# plain buffers, and Liberty's fanout limit of 8 holds on its nets too.
+set clock_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_fanout      8
+
+# Plain fill only, since the decap cells break Metal1 spacing (M1.b)
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell   sg13g2_antennanp
 
 # ----------------------------------------------------------------
 # Layers

@@ -13,11 +13,18 @@ set macro_lefs      $::env(MACRO_LEFS)
 set macro_libs(slow) $::env(MACRO_LIBS_SLOW)
 set macro_libs(fast) $::env(MACRO_LIBS_FAST)
 set macro_libs(typ)  [expr {[info exists ::env(MACRO_LIBS_TYP)] ? $::env(MACRO_LIBS_TYP) : ""}]
+set macro_gds       [expr {[info exists ::env(MACRO_GDS)] ? $::env(MACRO_GDS) : ""}]
 
 # Defaults that a level's settings may replace
 set asynchronous_inputs {}
 set keepouts            {}
 set scan_pair_pattern   *stage1*
+set clock_max_skew      0.15
+set clock_leaf_diameter 200
+set setup_margin        0.0
+set hold_margin         0.05
+set antenna_margin      10
+set route_bottom_layer  Metal1
 
 source $level_dir/settings.tcl
 
@@ -27,7 +34,8 @@ source $level_dir/settings.tcl
 # The layout times the slow and fast corners together; a timing view takes
 # one corner alone.
 proc load_design {input {corners {slow fast}}} {
-  global tech_lef cell_lef macro_lefs cell_libs macro_libs design rc_settings dont_use
+  global tech_lef cell_lef macro_lefs cell_libs macro_libs design rc_settings dont_use loaded_corners
+  set loaded_corners $corners
 
   if {[file extension $input] ne ".odb"} {
     read_lef $tech_lef
@@ -55,6 +63,27 @@ proc load_design {input {corners {slow fast}}} {
   read_constraints
   source $rc_settings
   set_dont_use $dont_use
+}
+
+# Loads a saved stage for timing. Stages behind the clock tree count the
+# port budgets from it, and routed ones take their extracted wires.
+proc load_stage {stage {corners {slow fast}}} {
+  global build_dir
+  set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+  load_design $build_dir/$stage.odb $corners
+  set extracted 1
+  foreach corner $corners {
+    if {![file exists $build_dir/${stage}_$corner.spef]} {
+      set extracted 0
+    }
+  }
+  if {$extracted} {
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/${stage}_$corner.spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # A constraint whose objects match nothing stops the stage, because it
@@ -209,6 +238,22 @@ proc report_worst_paths {file count} {
       [get_full_name $start] [get_full_name [$path_end endpoint]]]
   }
   close $out
+}
+
+# Extracts the routed wires, writes PREFIX_CORNER.spef for each corner and
+# hands the timer those of the loaded corners. Extraction drops the
+# router's patches, so a stage saves its database first.
+proc extract_corners {prefix {corners {slow typ fast}}} {
+  global rc_rules rc_scale flow_dir loaded_corners
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef ${prefix}_nominal.spef
+  foreach corner $corners {
+    exec python3 $flow_dir/scale_spef.py ${prefix}_nominal.spef ${prefix}_$corner.spef {*}$rc_scale($corner)
+  }
+  file delete ${prefix}_nominal.spef
+  foreach corner $loaded_corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
 
 proc save_stage {name} {

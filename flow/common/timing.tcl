@@ -5,8 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(STAGE)
 set mode  $::env(MODE)
-load_design $build_dir/$stage.odb
-estimate_parasitics -placement
+load_stage $stage
 
 set reports $build_dir/reports
 report_timing_summary $reports/${stage}_timing_$mode.rpt

@@ -9,8 +9,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage  $::env(STAGE)
 set corner $::env(VIEW_CORNER)
 set ::env(TIMING_VIEW) 1
-load_design $build_dir/$stage.odb [list $corner]
-estimate_parasitics -placement
+load_stage $stage [list $corner]
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

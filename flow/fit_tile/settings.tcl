@@ -47,3 +47,15 @@ set scan_chains {
   clk {0 1 2 3}
 }
 set scan_pair_pattern *stage1*
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# The skew bound keeps the port registers near the mean arrival that the
+# port budgets count from (2% of the period)
+set clock_max_skew        0.12
+
+# Hold is repaired to this slack beyond the SDC's uncertainty, because the
+# extracted wires of sign-off differ from the estimate
+set hold_margin           0.10
+set setup_margin          0.10

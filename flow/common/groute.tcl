@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------
+# groute.tcl : global route, repair and antenna diodes
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_design $build_dir/cts.odb
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------
+# A route that overflows stops the stage here, before any repair.
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary $reports/groute_before_repair.rpt
+report_worst_paths $reports/groute_before_repair_paths.rpt 20
+
+# ----------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# ----------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------
+# Diodes go in on the global routes; the detailed router cures the rest
+# with jumpers.
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/groute_antennas.rpt
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+estimate_parasitics -global_routing
+check_constraints
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/groute_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  > $reports/groute_hold.rpt
+report_timing_summary $reports/groute_summary.rpt
+report_design_area >> $reports/groute_summary.rpt
+report_worst_paths $reports/groute_paths.rpt 20
+
+save_stage groute
