@@ -21,6 +21,13 @@ name = "shift"
 sdc  = ["constraints/fit_tile.sdc"]
 vars = { MODE = "shift" }
 
+# Memories of the top, which the bench around the tile simulates
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # Tile ports, timed against the top's registers beside them
 [[timing.port]]
 name      = ["fit_*", "setting_*", "rst_n"]
