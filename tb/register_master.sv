@@ -51,8 +51,9 @@ module register_master (
     reg_wdata = write ? data : 32'hDEAD_0000 | 32'(address);
   endtask
 
-  // Wait for the acknowledge; a cfg_rst_n abandons the request
-  task automatic answer(output logic [31:0] data, output bit error, output bit acknowledged);
+  // Wait for the acknowledge; a cfg_rst_n abandons the request. With keep set,
+  // reg_req stays 1 so that the caller can offer the next request at once.
+  task automatic answer(output logic [31:0] data, output bit error, output bit acknowledged, input bit keep = 1'b0);
     int cycles;
     cycles = 0;
     data = '0;
@@ -69,8 +70,8 @@ module register_master (
         data = reg_rdata;
         error = reg_err;
         acknowledged = 1'b1;
-        reg_req = 1'b0;
-        busy = 1'b0;
+        reg_req = keep;
+        busy = keep;
         answered_at = $time;
         return;
       end

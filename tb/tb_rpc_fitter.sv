@@ -14,7 +14,7 @@ module tb_rpc_fitter;
   int unsigned seed = 1;
   real         clk_period_ns = 7.30;
   real         cfg_period_ns = 25.0;
-  real         watchdog_us = 400.0;
+  real         watchdog_us = 1000.0;
 
   // Track sink patterns
   localparam int READY_ALWAYS      = 0;
@@ -1011,6 +1011,7 @@ module tb_rpc_fitter;
   // Run: registers and the coefficient table
   // ===============================================================
   task automatic run_registers();
+    window_scene scene;
     logic [31:0] data;
     logic [31:0] value;
     logic [15:0] address;
@@ -1087,6 +1088,9 @@ module tb_rpc_fitter;
     write_register(ADDR_CONTROL, 32'h0);
     check_register(ADDR_STATUS, 32'h1, "STATUS after RUN was cleared with no traffic");
 
+    // Back-to-back requests: reg_req held through the acknowledge starts the next
+    chain_access();
+
     // Whole table, read back in part, unused row bits kept
     load_table(DEFAULT_RADIUS);
     write_register(ADDR_TABLE + 16'(8 * 9 + 7), 32'hFFFF_FFFF);
@@ -1132,6 +1136,43 @@ module tb_rpc_fitter;
     stop_and_drain();
     check_register(ADDR_TABLE + 16'(8 * 6'h3F), model.read_setting(ADDR_TABLE + 16'(8 * 6'h3F)), "row 0x3F after a refused write");
     check_counters();
+
+    // Order-drop counters stop at 65535
+    set_run(1'b1);
+    scene = new(window_counter);
+    window_counter++;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      scene.add_hit(layer, hit_word(layer, 63, 10, 100));
+      for (int count = 0; count < 65540; count++) scene.add_hit(layer, {6'd0, 26'(count)});
+    end
+    scene.close();
+    push_scene(scene);
+    wait_quiet(40, 80000);
+    if (model.order_drops[0] != 65535) bench_error("the saturation window did not reach the model");
+    check_counters();
+  endtask
+
+  // Writes and reads chained with no idle cycle between them
+  task automatic chain_access();
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    bit writes [$];
+    logic [31:0] data;
+    bit error;
+    bit acknowledged;
+    addresses = '{ADDR_CLUSTER_WINDOW, ADDR_CLUSTER_WINDOW, ADDR_ID, ADDR_ROAD_POSITION, ADDR_ROAD_POSITION,
+                  ADDR_CLUSTER_WINDOW, ADDR_CLUSTER_WINDOW, ADDR_ROAD_POSITION, ADDR_ROAD_POSITION, ADDR_STATUS};
+    values = '{32'd17, 32'd17, ID_VALUE, 32'd300, 32'd300, 32'd5, 32'd5, 32'd64, 32'd64, 32'h1};
+    writes = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+    @(negedge cfg_clk);
+    for (int entry = 0; entry < addresses.size(); entry++) begin
+      u_master.request(writes[entry], addresses[entry], values[entry]);
+      u_master.answer(data, error, acknowledged, entry + 1 < addresses.size());
+      if (!acknowledged || error) bench_error($sformatf("chained access %0d to %04h: ack %0d err %0d", entry, addresses[entry], acknowledged, error));
+      else if (writes[entry]) apply_write(addresses[entry], values[entry]);
+      else if (data !== values[entry])
+        bench_error($sformatf("chained read of %04h gave %08h, expected %08h", addresses[entry], data, values[entry]));
+    end
   endtask
 
   // ===============================================================
@@ -1239,6 +1280,32 @@ module tb_rpc_fitter;
     push_scene(scene);
     wait_quiet();
     if (board.refit_count - first_refits < 3) bench_error("mask cases gave fewer than three refits");
+
+    // Nearest-record ties, road edges, the cluster window edge and a residual tie
+    scene = new(window_counter);
+    window_counter++;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (layer == 0) begin
+        scene.add_hit(layer, hit_word(layer, 19, -50, 100));
+        scene.add_hit(layer, hit_word(layer, 21, 50, 100));
+      end else begin
+        scene.add_hit(layer, hit_word(layer, 20, 0, 100));
+      end
+      case (layer)
+        1: scene.add_hit(layer, hit_word(layer, 30, 400, 100));
+        3: scene.add_hit(layer, hit_word(layer, 30, 401, 100));
+        4: scene.add_hit(layer, hit_word(layer, 31, -400, 100));
+        5: scene.add_hit(layer, hit_word(layer, 32, 0, 100));
+        default: scene.add_hit(layer, hit_word(layer, 30, 0, 100));
+      endcase
+      if (layer >= 1 && layer <= 4) scene.add_hit(layer, hit_word(layer, 40, (layer == 1 || layer == 4) ? 0 : 200, 100));
+      scene.add_hit(layer, hit_word(layer, 50, 20, 100));
+      scene.add_hit(layer, hit_word(layer, 51, 30, 105));
+      scene.add_hit(layer, hit_word(layer, 52, 40, 111));
+    end
+    scene.close();
+    push_scene(scene);
+    wait_quiet();
 
     // Empty windows, on all layers and on some
     for (int count = 0; count < 6; count++) begin
@@ -1395,6 +1462,17 @@ module tb_rpc_fitter;
     join_none
     for (int round = 0; round < 6; round++) begin
       repeat (test_random.range(100, 700)) @(posedge clk);
+
+      // A waiting track word keeps DRAINED low after RUN is cleared
+      if (round == 0) begin
+        sink_mode = READY_HOLD_LOW;
+        while (trk_valid !== 1'b1) @(posedge clk);
+        write_register(ADDR_CONTROL, 32'h0);
+        write_register(ADDR_CLUSTER_WINDOW, 32'd7, 1'b1);
+        write_register(ADDR_TABLE + 16'd17, 32'd7, 1'b1);
+        check_register(ADDR_STATUS, 32'h0, "STATUS with a track word waiting");
+        sink_mode = READY_RANDOM;
+      end
       stop_and_drain();
       repeat (test_random.range(0, 100)) @(posedge clk);
       random_settings(1'b0);
