@@ -248,7 +248,10 @@ ci-signoff-top:
 
 ci-tile-place: tile-place
 ci-tile-equivalence: tile-equiv
+# The top's placement takes the tile's views, which the second make picks up
 ci-floorplan-check: tile-check
+	$(MAKE) tile-views
+	$(MAKE) top-check
 ci-early-tile: tile-early
 
 # The top is not placed in CI, so its early checks read the synthesized
