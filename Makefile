@@ -37,6 +37,7 @@ help:
 	@echo "  make tile-views      abstract and timing views of the finished tile"
 	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
+	@echo "  make top-flat        stall and coefficient bus timed flat with the tile"
 	@echo "  make ci              the flow that CI runs"
 
 FORCE:
@@ -228,6 +229,45 @@ rpc_fitter_MACRO_LIBS_FAST ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_vi
                               $(wildcard $(fit_tile_BUILD)/fit_tile_fast.lib)
 
 $(eval $(call level_flow,top,rpc_fitter))
+
+# ----------------------------------------------------------------
+# Flat timing of the top with the tile
+# ----------------------------------------------------------------
+# The top's last layout is linked with the tile's hand-off netlist in all
+# four instances. A level without extracted parasitics of that stage is
+# timed on the estimate of its placement, written here. Clocks are
+# propagated once the top has its tree.
+.PHONY: top-flat
+FLAT_DIR        = $(rpc_fitter_BUILD)/flat
+FLAT_TOP        = $(rpc_fitter_BUILD)/$(rpc_fitter_LAST)
+FLAT_TILE       = $(fit_tile_BUILD)/$(fit_tile_HANDOFF)
+FLAT_TOP_SPEF   = $(if $(wildcard $(FLAT_TOP)_slow.spef),$(FLAT_TOP),$(FLAT_DIR)/rpc_fitter)
+FLAT_TILE_SPEF  = $(if $(wildcard $(FLAT_TILE)_slow.spef),$(FLAT_TILE),$(FLAT_DIR)/fit_tile)
+FLAT_ENV        = SRAM_LEFS="$(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lef,.lef))" \
+                  SRAM_LIBS_SLOW="$(filter-out %fit_tile_slow.lib,$(rpc_fitter_MACRO_LIBS_SLOW))" \
+                  SRAM_LIBS_FAST="$(filter-out %fit_tile_fast.lib,$(rpc_fitter_MACRO_LIBS_FAST))" \
+                  TOP_NETLIST=$(FLAT_TOP).v TILE_NETLIST=$(FLAT_TILE).v \
+                  TOP_SPEF_SLOW=$(FLAT_TOP_SPEF)_slow.spef TOP_SPEF_FAST=$(FLAT_TOP_SPEF)_fast.spef \
+                  TILE_SPEF_SLOW=$(FLAT_TILE_SPEF)_slow.spef TILE_SPEF_FAST=$(FLAT_TILE_SPEF)_fast.spef \
+                  CLOCK_TREE=$(if $(filter cts groute route final,$(rpc_fitter_LAST)),1,0)
+
+top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb
+	@mkdir -p $(FLAT_DIR) $(rpc_fitter_BUILD)/reports
+	if [ ! -f $(FLAT_TOP)_slow.spef ]; then \
+	  $(rpc_fitter_ENV) STAGE=$(rpc_fitter_LAST) SPEF_FILE=$(FLAT_DIR)/rpc_fitter.spef \
+	    $(PNR) scripts/estimate_spef.tcl > $(rpc_fitter_BUILD)/logs/flat_estimate.log 2>&1; \
+	fi
+	if [ ! -f $(FLAT_TILE)_slow.spef ]; then \
+	  $(fit_tile_ENV) STAGE=$(fit_tile_HANDOFF) SPEF_FILE=$(FLAT_DIR)/fit_tile.spef \
+	    $(PNR) scripts/estimate_spef.tcl > $(rpc_fitter_BUILD)/logs/flat_estimate_tile.log 2>&1; \
+	fi
+	status=0; \
+	for mode in func shift; do \
+	  $(FLAT_ENV) MODE=$$mode REPORT=$(rpc_fitter_BUILD)/reports/flat_timing_$$mode.rpt \
+	    $(PNR) scripts/flat_timing.tcl > $(rpc_fitter_BUILD)/logs/flat_timing_$$mode.log 2>&1 || status=1; \
+	  cat $(rpc_fitter_BUILD)/reports/flat_timing_$$mode.rpt; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------
 # Continuous integration
