@@ -129,7 +129,10 @@ module dispatcher
       if (send) begin
         read_slot <= ~read_slot;
       end
-      if (accept && !send) begin
+      // Code 3 is unused and returns to empty
+      if (held_count == 2'd3) begin
+        held_count <= 2'd0;
+      end else if (accept && !send) begin
         held_count <= held_count + 1'b1;
       end else if (!accept && send) begin
         held_count <= held_count - 1'b1;

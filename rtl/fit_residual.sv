@@ -61,6 +61,8 @@ module fit_residual
   logic [LANES-1:0][MAGNITUDE_BITS-1:0]     magnitude;
 
   logic [LAYERS-1:0]                        sum_mask;
+  logic [LANES-1:0][MAGNITUDE_BITS-1:0]     lane_item_magnitude;
+  logic [LANES-1:0][LAYER_BITS-1:0]         lane_item_layer;
   logic [ITEMS-1:0][MAGNITUDE_BITS-1:0]     item_magnitude;
   logic [ITEMS-1:0][LAYER_BITS-1:0]         item_layer;
   logic [ITEMS-1:0]                         item_wins;
@@ -121,11 +123,11 @@ module fit_residual
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      item_magnitude[FIRST_LANE_ITEM + lane] = magnitude[lane];
-      item_layer[FIRST_LANE_ITEM + lane]     = '0;
+      lane_item_magnitude[lane] = magnitude[lane];
+      lane_item_layer[lane]     = '0;
       for (int step = 0; step < FIRST_CHUNKS; step++) begin
         if (sum_chunk == CHUNK_BITS'(step)) begin
-          item_layer[FIRST_LANE_ITEM + lane] = LAYER_BITS'(layer_of(step, lane));
+          lane_item_layer[lane] = LAYER_BITS'(layer_of(step, lane));
         end
       end
     end
@@ -138,8 +140,9 @@ module fit_residual
 
     assign radius_chunk = sum_chunk >= CHUNK_BITS'(RADIUS_CHUNK);
 
-    assign item_magnitude[0] = sum_chunk == CHUNK_BITS'(RADIUS_CHUNK) ? '0 : stored_magnitude[sum_context];
-    assign item_layer[0]     = stored_layer[sum_context];
+    // The stored worst of the earlier radius chunk is item 0
+    assign item_magnitude = {lane_item_magnitude, (sum_chunk == CHUNK_BITS'(RADIUS_CHUNK)) ? MAGNITUDE_BITS'(0) : stored_magnitude[sum_context]};
+    assign item_layer     = {lane_item_layer, stored_layer[sum_context]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -150,6 +153,9 @@ module fit_residual
         stored_layer[sum_context]     <= worst_layer;
       end
     end
+  end else begin : g_direct
+    assign item_magnitude = lane_item_magnitude;
+    assign item_layer     = lane_item_layer;
   end
 
   // Items are in layer order, and the first of equal magnitudes wins

@@ -138,10 +138,12 @@ module hit_input
   // Stop rule and ready
   // ---------------------------------------------------------------
 
-  function automatic logic behind_target(input logic [WINDOW_BITS-1:0] window);
+  function automatic logic behind_target(input logic                   target_valid,
+                                         input logic [WINDOW_BITS-1:0] target,
+                                         input logic [WINDOW_BITS-1:0] window);
     logic [WINDOW_BITS-1:0] distance;
-    distance = stop_target - window;
-    return stop_target_valid & (distance != '0) & ~distance[WINDOW_BITS-1];
+    distance = target - window;
+    return target_valid & (distance != '0) & ~distance[WINDOW_BITS-1];
   endfunction
 
   // The port inputs arrive late, so both outcomes of a transfer are prepared
@@ -153,8 +155,8 @@ module hit_input
 
   assign permit_idle   = run
                        | (started & ~synced)
-                       | (synced & (window_open | behind_target(last_window)));
-  assign permit_marker = run | behind_target(hit_data[WINDOW_BITS-1:0]);
+                       | (synced & (window_open | behind_target(stop_target_valid, stop_target, last_window)));
+  assign permit_marker = run | behind_target(stop_target_valid, stop_target, hit_data[WINDOW_BITS-1:0]);
   assign permit_next   = accept ? (~hit_end | permit_marker) : permit_idle;
   assign full_next     = ~pop & ((count == 2'd2) | ((count == 2'd1) & accept & synced));
 
