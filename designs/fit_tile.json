@@ -75,7 +75,7 @@
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/fit_tile/config.mk",
+    "config": "flow/fit_tile/settings.tcl",
     "sdc": [
       "constraints/fit_tile.sdc"
     ]

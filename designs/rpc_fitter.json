@@ -90,7 +90,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/rpc_fitter/config.mk",
+    "config": "flow/rpc_fitter/settings.tcl",
     "sdc": [
       "constraints/rpc_fitter.sdc"
     ]
