@@ -29,6 +29,7 @@ help:
 	@echo "  make tile-cts        clock tree, port budgets and repair at both corners"
 	@echo "  make tile-groute     global route, repair and antenna diodes"
 	@echo "  make tile-route      detailed route"
+	@echo "  make tile-eco        timing repair on the routed tile and its extracted wires"
 	@echo "  make tile-finish     fill, final netlist, parasitics and GDS"
 	@echo "  make tile-check      floorplan and scan targets on the placed tile"
 	@echo "  make tile-equiv      placed netlist against the RTL"
@@ -61,8 +62,11 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
 # ----------------------------------------------------------------
 # $(call level_flow,PREFIX,DESIGN) makes the targets PREFIX-synth,
 # PREFIX-floorplan, PREFIX-pdn, PREFIX-place, PREFIX-cts, PREFIX-groute,
-# PREFIX-route, PREFIX-finish, PREFIX-views, PREFIX-check, PREFIX-equiv,
-# PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN.
+# PREFIX-route, PREFIX-eco, PREFIX-finish, PREFIX-views, PREFIX-check,
+# PREFIX-equiv, PREFIX-early, PREFIX-timing and PREFIX-image for DESIGN.
+# DESIGN_ROUTED names the routed stage that is finished (route or eco),
+# DESIGN_HANDOFF the stage that the views are written from, and DESIGN_LAST
+# the stage that the checks, timing and picture read.
 # The level gives DESIGN_RTL, DESIGN_RESETS, DESIGN_CLOCKS, DESIGN_BLACKBOXES
 # (hardened blocks inside it) and, where it holds macros, DESIGN_MACRO_LEFS,
 # DESIGN_MACRO_GDS and DESIGN_MACRO_LIBS_SLOW, _TYP and _FAST.
@@ -79,7 +83,7 @@ $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SD
                 CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
-.PHONY: $(1)-timing $(1)-views $(1)-cts $(1)-groute $(1)-route $(1)-finish
+.PHONY: $(1)-timing $(1)-views $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-finish
 $(1)-synth:     $$($(2)_BUILD)/synth.v
 $(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
 $(1)-pdn:       $$($(2)_BUILD)/pdn.odb
@@ -87,6 +91,7 @@ $(1)-place:     $$($(2)_BUILD)/place.odb
 $(1)-cts:       $$($(2)_BUILD)/cts.odb
 $(1)-groute:    $$($(2)_BUILD)/groute.odb
 $(1)-route:     $$($(2)_BUILD)/route.odb
+$(1)-eco:       $$($(2)_BUILD)/eco.odb
 $(1)-finish:    $$($(2)_BUILD)/final.odb
 
 # Synthesis
@@ -143,13 +148,24 @@ $$($(2)_BUILD)/route.stamp: $$($(2)_BUILD)/groute.odb FORCE
 $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/route.tcl 2>&1 | tee $$($(2)_BUILD)/logs/route.log
 
-# Fill, final netlist, parasitics and GDS
-$$($(2)_BUILD)/final.stamp: $$($(2)_BUILD)/route.odb FORCE
-	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/finish.tcl \
+# Timing repair on the routed database and its extracted wires
+$$($(2)_BUILD)/eco.stamp: $$($(2)_BUILD)/route.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/eco.tcl \
+	  flow/common/scale_spef.py,$$(PNR))
+
+$$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/eco.tcl 2>&1 | tee $$($(2)_BUILD)/logs/eco.log
+
+# Fill, final netlist, parasitics and GDS, from the routed stage that the
+# level names
+$(2)_ROUTED ?= route
+$$($(2)_BUILD)/final.stamp: $$($(2)_BUILD)/$$($(2)_ROUTED).odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_ROUTED).def $$($(2)_COMMON) flow/common/finish.tcl \
 	  flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
 
 $$($(2)_BUILD)/final.odb: $$($(2)_BUILD)/final.stamp
-	$$($(2)_ENV) $$(PNR) flow/common/finish.tcl 2>&1 | tee $$($(2)_BUILD)/logs/finish.log
+	$$($(2)_ENV) ROUTED_STAGE=$$($(2)_ROUTED) $$(PNR) flow/common/finish.tcl 2>&1 \
+	  | tee $$($(2)_BUILD)/logs/finish.log
 
 # Abstract and timing views, one session a corner, of the hand-off layout
 $(2)_LAST    ?= place
@@ -199,6 +215,7 @@ fit_tile_RTL    ?= $(or $(call design_files,fit_tile),rtl/fitter_pkg.sv rtl/cloc
                      $(filter-out rtl/fit_tile.sv,$(wildcard rtl/fit_*.sv)) rtl/fit_tile.sv)
 fit_tile_RESETS ?= rst_n
 fit_tile_CLOCKS ?= clk
+fit_tile_ROUTED  ?= eco
 fit_tile_HANDOFF ?= final
 
 $(eval $(call level_flow,tile,fit_tile))

@@ -34,8 +34,8 @@ estimate_parasitics -placement
 # Repair at both corners
 # ----------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 estimate_parasitics -placement
 

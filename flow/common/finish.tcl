@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_design $build_dir/route.odb
+load_design $build_dir/$::env(ROUTED_STAGE).odb
 
 set reports $build_dir/reports
 file mkdir $reports

@@ -21,8 +21,8 @@ set keepouts            {}
 set scan_pair_pattern   *stage1*
 set clock_max_skew      0.15
 set clock_leaf_diameter 200
-set setup_margin        0.0
-set hold_margin         0.05
+set repair_setup_margin 0.0
+set repair_hold_margin  0.05
 set antenna_margin      10
 set route_bottom_layer  Metal1
 

@@ -55,7 +55,8 @@ set scan_pair_pattern *stage1*
 # port budgets count from (2% of the period)
 set clock_max_skew        0.12
 
-# Hold is repaired to this slack beyond the SDC's uncertainty, because the
-# extracted wires of sign-off differ from the estimate
-set hold_margin           0.10
-set setup_margin          0.10
+# Repair aims past zero slack, because sign-off's extracted wires differ
+# from the flow's estimate. The names differ from the SDC's own margins,
+# which the constraints set in the same scope.
+set repair_setup_margin   0.10
+set repair_hold_margin    0.10
