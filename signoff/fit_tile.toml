@@ -68,6 +68,13 @@ name      = ["*"]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
+# The tile's clock gates take their test enable from scan_en, and the top
+# bypasses the reset synchronizer ahead of rst_n, so test_mode is unread here
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "kept for the common test port list of the tiles; no tile logic depends on test mode"
+
 # Scan added in the layout
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
