@@ -128,7 +128,8 @@ $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
 
 # Clock tree
 $$($(2)_BUILD)/cts.stamp: $$($(2)_BUILD)/place.odb FORCE
-	$$(call stamp,$$@,$$($(2)_BUILD)/place.def $$($(2)_COMMON) flow/common/cts.tcl,$$(PNR))
+	$$(call stamp,$$@,$$($(2)_BUILD)/place.def $$($(2)_COMMON) flow/common/cts.tcl \
+	  $$(wildcard $$($(2)_LEVEL)/post_tree.tcl),$$(PNR))
 
 $$($(2)_BUILD)/cts.odb: $$($(2)_BUILD)/cts.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/cts.tcl 2>&1 | tee $$($(2)_BUILD)/logs/cts.log

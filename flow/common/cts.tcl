@@ -21,6 +21,11 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Changes of the level's own to the built tree, where it has one
+if {[file exists $level_dir/post_tree.tcl]} {
+  source $level_dir/post_tree.tcl
+}
+
 # ----------------------------------------------------------------
 # Port budgets from the tree
 # ----------------------------------------------------------------

@@ -1,11 +1,25 @@
 # ---------------------------------------------------------------
-# post_place.tcl : hold repair of the placed top
+# post_place.tcl : SRAM clock lead and hold repair of the placed top
 # ---------------------------------------------------------------
 
-# The SRAMs ask up to 0.93 ns of hold on their inputs at the slow corner,
-# and their write data and masks come straight from registers. Those
-# inputs are padded here, at both corners, while the rows are still open;
-# the clock tree stage repairs hold again on the built tree.
+# The clock tree stage taps each SRAM's clock sram_clock_advance ahead of
+# the registers around it (post_tree.tcl). Until then the SRAM clock pins
+# are given that lead as ideal latency, so that repair here sees the read
+# paths and the SRAMs' hold of up to 0.93 ns at the slow corner as they
+# will be, and pads no input that the early clock will cover.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in [list $store_master $table_master]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+        lappend sram_clock_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+set_clock_latency [expr {-$sram_clock_advance}] [get_pins $sram_clock_pins]
+
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $place_hold_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

@@ -58,8 +58,18 @@ set layer_adjustments {
 # ----------------------------------------------------------------
 set place_density  0.68
 
-# Hold slack kept beyond the uncertainty at placement, for the SRAM inputs
-set place_hold_margin 0.10
+# ----------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------
+# SRAMs are clocked this much ahead of their leaf of the tree, through a
+# buffer of their own. Their read data then has 1 ns more, their inputs
+# 1 ns less of over 3 ns of slack, and their hold needs no padding.
+set sram_clock_advance 1.0
+set sram_clock_buffer  sg13g2_buf_8
+
+# Repair keeps setup slack in hand for what routed wires add over the
+# estimates, which long nets across the L make larger than in the tile
+set repair_setup_margin 0.20
 
 # ----------------------------------------------------------------
 # Scan

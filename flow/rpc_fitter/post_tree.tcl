@@ -1,0 +1,96 @@
+# ---------------------------------------------------------------
+# post_tree.tcl : early clock taps of the top's SRAMs
+# ---------------------------------------------------------------
+
+# SRAM read data settles 5.15 to 5.40 ns after the clock at the slow
+# corner and goes straight into a capture register, and the balanced tree
+# clocks the SRAMs as late as those registers. Each SRAM therefore takes its
+# clock through a buffer of its own from the first tree net above its leaf
+# that is at least sram_clock_advance earlier. The buffer stands at that
+# net's driver and drives the long way to the SRAM, so that the tree's own
+# branches keep their load and balance. The SRAM inputs have over 3 ns of
+# setup slack to give, and their hold gains as much.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc rise_arrival {iterm} {
+  set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  return [get_property $pin arrival_max_rise]
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $store_master $table_master]} {
+    continue
+  }
+  set clock_pins [lmap iterm [$inst getITerms] {
+    if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+    set iterm
+  }]
+  set leaf [[lindex $clock_pins 0] getNet]
+  set goal [expr {[rise_arrival [lindex $clock_pins 0]] - $sram_clock_advance}]
+
+  # Up the tree through its buffers, to the first net early enough that
+  # still has room for one more load
+  set tap ""
+  set net $leaf
+  while {$tap eq ""} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      error "sram clock: [$inst getName] found no tree net $sram_clock_advance ns early"
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {[rise_arrival $input] <= $goal && [sink_count $net] < $clock_fanout} {
+      set tap $net
+    }
+  }
+
+  # A buffer at the tap's driver, driving the SRAM's clock pins
+  set name "sram_clock_tap_[llength $taps]"
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
+  set branch [odb::dbNet_create $block "${name}_clk"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm X] connect $branch
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set box [[driver_of $tap] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend taps [list [$inst getName] [$tap getName] $goal [[[lindex $clock_pins 0] getMTerm] getName]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $taps {
+  lassign $entry inst tap goal pin
+  puts [format "sram clock: %s on %s, aimed at %.3f ns, reached %.3f ns" $inst $tap $goal \
+    [rise_arrival [[$block findInst $inst] findITerm $pin]]]
+}
