@@ -44,8 +44,8 @@ proc pin_pitch {edge} {
   return [expr {$::pin_tracks * $::track_pitch_x}]
 }
 
-proc place_along {ports edge edge_position inward first} {
-  set across [expr {$edge_position + $inward * $::pin_depth / 2}]
+proc place_along {ports edge edge_position inward first {inset 0.0}} {
+  set across [expr {$edge_position + $inward * ($::pin_depth / 2 + $inset)}]
   set pitch  [pin_pitch $edge]
   set along  [expr {round($first / $pitch) * $pitch}]
   foreach port $ports {
@@ -82,19 +82,26 @@ set stores [lsort -dictionary $stores]
 # on the flat notch edge, from the inner corner outward.
 set corner_clearance [expr {2 * $core_margin}]
 
+# The database closes the notch with an obstruction on every layer, which a
+# pin on the notch edge would touch. Those pins stand back from the edge by
+# their layer's spacing, which the router otherwise reports as a short.
+set tech [ord::get_db_tech]
+set upright_inset [expr {double([[$tech findLayer Metal3] getSpacing]) / $dbu}]
+set flat_inset    [expr {double([[$tech findLayer Metal2] getSpacing]) / $dbu}]
+
 foreach layer {0 1 2} {
   set store_bottom [expr {double([[[$block findInst [lindex $stores $layer]] getBBox] yMin]) / $dbu}]
   set ports [hit_ports $layer]
   set first [expr {$store_bottom - $store_band / 2 - [span $ports upright] / 2}]
   set first [expr {max($first, $notch_y + $corner_clearance)}]
-  place_along $ports upright $notch_x -1 $first
+  place_along $ports upright $notch_x -1 $first $upright_inset
 }
 
 set hit_group_gap 20.0
 set first [expr {$notch_x + $corner_clearance}]
 foreach layer {3 4 5} {
   set ports [hit_ports $layer]
-  place_along $ports flat $notch_y -1 $first
+  place_along $ports flat $notch_y -1 $first $flat_inset
   set first [expr {$first + [span $ports flat] + $hit_group_gap}]
 }
 
