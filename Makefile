@@ -136,7 +136,8 @@ $$($(2)_BUILD)/cts.odb: $$($(2)_BUILD)/cts.stamp
 
 # Global route
 $$($(2)_BUILD)/groute.stamp: $$($(2)_BUILD)/cts.odb FORCE
-	$$(call stamp,$$@,$$($(2)_BUILD)/cts.def $$($(2)_COMMON) flow/common/groute.tcl,$$(PNR))
+	$$(call stamp,$$@,$$($(2)_BUILD)/cts.def $$($(2)_COMMON) flow/common/groute.tcl \
+	  $$(wildcard $$($(2)_LEVEL)/pre_antenna.tcl),$$(PNR))
 
 $$($(2)_BUILD)/groute.odb: $$($(2)_BUILD)/groute.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/groute.tcl 2>&1 | tee $$($(2)_BUILD)/logs/groute.log

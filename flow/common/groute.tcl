@@ -36,6 +36,11 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # ----------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------
+# Diodes of the level's own, where it has them
+if {[file exists $level_dir/pre_antenna.tcl]} {
+  source $level_dir/pre_antenna.tcl
+}
+
 # Diodes go in on the global routes; the detailed router cures the rest
 # with jumpers.
 repair_antennas $diode_cell -ratio_margin $antenna_margin
