@@ -237,8 +237,11 @@ rpc_fitter_RTL    ?= $(or $(call design_files,rpc_fitter),rtl/fitter_pkg.sv \
 rpc_fitter_RESETS ?= rst_n cfg_rst_n
 rpc_fitter_CLOCKS ?= clk cfg_clk
 rpc_fitter_BLACKBOXES ?= fit_tile
+rpc_fitter_ROUTED     ?= eco
 rpc_fitter_MACRO_LEFS ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lef,.lef)) \
                          $(wildcard $(fit_tile_BUILD)/fit_tile.lef)
+rpc_fitter_MACRO_GDS  ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),gds,.gds)) \
+                         $(fit_tile_BUILD)/$(fit_tile_HANDOFF).gds
 rpc_fitter_MACRO_LIBS_SLOW ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_slow_1p08V_125C.lib)) \
                               $(wildcard $(fit_tile_BUILD)/fit_tile_slow.lib)
 rpc_fitter_MACRO_LIBS_TYP  ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lib,_typ_1p20V_25C.lib)) \
