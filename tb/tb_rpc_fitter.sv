@@ -829,7 +829,7 @@ module tb_rpc_fitter;
     $display("FIGURE refit_permille %0d", permille);
     $display("FIGURE lanes %0d", LANES);
     $display("lane occupancy of each tile: not visible at the ports (results carry no tile number)");
-    if (rate * 6 < 800 * LANES) $display("note: %0d candidates per 1000 cycles is below the goal of %0d", rate, 800 * LANES / 6);
+    if (rate * 6 < 800 * LANES) bench_error($sformatf("%0d candidates per 1000 cycles is below the goal of %0d", rate, 800 * LANES / 6));
   endtask
 
   // ===============================================================
@@ -870,8 +870,30 @@ module tb_rpc_fitter;
       wait_quiet(60);
     end
     if (board.received_count != 9) bench_error($sformatf("%0d track words from 9 isolated windows", board.received_count));
-    check_counters();
     $display("FIGURE latency_cycles %0d", board.worst_latency);
+    if (board.worst_latency > 56) bench_error($sformatf("latency of %0d cycles is over the limit of 56", board.worst_latency));
+
+    // A window right behind one whose seed leaves 31 records of another layer
+    // unread: the builder must not read them, so the second keeps the limit.
+    board.worst_latency = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      scene = new(window_counter);
+      window_counter++;
+      for (int strip = 0; strip < 64; strip += 2) scene.add_hit(variant == 0 ? 0 : 5, hit_word(0, strip, 7 * strip, 300));
+      add_track(scene, 1, 0, 0, 300, variant == 0 ? 6'b111110 : 6'b011111);
+      scene.close();
+      push_scene(scene);
+      scene = new(window_counter);
+      window_counter++;
+      add_track(scene, 60, 100, 10, 400);
+      scene.close();
+      push_scene(scene);
+      wait_quiet(60);
+    end
+    $display("latency of a window behind a long one: %0d cycles", board.worst_latency);
+    if (board.worst_latency > 56)
+      bench_error($sformatf("a window behind a long one took %0d cycles, over the limit of 56", board.worst_latency));
+    check_counters();
   endtask
 
   // ===============================================================
@@ -1080,11 +1102,10 @@ module tb_rpc_fitter;
     write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
     check_register(ADDR_CONTROL, 32'h1, "CONTROL written with ones");
     check_register(ADDR_STATUS, 32'h2, "STATUS with RUN set");
-    write_register(ADDR_CLUSTER_WINDOW, 32'd9, 1'b1);
-    write_register(ADDR_RADIUS + 16'd2, 32'd100, 1'b1);
+    foreach (settings[entry]) write_register(settings[entry], ~model.read_setting(settings[entry]), 1'b1);
     write_register(ADDR_TABLE + 16'd3, 32'h1234_5678, 1'b1);
     read_register(ADDR_TABLE + 16'd3, data, 1'b1);
-    check_register(ADDR_CLUSTER_WINDOW, 32'd5, "CLUSTER_WINDOW after a refused write");
+    foreach (settings[entry]) check_register(settings[entry], model.read_setting(settings[entry]), "setting after a refused write");
     write_register(ADDR_CONTROL, 32'h0);
     check_register(ADDR_STATUS, 32'h1, "STATUS after RUN was cleared with no traffic");
 
