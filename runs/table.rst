@@ -9,9 +9,11 @@ Runs
 
 Every run that decided something is listed below, with the commit of the
 flow that made it. Slacks are at the slow corner for setup and the fast corner
-for hold, in nanoseconds, with ideal clocks before the clock tree. Overflow is
-that of a trial global route on the placed database, counted in gcell edges.
-Area is the cell area of the layout.
+for hold, in nanoseconds, with ideal clocks before the clock tree. A run that
+reached sign-off gives sign-off's slacks. Overflow is that of a trial global
+route on the placed database, or of the flow's own global route once there is
+one, counted in gcell edges. DRC counts the router's markers and those of the
+kit's deck. Area is the cell area of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +78,33 @@ Area is the cell area of the layout.
      - 0
      - not routed
      - 523,244
+   * - 007
+     - ``fit_tile``
+     - daf06a9
+     - Clock tree, leaf span trials
+     - +1.040
+     - 0
+     - +0.051
+     - not run
+     - not routed
+     - 532,463
+   * - 008
+     - ``fit_tile``
+     - 6d87579
+     - Sign-off, three checks failed
+     - +1.151
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 540,503
+   * - 009
+     - ``fit_tile``
+     - e4c2235
+     - Sign-off passed
+     - +1.045
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 544,732
