@@ -108,3 +108,23 @@ kit's deck. Area is the cell area of the layout.
      - 0
      - 0
      - 544,732
+   * - 008
+     - ``rpc_fitter``
+     - cfd4549
+     - Placement
+     - +0.698
+     - 0
+     - +0.159
+     - 351
+     - not routed
+     - 1,581,948
+   * - 009
+     - ``rpc_fitter``
+     - cfd4549
+     - GDS, after the ECO repair
+     - +0.300
+     - 0
+     - +0.104
+     - 503
+     - 0 by the router, deck not run
+     - 1,681,455
