@@ -316,12 +316,11 @@ ci-floorplan-check: tile-check
 	$(MAKE) top-check
 ci-early-tile: tile-early
 
-# The top is not placed in CI, so its early checks read the synthesized
-# netlist, with the placed tile's views so that paths through the tiles count.
-# The second make picks up the views written by the first.
+# The top's early checks read the DEF that CI placed, on the tile's views so
+# that paths through the tiles count. The second make picks up the views
+# written by the first.
 ci-early-top:
 	$(MAKE) tile-views
-	$(MAKE) top-synth
-	signoff run signoff/rpc_fitter.toml --early $(rpc_fitter_BUILD)/synth.v
+	$(MAKE) top-early
 
 include tools/gate_tests.mk
