@@ -194,7 +194,10 @@ lines:
 In ``shift`` mode, ``rst_n`` reaches every register through the reset bypass of
 test mode, bounded by a maximum delay of 7.30 ns, and misses by up to 1.825 ns
 (``rst_n`` to ``u_output_merger.queue_write[11]``). The layout flow holds
-``test_mode`` at 0 and never repairs this tree. The Liberty view of the 64x64
+``test_mode`` at 0 and never repairs this tree. A repair pass with
+``test_mode`` at 1 after placement added 141 buffers and left a miss of
+1.648 ns, since the later stages rebuild the tree with it at 0, so it was not
+kept. The Liberty view of the 64x64
 SRAM gives its ``A_DOUT`` pins a maximum capacitance of ``6.4e-14`` in pF, so
 all 256 of them exceed it with any load, and sign-off's electrical check needs
 them listed with a limit of the constraints. Sign-off itself, IR drop, DRC and
