@@ -876,17 +876,17 @@ module tb_rpc_fitter;
     // A window right behind one whose seed leaves 31 records of another layer
     // unread: the builder must not read them, so the second keeps the limit.
     board.worst_latency = 0;
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      if (layer == SEED_LAYER) continue;
+    for (int variant = 0; variant < 2 * LAYERS; variant++) begin
+      if (variant % LAYERS == SEED_LAYER) continue;
       scene = new(window_counter);
       window_counter++;
-      for (int strip = 0; strip < 64; strip += 2) scene.add_hit(layer, hit_word(layer, strip, 7 * strip, 300));
-      add_track(scene, 1, 0, 0, 300, ~(6'b1 << layer));
+      for (int strip = 0; strip < 64; strip += 2) scene.add_hit(variant % LAYERS, hit_word(0, strip, 7 * strip, 300));
+      add_track(scene, 1, 0, 0, 300, ~(6'b1 << (variant % LAYERS)));
       scene.close();
       push_scene(scene);
       scene = new(window_counter);
       window_counter++;
-      add_track(scene, 60, 100, 10, 400);
+      add_track(scene, (variant < LAYERS) ? 60 : 5, 100, 10, 400);
       scene.close();
       push_scene(scene);
       wait_quiet(60);
