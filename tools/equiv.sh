@@ -7,7 +7,10 @@ set -euo pipefail
 netlist=$(realpath "$1")
 stages=$(realpath "$BUILD_DIR")/stages
 lib=$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-libs=("$lib" $MACRO_LIBS_SLOW)
+libs=("$lib")
+for macro_lib in $MACRO_LIBS_SLOW; do
+  libs+=("$(realpath "$macro_lib")")
+done
 
 # eqcheck refuses paths through links and inputs in its own folder
 work=$(realpath -m "$2")
