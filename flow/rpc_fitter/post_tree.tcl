@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_pins [lmap iterm [$inst getITerms] {
-    if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+    if {[[$iterm getMTerm] getName] ni $sram_clock_pins} continue
     set iterm
   }]
   set leaf [[lindex $clock_pins 0] getNet]

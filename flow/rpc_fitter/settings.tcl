@@ -67,6 +67,9 @@ set place_density  0.68
 set sram_clock_advance 1.0
 set sram_clock_buffer  sg13g2_buf_8
 
+# The SRAMs' port clocks; their BIST clocks stay tied off
+set sram_clock_pins    {A_CLK B_CLK}
+
 # Repair keeps setup slack in hand for what routed wires add over the
 # estimates, which long nets across the L make larger than in the tile
 set repair_setup_margin 0.20
