@@ -10,7 +10,7 @@ Run 009: Top Level Tree and Routing
 1. Run
 ======
 
-``make top-finish`` (flow at commit cfd4549) took the placed top of run 008
+``make top-finish`` (flow at commit 618058d) took the placed top of run 008
 through the clock tree and repair at both corners, global routing with repair
 and antenna diodes at the tile pins, detailed routing up to TopMetal1, the ECO
 repair on extracted wires, fill and the GDS, merged with the kit's SRAM layouts
@@ -43,37 +43,40 @@ their adjusted capacity; all of them had free tracks.
      -
      -
    * - Clock tree
-     - 86,968
+     - 86,947
      - +0.516 / 0
-     - +0.130 / +0.050
+     - +0.137 / +0.053
      -
      -
    * - Global route, repaired
-     - 90,859
-     - -0.784 / -1.164
-     - +0.158 / +0.079
-     - 503
+     - 90,693
+     - -1.250 / -57.665
+     - +0.189 / +0.088
+     - 617
      -
    * - Detailed route
-     - 90,873
-     - -1.513 / -2.836
+     - 90,705
+     - -1.208 / -7.618
      - +0.183 / +0.060
      -
      - 0
    * - ECO repair, final
-     - 91,774
-     - +0.300 / 0
-     - +0.248 / +0.104
+     - 91,262
+     - +0.153 / 0
+     - +0.260 / +0.106
      -
      - 0
 
-At the end the top holds 5,779,999 um2 of instances (1,681,455 um2 of them
-cells, the rest tiles and SRAMs), 0.539 of the core on the L, and 8.43 m of signal wire, none on TopMetal2. The fast corner has over
+At the end the top holds 5,772,745 um2 of instances (1,674,201 um2 of them
+cells, the rest tiles and SRAMs), 0.538 of the core on the L, and 8.39 m of
+signal wire, none on TopMetal2. The fast corner has over
 1.9 ns of setup slack at every stage. The tree of ``clk`` has 3,191 buffers and
 a latency of 1.91 to 3.22 ns, the tiles' own 1.1 ns included, and its registers
 lie 528 ps apart by the timer. The antenna check of the router finds nothing,
 and the floorplan check passes all eleven checks on the final layout. The GDS
-holds the tile's 308,301 instances and all ten SRAMs.
+holds the tile's 308,301 instances and all ten SRAMs, and the final netlist
+is equal to the RTL (eqcheck, with ``scan_en`` at 0 and the tiles and SRAMs
+compared at their pins).
 
 3. Causes and fixes
 ===================
@@ -95,9 +98,10 @@ net 1 ns earlier than its leaf (commit 808c2e7). The first version put that
 buffer at the SRAM, and one ``sg13g2_buf_2`` of the tree then drove five long
 branches, 1.05 ns late, which cost hold on the hit inputs of that branch
 (-0.505 ns flat). With the buffer at the tap's driver, the SRAM clocks arrive at
-2.35 to 2.61 ns. On the final layout the worst read path has +0.727 ns (a
-cluster store), the table read +1.031 ns in flat timing, and the SRAM inputs
-keep 1.451 ns of setup and 0.104 ns of hold.
+2.25 to 2.51 ns. On the final layout the worst read path has +0.714 ns (a
+cluster store) and the table read +1.159 ns in flat timing. The SRAM inputs
+keep 0.234 ns of setup, on the read enable of a cluster store, and 0.106 ns of
+hold.
 
 3.2 Pins on the notch edges
 ---------------------------
@@ -119,14 +123,15 @@ The pins now stand back from the notch by their layer's spacing (commit
 With a hold margin of 0.1 ns on every end, repair on the global routes put
 2,078 hold buffers in, among them 1.26 ns of delay cells on ``trk_ready``, whose
 setup then failed by 0.47 ns after routing. Since the SRAM inputs no longer need
-it, the top repairs hold to the flow's 0.05 ns, and 903 hold buffers go in at
+it, the top repairs hold to the flow's 0.05 ns, and 787 hold buffers go in at
 global route.
 
 3.4 Routed detours
 ------------------
 
-After detailed routing, one net of the register file's read multiplexer ran
-863 um between pins 230 um apart, round the table rows, from an
+After detailed routing the register file's read multiplexer misses, by
+1.208 ns on the final layout. In the run before the BIST fix of 3.5 the worst
+of its nets ran 863 um between pins 230 um apart, round the table rows, from an
 ``sg13g2_a22oi_1``.
 
 .. code-block:: text
@@ -137,9 +142,24 @@ After detailed routing, one net of the register file's read multiplexer ran
 
 A repair on the routes within the route stage, extracting at the nominal rules,
 did not change it. The ECO stage repairs on the extracted wires of both corners
-and routes the touched nets again: 2,039 nets, 399 buffers and 500 hold
-buffers, and the top meets setup by 0.300 ns. The top's routed stage is that
-ECO (commit cfd4549).
+and routes the touched nets again (1,108 nets, 555 hold buffers), and the top
+meets setup by 0.153 ns. The top's routed stage is that ECO (commit cfd4549).
+
+3.5 SRAM BIST clocks
+--------------------
+
+The first proof of the final netlist failed on 16 points, the BIST clock pins
+of every SRAM, which the tap had moved onto the early clock with the port
+clocks because it took every pin named ``*_CLK``.
+
+.. code-block:: text
+
+   diagnosis: suspect: u_coefficient_table.g_macro[0].u_sram.u_macro.A_BIST_CLK (pin) net sram_clock_tap_6_clk
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The tap and the placement lead now take ``A_CLK`` and ``B_CLK`` by name, the
+BIST clocks stay tied off as in the RTL, and the proof passes. The figures of
+this record are those of the corrected layout.
 
 4. Flat timing
 ==============
@@ -157,50 +177,54 @@ The worst figures of ``func`` mode are below.
      - Hold, slow (ns)
      - Hold, fast (ns)
    * - Stall copies to the 141 clock gate enables
-     - +1.377
-     - +1.630
-     - +0.577
+     - +1.120
+     - +1.614
+     - +0.568
    * - Stall copies to all their ends
-     - +0.909
-     - +0.697
-     - +0.188
+     - +0.234
+     - +0.704
+     - +0.201
    * - Table read into the capture registers
-     - +1.031
-     - +3.880
-     - +1.367
+     - +1.159
+     - +3.864
+     - +1.352
    * - Strip to each tile's register stage
-     - +1.494
-     - +0.368
-     - +0.123
+     - +1.394
+     - +0.365
+     - +0.125
    * - Register stage into each tile
-     - +3.387
-     - +0.969
-     - +0.324
+     - +3.284
+     - +0.944
+     - +0.313
 
-Across the whole design, ``func`` mode gives +0.300 ns of setup and +0.009 ns
-of hold at the fast corner. Only the open outputs of the SRAMs (237 drivers)
-have no parasitics. With ``tests/cases/flat_timing_bad.tcl`` (6 ns more on the
-stall copy of tile 2 and 0.9 ns of hold uncertainty) the script fails, among 48
-lines:
+The stall's least setup slack is that of ``stall_front`` into a cluster store's
+read enable, which the early SRAM clock shortens. Across the whole design,
+``func`` mode gives +0.153 ns of setup and +0.002 ns of hold at the fast corner.
+Only the open outputs of the SRAMs (221 drivers) have no parasitics. With
+``tests/cases/flat_timing_bad.tcl`` (6 ns more on the stall copy of tile 2 and
+0.9 ns of hold uncertainty) the script fails, among 54 lines:
 
 .. code-block:: text
 
-   FAIL stall_tile[2] to gates setup at slow: -3.298 ns
-   FAIL bus into u_tile1 hold at fast: -0.526 ns
+   FAIL stall_tile[2] to gates setup at slow: -3.276 ns
+   FAIL bus into u_tile1 hold at fast: -0.537 ns
 
 5. Open points
 ==============
 
 In ``shift`` mode, ``rst_n`` reaches every register through the reset bypass of
-test mode, bounded by a maximum delay of 7.30 ns, and misses by up to 1.825 ns
-(``rst_n`` to ``u_output_merger.queue_write[11]``). The layout flow holds
+test mode, bounded by a maximum delay of 7.30 ns, and misses by up to 2.426 ns
+(``rst_n`` to ``u_coefficient_bus.g_tile[3].reset_copy``). The layout flow holds
 ``test_mode`` at 0 and never repairs this tree. A repair pass with
 ``test_mode`` at 1 after placement added 141 buffers and left a miss of
-1.648 ns, since the later stages rebuild the tree with it at 0, so it was not
-kept. The Liberty view of the 64x64
-SRAM gives its ``A_DOUT`` pins a maximum capacitance of ``6.4e-14`` in pF, so
-all 256 of them exceed it with any load, and sign-off's electrical check needs
-them listed with a limit of the constraints. Sign-off itself, IR drop, DRC and
+1.648 ns (against 1.825 ns without it), since the later stages rebuild the tree
+with it at 0, so it was not kept.
+
+The Liberty view of the 64x64 SRAM gives its ``A_DOUT`` pins a maximum
+capacitance of ``6.4e-14`` in pF, so all 256 of them exceed it with any load,
+and sign-off's electrical check needs them listed with a limit of the
+constraints. Sign-off itself, IR drop, DRC and
 LVS with the kit's decks and the stricter antenna deck were not run on this
 layout. Paths of up to 61 cells from the cluster stores into the candidate
-builder are the worst of the top and leave 0.3 ns.
+builder and of the register file's read multiplexer are the worst of the top
+and leave 0.15 to 0.3 ns.

@@ -120,11 +120,11 @@ kit's deck. Area is the cell area of the layout.
      - 1,581,948
    * - 009
      - ``rpc_fitter``
-     - cfd4549
+     - 618058d
      - GDS, after the ECO repair
-     - +0.300
+     - +0.153
      - 0
-     - +0.104
-     - 503
+     - +0.106
+     - 617
      - 0 by the router, deck not run
-     - 1,681,455
+     - 1,674,201
