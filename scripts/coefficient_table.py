@@ -2,13 +2,6 @@
 # ---------------------------------------------------------------
 # coefficient_table.py : least-squares weight table from layer radii
 # ---------------------------------------------------------------
-"""Write the coefficient table of the fitter for a set of layer radii.
-
-The table has one 256-bit row for each layer mask. Row m holds the
-intercept, slope and time weights of the layers in mask m, computed
-in integers, so the same radii always give the same table.
-"""
-
 import argparse
 import sys
 
