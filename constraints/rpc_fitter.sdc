@@ -63,12 +63,18 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # ----------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------
-# rst_n and cfg_rst_n assert asynchronously and leave through reset
-# synchronizers, so their wire to the synchronizers (and in test mode to every
-# flop) is bounded to one compute period instead of timed against a clock.
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-# Their assertion has no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+if {$mode eq "shift"} {
+  # The tester holds both resets inactive while it shifts, since test_mode
+  # takes them straight to every flop
+  set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
+} else {
+  # rst_n and cfg_rst_n assert asynchronously and leave through reset
+  # synchronizers, so their wire to the synchronizers is bounded to one
+  # compute period instead of timed against a clock.
+  set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+  # Their assertion has no hold relation to either clock
+  set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+}
 
 # ----------------------------------------------------------------
 # Test controls
