@@ -108,7 +108,7 @@ kit's deck. Area is the cell area of the layout.
      - 0
      - 0
      - 544,732
-   * - 008
+   * - 010
      - ``rpc_fitter``
      - cfd4549
      - Placement
@@ -118,7 +118,7 @@ kit's deck. Area is the cell area of the layout.
      - 351
      - not routed
      - 1,581,948
-   * - 009
+   * - 011
      - ``rpc_fitter``
      - 618058d
      - GDS, after the ECO repair

@@ -1,16 +1,16 @@
 ..
    ---------------------------------------------------------------
-   009_top_route.rst : clock tree, routing and GDS of the top
+   011_top_route.rst : clock tree, routing and GDS of the top
    ---------------------------------------------------------------
 
 ===================================
-Run 009: Top Level Tree and Routing
+Run 011: Top Level Tree and Routing
 ===================================
 
 1. Run
 ======
 
-``make top-finish`` (flow at commit 618058d) took the placed top of run 008
+``make top-finish`` (flow at commit 618058d) took the placed top of run 010
 through the clock tree and repair at both corners, global routing with repair
 and antenna diodes at the tile pins, detailed routing up to TopMetal1, the ECO
 repair on extracted wires, fill and the GDS, merged with the kit's SRAM layouts

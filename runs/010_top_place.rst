@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------
-   008_top_place.rst : placement of the top level
+   010_top_place.rst : placement of the top level
    ---------------------------------------------------------------
 
 ===============================
-Run 008: Top Level Placement
+Run 010: Top Level Placement
 ===============================
 
 1. Run
@@ -76,7 +76,7 @@ being an SRAM input driven straight from a register.
 
 The SRAM views ask 0.93 ns of hold at the slow corner, against a clock-to-output
 of 0.30 ns. A hold repair at placement to 0.1 ns (commit c5d204d) met it with 356
-buffers. The SRAMs are now clocked 1 ns ahead of their registers (run 009), and
+buffers. The SRAMs are now clocked 1 ns ahead of their registers (run 011), and
 placement gives their clock pins that lead as ideal latency, so that the same
 inputs meet hold without padding. The table compares the three placements.
 
@@ -123,7 +123,7 @@ control into the candidate builder, 25 to 40 cells deep.
 
 A trial global route on the first placement overflowed 351 gcell edges by 498
 tracks, all with free tracks, Metal2 most, and read -1.131 ns of setup on the
-register file's read multiplexer and the hit input buffers. Run 009 repairs on
+register file's read multiplexer and the hit input buffers. Run 011 repairs on
 the global routes and then on extracted wires.
 
 5. Floorplan check
@@ -188,5 +188,5 @@ flat run has no SRAM clock lead.
 ==============
 
 Clocks are ideal and the top is not routed here, so skew, DRC, antennas and IR
-drop are for run 009 and sign-off. The layout flow holds ``test_mode`` at 0, so
-the reset bypass of ``shift`` mode is not timed by it (run 009).
+drop are for run 011 and sign-off. The layout flow holds ``test_mode`` at 0, so
+the reset bypass of ``shift`` mode is not timed by it (run 011).
