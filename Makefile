@@ -11,6 +11,7 @@ THREADS      ?= 8
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SIGNOFF_DIR  ?= /opt/signoff
+PYTHON_EXE   ?= /opt/eda/bin/python3
 export THREADS PLATFORM_DIR
 
 # The layout stages run in the flow's own mode; only the timing reports
@@ -39,6 +40,8 @@ help:
 	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make top-flat        stall and coefficient bus timed flat with the tile"
+	@echo "  make handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "  make signoff         both levels to GDS, the sign-off command and own checks"
 	@echo "  make ci              the flow that CI runs"
 
 FORCE:
@@ -292,6 +295,52 @@ top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	exit $$status
 
 # ----------------------------------------------------------------
+# Hand-off views and sign-off
+# ----------------------------------------------------------------
+# Both levels from their finished layouts: GDS, LEF, Liberty per corner,
+# netlist, parasitics per corner and constraints, gathered in one folder.
+HANDOFF_DIR ?= $(BUILD)/handoff
+.PHONY: handoff gds-layers signoff
+
+handoff:
+	$(MAKE) tile-finish
+	$(MAKE) tile-views
+	$(MAKE) top-finish
+	$(MAKE) top-views rpc_fitter_HANDOFF=final
+	for level in fit_tile rpc_fitter; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.def \
+	     $(BUILD)/$$level/final_slow.spef $(BUILD)/$$level/final_typ.spef $(BUILD)/$$level/final_fast.spef \
+	     $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib \
+	     $(BUILD)/$$level/$${level}_typ.lib $(BUILD)/$$level/$${level}_fast.lib \
+	     constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+
+# Nothing of either level may lie on TopMetal2 (GDS layer 134), which the
+# chip grid owns. The planted fault shows that the check can fail.
+gds-layers:
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(fit_tile_BUILD)/final.gds --layer 134
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(rpc_fitter_BUILD)/final.gds --layer 134
+	$(PYTHON_EXE) tests/cases/gds_topmetal2_bad.py $(fit_tile_BUILD)/final.gds $(BUILD)/gds_layers_bad.gds
+	! $(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD)/gds_layers_bad.gds --layer 134
+
+# Every level from its sources to GDS, the sign-off command at each level
+# (tile first, since the top's levels check reads its report), then the
+# project's own checks on the final layouts. Every step runs; the target
+# fails at the end if any did.
+signoff: handoff
+	status=0; \
+	signoff run signoff/fit_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rpc_fitter.toml -j $(THREADS) || status=1; \
+	$(MAKE) gds-layers || status=1; \
+	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
+	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
+	$(MAKE) gate-fsm GATE_TILE_SYNTH=$(fit_tile_BUILD)/final.v GATE_TOP_SYNTH=$(rpc_fitter_BUILD)/final.v || status=1; \
+	$(MAKE) gate-xreset gate-faults || status=1; \
+	$(MAKE) gate-scan GATE_TILE_SCAN=$(fit_tile_BUILD)/final.v GATE_TOP_SCAN=$(rpc_fitter_BUILD)/final.v || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 .PHONY: ci ci-tools ci-signoff-tile ci-signoff-top ci-tile-place ci-tile-equivalence
@@ -303,10 +352,10 @@ ci-tools:
 	$(TOOL_VERSIONS)
 
 ci-signoff-tile:
-	signoff run signoff/fit_tile.toml --only lock,design,bench
+	signoff run signoff/fit_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_fit_tile
 
 ci-signoff-top:
-	signoff run signoff/rpc_fitter.toml --only lock,design,bench
+	signoff run signoff/rpc_fitter.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_rpc_fitter
 
 ci-tile-place: tile-place
 ci-tile-equivalence: tile-equiv
