@@ -81,3 +81,22 @@ scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "outside resets, asserted asynchronously and released through reset synchronizers"
+
+# Register port handshake between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.answer_level", "u_register_port.request_level", "u_register_file.core_alive"]
+reason = "four-phase request and answer levels, and the clk domain's running state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.request_write", "u_register_port.request_wdata", "u_register_port.request_addr"]
+to     = ["u_register_file.write", "u_register_file.wdata", "u_register_file.address"]
+reason = "request fields held stable while the request level is up; the clk side loads them only after its synchronized copy of the level rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.answer_rdata", "u_register_file.answer_err"]
+to     = ["u_register_port.reg_rdata", "u_register_port.reg_err"]
+reason = "answer fields held stable while the answer level is up; the cfg side loads them only after its synchronized copy of the level rises"
+

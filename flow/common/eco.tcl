@@ -49,6 +49,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
+
+# A level may ask for capacitance and slew headroom against the extraction
+# of sign-off, which reads a few percent above the flow's own
+if {[info exists eco_design_margin]} {
+  repair_design -cap_margin $eco_design_margin -slew_margin $eco_design_margin
+}
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 

@@ -161,7 +161,14 @@ dict for {port flops} $domains {
     # The last flop drives scan_out through a buffer and a net of its own.
     # Removing synthesis buffers can leave all scan outputs on one tie net.
     set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    set old_net [$scan_out getNet]
     $scan_out disconnect
+
+    # The tie net that synthesis named after the port keeps its other loads.
+    # A netlist written later would join it to the port again by its name.
+    if {$old_net ne "NULL" && [$old_net getName] eq "scan_out\[$bit\]"} {
+      $old_net rename "scan_tie_$bit"
+    }
     set out_net [odb::dbNet_create $block "scan_chain_out_$bit"]
     $scan_out connect $out_net
     set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "scan_out_buffer_$bit"]

@@ -74,6 +74,11 @@ set sram_clock_pins    {A_CLK B_CLK}
 # estimates, which long nets across the L make larger than in the tile
 set repair_setup_margin 0.20
 
+# Capacitance and slew headroom in the routed repair, in percent. Sign-off's
+# extraction put a coefficient capture flop at 304 fF against its 300 fF limit
+# after a repair without headroom (run 012).
+set eco_design_margin 10
+
 # ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
