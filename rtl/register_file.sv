@@ -121,7 +121,8 @@ module register_file
     IDLE   = 3'b000,
     DECODE = 3'b001,
     TABLE  = 3'b010,
-    ANSWER = 3'b011
+    ANSWER = 3'b011,
+    LOOKUP = 3'b100
   } state_t;
 
   state_t      state;
@@ -150,6 +151,7 @@ module register_file
   logic                       read_only;
   logic                       setting;
   logic [31:0]                read_value;
+  logic [31:0]                read_value_q;
   logic [2:0]                 layer;
 
   assign drained     = ~run & front_drained & back_empty;
@@ -280,8 +282,11 @@ module register_file
       case (state)
         IDLE: begin
           if (request_sync) begin
-            state <= DECODE;
+            state <= LOOKUP;
           end
+        end
+        LOOKUP: begin
+          state <= DECODE;
         end
         DECODE: begin
           if (table_go) begin
@@ -311,12 +316,20 @@ module register_file
     end
   end
 
+  // The read multiplexer gets a cycle of its own, since the address
+  // decode and the refusal rules behind it missed the period after routing.
+  always_ff @(posedge clk) begin
+    if (state == LOOKUP) begin
+      read_value_q <= read_value;
+    end
+  end
+
   // The answer has no reset and holds until the next one, so that it
   // stays stable for the cfg side even when rst_n drops the level.
   always_ff @(posedge clk) begin
     if (state == DECODE && !table_go) begin
       answer_err   <= refused;
-      answer_rdata <= (refused || write) ? '0 : read_value;
+      answer_rdata <= (refused || write) ? '0 : read_value_q;
     end else if (state == TABLE && access_done) begin
       answer_err   <= 1'b0;
       answer_rdata <= write ? '0 : access_rdata;
