@@ -352,10 +352,10 @@ ci-tools:
 	$(TOOL_VERSIONS)
 
 ci-signoff-tile:
-	signoff run signoff/fit_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_fit_tile
+	signoff run signoff/fit_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_fit_tile
 
 ci-signoff-top:
-	signoff run signoff/rpc_fitter.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_rpc_fitter
+	signoff run signoff/rpc_fitter.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_rpc_fitter
 
 ci-tile-place: tile-place
 ci-tile-equivalence: tile-equiv
