@@ -10,7 +10,7 @@ fit_tile,excepted_endpoints,0
 fit_tile,exceptions,4
 fit_tile,hold_slack_ns,0.107893
 fit_tile,period_ns,7.3
-fit_tile,power_mw,17.7644
+fit_tile,power_mw,17.6476
 fit_tile,setup_slack_ns,1.04538
 fit_tile,synth_cells,21808
 fit_tile,timed_endpoints,32364
