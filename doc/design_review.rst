@@ -41,7 +41,8 @@ The table lists the findings of the first review.
        copy beside each tile is the only stage and drives the tile's clock
        gates
      - ``backpressure`` run (single-cycle drops, every word once and
-       bit-exact); flat timing of the stall (next issue)
+       bit-exact); flat timing of the stall to every tile gate enable at both
+       corners (``make top-flat``, runs/011_top_route.rst)
    * - R2
      - Rewriting row 0x3F during full-mask traffic takes eight writes, so a
        candidate could read half-old weights, and tiles kept the old word
@@ -94,7 +95,8 @@ The table lists the findings of the first review.
      - high
      - Setup and hold at both corners with 5% derates; SRAM inputs buffered
        for hold at the slow corner; fast corner with the m55C SRAM views
-     - sign-off slack items at both corners (next issue)
+     - sign-off slack items for hold in both modes at both corners, and the
+       flat timing (runs/011_top_route.rst)
    * - R9
      - The first outline left 1,030 um of core under the notch for 1,040 um of
        strips, and 14 um2 a cell undercounted scan flip-flops
@@ -134,7 +136,9 @@ findings changed the plan.
        contexts give at most 4 x 4 / 28 = 0.57 candidates a cycle
      - high
      - Eight contexts a tile and eight credits; the credit returns when the
-       result leaves the merger's queue for that tile
+       result leaves the merger's queue for that tile. The build has three
+       lanes (runs/006_lane_count.rst), which halves the rate per tile; the
+       eight contexts were kept, since the RTL works only with eight
      - ``workload`` run
    * - R12
      - A result that left a tile was counted free at once, while the merger
@@ -204,8 +208,9 @@ written. The table gives the decision taken.
        access that started completes with stable inputs. Only ``hitN_ready``
        and ``trk_valid`` clear at once
      - not shown by RTL simulation; recovery and removal of the internal
-       reset are timed at sign-off, and the structure is to be checked on the
-       netlist (next issue)
+       reset are timed at sign-off. No check of the netlist yet confirms that
+       every register driving an SRAM pin has no reset; this rests on reading
+       the RTL
    * - S6
      - Clearing ``RUN`` while one layer had closed window 7 and another had
        not left the window open for good, so every write got ``reg_err``

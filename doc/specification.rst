@@ -415,9 +415,10 @@ and tile outlines) over the area of the L. It is as narrow as two store columns
 with a 94 um channel allow, and widens once a narrower leg would make the die
 taller than wide.
 
-The figures below were measured on the first synthesized top (69,200 cells,
-six-lane tiles) with the tile's abstract of 899.52 x 956.34 um. They are
-derived again by the same rule at each synthesis.
+The figures below were measured on the synthesized top of this build (69,263
+cells, three-lane tiles) with the tile's abstract of 885.12 x 937.44 um, in
+runs/010_top_place.rst. They are derived again by the same rule at each
+synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -425,15 +426,17 @@ derived again by the same rule at each synthesis.
    * - Figure
      - Value
    * - Die bounding box
-     - 3880.80 x 3884.16 um
+     - 3820.32 x 3823.68 um
    * - Notch
-     - 1700.16 x 2224.32 um
+     - 1629.60 x 2184.00 um
    * - Core area of the L
-     - 10.96 mm2
+     - 10.73 mm2
    * - Instance area
-     - 5.70 mm2
-   * - Utilization on the L
+     - 5.58 mm2
+   * - Utilization on the L, floorplan
      - 52.0%
+   * - Utilization on the L, placed
+     - 52.9%
 
 11.2 Regions
 ------------
@@ -483,7 +486,9 @@ the column at the left edge, pins down onto a 100 um band under each row.
 ---------
 
 Every pin is placed on a track, six tracks from its neighbour and 1 um deep, on
-the edges below.
+the edges below. Pins on the notch edges stand back from the notch's corner by
+their layer's spacing, since a pin shape that touches the notch leaves the
+router no legal way in.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +513,18 @@ the edges below.
 The tile has ``fit_*``, ``refit_*`` and ``setting_*`` on its top edge, facing
 the table, and every other pin on its bottom edge.
 
-11.5 Power grid
+11.5 Clock tree
+---------------
+
+The SRAMs give read data 5.15 to 5.40 ns after their clock at the slow corner,
+so their port clocks (``A_CLK``, ``B_CLK``) are tapped 1.0 ns ahead of the
+registers' leaves, each through a buffer of its own; their BIST clocks stay
+tied off. Read data then has 1 ns more, and their inputs 1 ns less of over
+3 ns of slack. The top's tree allows for the tiles' insertion delay from their
+timing views. Each tile has its own tree under a skew bound of 0.12 ns, with
+at most eight sinks a leaf buffer (the kit's fan-out limit).
+
+11.6 Power grid
 ---------------
 
 The top's grid has the layers below. The TopMetal1 straps are the top's supply
@@ -546,7 +562,7 @@ pins.
      - 9.0
      - Macro grid
 
-11.6 Static IR drop
+11.7 Static IR drop
 -------------------
 
 The 3% limit per rail is shared out as 1.2% in the tile and 1.8% at the top,

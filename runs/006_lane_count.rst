@@ -79,4 +79,5 @@ elsewhere in the chain.
 
 The same bench failed with 4 and with 6 contexts a tile (a track word with
 zeroed fields, and a word with no candidate outstanding), so the RTL only works
-with ``CONTEXTS`` = 8, the value of this build. It is listed in tb/pending.
+with ``CONTEXTS`` = 8, the value of this build. It is listed among the known
+weaknesses in the README.

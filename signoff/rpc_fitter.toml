@@ -100,3 +100,8 @@ from   = ["u_register_file.answer_rdata", "u_register_file.answer_err"]
 to     = ["u_register_port.reg_rdata", "u_register_port.reg_err"]
 reason = "answer fields held stable while the answer level is up; the cfg side loads them only after its synchronized copy of the level rises"
 
+
+# Registers of the builder that the register-by-register comparison cannot pair
+[[retimed]]
+registers = ["u_candidate_builder.*"]
+reason = "the comparison with the RTL finds 2,771 builder registers whose next state differs, while the equivalence proof of the same final netlist against the RTL (make top-equiv, runs/012_top_signoff.rst) finds no difference from any reachable state; their fan-out rests on the random runs"

@@ -39,7 +39,7 @@ estimate_parasitics -placement
 # Repair at both corners
 # ----------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 estimate_parasitics -placement

@@ -55,7 +55,8 @@ global_route -start_incremental
 if {[info exists eco_design_margin]} {
   repair_design -cap_margin $eco_design_margin -slew_margin $eco_design_margin
 }
-repair_timing -setup -setup_margin $repair_setup_margin
+# Port buffers stay: sign-off wants a buffer at every switching port
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 
 foreach inst $standing {

@@ -28,7 +28,7 @@ report_worst_paths $reports/groute_before_repair_paths.rpt 20
 # ----------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt

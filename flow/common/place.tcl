@@ -24,13 +24,14 @@ source $level_dir/pins.tcl
 # ----------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
-# Every port that switches meets a buffer of its own first
+# Every port that switches meets a buffer of its own first, and no later
+# setup repair removes one (-skip_buffer_removal throughout the flow)
 buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 

@@ -20,6 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_latency [expr {-$sram_clock_advance}] [get_pins $sram_lead_pins]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
