@@ -3,15 +3,15 @@ fit_tile,bench_candidates_per_kcycle,420
 fit_tile,bench_lanes,3
 fit_tile,bench_latency_cycles,56
 fit_tile,bench_refit_permille,250
-fit_tile,cell_area_um2,544732
+fit_tile,cell_area_um2,544540
 fit_tile,core_area_um2,816807
 fit_tile,die_area_um2,829747
 fit_tile,excepted_endpoints,0
 fit_tile,exceptions,4
-fit_tile,hold_slack_ns,0.107893
+fit_tile,hold_slack_ns,0.096401
 fit_tile,period_ns,7.3
-fit_tile,power_mw,17.6476
-fit_tile,setup_slack_ns,1.04538
+fit_tile,power_mw,17.634
+fit_tile,setup_slack_ns,0.763402
 fit_tile,synth_cells,21808
 fit_tile,timed_endpoints,32364
-fit_tile,wire_length_um,1.56398e+06
+fit_tile,wire_length_um,1.56964e+06
