@@ -128,3 +128,33 @@ kit's deck. Area is the cell area of the layout.
      - 617
      - 0 by the router, deck not run
      - 1,674,201
+   * - 012
+     - ``rpc_fitter``
+     - 92372d4
+     - Sign-off run, items in runs/012
+     - +0.270
+     - 0
+     - +0.097
+     - not read
+     - DRC stopped; extra rules 0 on four of six parts
+     - 5,822,021 with tiles and SRAMs
+   * - 012
+     - ``fit_tile``
+     - a0ed50b
+     - Sign-off passed on the final flow
+     - +0.763
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 544,540
+   * - 012
+     - ``rpc_fitter``
+     - a0ed50b
+     - Final layout, sign-off in runs/012
+     - -0.002 (flow mode only)
+     - -0.002
+     - +0.100
+     - not read
+     - see runs/012
+     - 5,797,526 with tiles and SRAMs
