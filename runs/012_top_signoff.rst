@@ -99,3 +99,22 @@ own timing after the routed repair.
    * - Hold WNS, fast (ns)
      - +0.106
      - +0.100
+
+5. Final run
+============
+
+On the final layout (commit a0ed50b, all setup repairs keeping port buffers,
+builder listed as retimed) the run gave the items below before DRC, in 15
+minutes with 12 cores.
+
+.. code-block:: text
+
+   OPEN  size         fail cells: 66644 cells (at most 45000), buffers and ties aside
+   PASS  structure, placement, bench, antenna, crossings, equiv, coverage, grid,
+         parasitics, electrical, slack, corners, macros, gatesim, constrained,
+         exceptions, clocks, sdc, routing, power, rtl, ir, lvs
+   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The tile passed its own full run again on the same flow (SIGNOFF PASS, 27
+passed). CI's script passed on a clean clone of commit 9fea6ac in 19 minutes
+(``ci: 12 passed, 0 failed``).
