@@ -11,8 +11,8 @@ RPC Cluster Timing Fitter: Integration Notes
 =================
 
 ``make handoff`` builds the views below for each level from the routed
-database. Nothing of them is committed; the commit and the run that made them
-are recorded in runs/.
+database and gathers them in ``build/handoff/LEVEL/``. Nothing of them is
+committed. The views of commit a0ed50b were built so (runs/012_top_signoff.rst).
 
 .. list-table::
    :header-rows: 1
