@@ -115,6 +115,12 @@ minutes with 12 cores.
          exceptions, clocks, sdc, routing, power, rtl, ir, lvs
    OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
 
+DRC then passed (front and back rules, well rules and all six parts of the
+extra rules, 0 markers, 57 minutes), as did levels and goals. The verdict was
+``SIGNOFF FAIL rpc_fitter: 28 passed; failed: record; open: mutants, size``:
+the run was not made with ``--record``, so runs/signoff.csv had no row for the
+top. A partial run then recorded the size and placement figures only.
+
 The tile passed its own full run again on the same flow (SIGNOFF PASS, 27
 passed). CI's script passed on a clean clone of commit 9fea6ac in 19 minutes
 (``ci: 12 passed, 0 failed``).

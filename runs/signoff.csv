@@ -15,3 +15,7 @@ fit_tile,setup_slack_ns,0.763402
 fit_tile,synth_cells,21808
 fit_tile,timed_endpoints,32364
 fit_tile,wire_length_um,1.56964e+06
+rpc_fitter,cell_area_um2,1.69898e+06
+rpc_fitter,core_area_um2,1.42884e+07
+rpc_fitter,die_area_um2,1.46077e+07
+rpc_fitter,synth_cells,69429
