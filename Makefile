@@ -329,11 +329,13 @@ gds-layers:
 # project's own checks on the final layouts. Every step runs; the target
 # fails at the end if any did. SIGNOFF_FLAGS=--record writes the figures
 # of both runs to runs/signoff.csv.
+# SIGNOFF_JOBS sets the sign-off runs' cores apart from the layout's THREADS.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 signoff: handoff
 	status=0; \
-	signoff run signoff/fit_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rpc_fitter.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fit_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rpc_fitter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) gds-layers || status=1; \
 	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
