@@ -294,6 +294,75 @@ top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	done; \
 	exit $$status
 
+# The flat timing once more in func mode with a planted slow stall copy and
+# a tighter hold (tests/cases/flat_timing_bad.tcl): both groups must fail
+.PHONY: top-flat-fault
+top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb
+	scripts/expect_failure.sh $(BUILD)/faults/flat_timing.log \
+	  '^FAIL stall_tile\[2\] to gates setup at slow' '^FAIL bus into u_tile[0-3] hold at fast' -- \
+	  env $(FLAT_ENV) MODE=func REPORT=$(BUILD)/faults/flat_timing.rpt \
+	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------
+# SRAM inputs and the own layout checks' planted faults
+# ----------------------------------------------------------------
+# No SRAM input may move between clock edges: pin registers unreset, the
+# rest of each cone reset only from the core reset, no port or tile output
+# in a cone (specification, reset of the SRAMs). Only the top holds SRAMs.
+.PHONY: top-sram-inputs check-faults
+top-sram-inputs: $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
+	@mkdir -p $(rpc_fitter_BUILD)/reports
+	$(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
+	  SRAM_REPORT=$(rpc_fitter_BUILD)/reports/sram_inputs.rpt \
+	  openroad -no_splash -exit scripts/check_sram_inputs.tcl 2>&1 | tee $(rpc_fitter_BUILD)/logs/sram_inputs.log
+
+# Each own layout check on its planted faults (tests/cases), on the last
+# layout of each level: every fault must fail its own item.
+check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
+	scripts/expect_failure.sh $(BUILD)/faults/floorplan_tile.log \
+	  '^FAIL pin_sides: .*res_valid' '^FAIL chain_count' '^FAIL chain_membership: .*chain 2 breaks' \
+	  '^FAIL layers: .*scan_en' -- \
+	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
+	    LAYOUT_EDIT=tests/cases/check_floorplan_bad_layout.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	scripts/expect_failure.sh $(BUILD)/faults/floorplan_top.log \
+	  '^FAIL keepouts: .*2 faults in the .* notch, [1-9][0-9]* cells in macro halos' '^FAIL pin_sides: .*hit3_valid' \
+	  '^FAIL macro_orientation: .*1 turned' '^FAIL chain_clocks: .*chain 7' '^FAIL layers: .*TopMetal2' \
+	  '^FAIL tile_channels: .*u_tile2 to u_tile3' -- \
+	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
+	    LAYOUT_EDIT=tests/cases/check_floorplan_bad_top.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	scripts/expect_failure.sh $(BUILD)/faults/sram_inputs.log \
+	  '^MISS .*A_ADDR\[0\]: pin register .* has a reset' '^MISS .*A_DIN\[0\]: input port hit5_data\[0\]' -- \
+	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
+	    LAYOUT_EDIT=tests/cases/sram_inputs_bad.tcl SRAM_REPORT=$(BUILD)/faults/sram_inputs.rpt \
+	    openroad -no_splash -exit scripts/check_sram_inputs.tcl
+
+# ----------------------------------------------------------------
+# Stricter antenna rules on both GDS files
+# ----------------------------------------------------------------
+# The kit's antenna deck credits a diode that only a higher metal joins, and
+# the tile's abstract carries no antenna areas into the top's router. The
+# variant deck (scripts/strict_antenna.py) counts each level's ratio without
+# such a diode. A planted gate on a Metal1 plate must fail it. The top takes
+# about half an hour.
+ANTENNA_DIR  = $(BUILD)/antenna
+KIT_ANTENNA  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+antenna_run  = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) \
+               -rd report=$(ANTENNA_DIR)/$(2).lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/$(2).log 2>&1
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON_EXE) scripts/strict_antenna.py deck $(KIT_ANTENNA) $(ANTENNA_DIR)/strict.drc
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(ANTENNA_DIR)/antenna_bad.gds
+	$(call antenna_run,$(ANTENNA_DIR)/antenna_bad.gds,antenna_bad)
+	! $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/antenna_bad.lyrdb antenna_bad
+	status=0; \
+	for level in fit_tile rpc_fitter; do \
+	  $(call antenna_run,$(BUILD)/$$level/final.gds,$$level) || status=1; \
+	  $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/$$level.lyrdb $$level || status=1; \
+	done; \
+	exit $$status
+
 # ----------------------------------------------------------------
 # Hand-off views and sign-off
 # ----------------------------------------------------------------
@@ -339,6 +408,10 @@ signoff: handoff
 	$(MAKE) gds-layers || status=1; \
 	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
+	$(MAKE) top-flat-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
+	$(MAKE) top-sram-inputs rpc_fitter_LAST=final || status=1; \
+	$(MAKE) check-faults || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) gate-fsm GATE_TILE_SYNTH=$(fit_tile_BUILD)/final.v GATE_TOP_SYNTH=$(rpc_fitter_BUILD)/final.v || status=1; \
 	$(MAKE) gate-xreset gate-faults || status=1; \
 	$(MAKE) gate-scan GATE_TILE_SCAN=$(fit_tile_BUILD)/final.v GATE_TOP_SCAN=$(rpc_fitter_BUILD)/final.v || status=1; \

@@ -16,6 +16,8 @@ set targets {
     chain_clocks    {clk {0 1 2 3}}
     pin_sides       {top {fit_* refit_* setting_*} bottom *}
     macro_orients   {}
+    tile_master     {}
+    channel_max     0
   }
   rpc_fitter {
     utilization     0.52
@@ -30,6 +32,8 @@ set targets {
       left          {cfg_rst_n reg_* scan_* test_mode}
     }
     macro_orients   {u_coefficient_table.g_macro?[01]?.* MX * R0}
+    tile_master     fit_tile
+    channel_max     40.0
   }
 }
 
@@ -359,6 +363,36 @@ foreach inst [$block getInsts] {
   }
 }
 judge macro_orientation [expr {![llength $turned]}] "$macros macros, [llength $turned] turned [lrange $turned 0 4]"
+
+# Plain channels between neighbouring tiles of a row
+set tile_master [dict get $target tile_master]
+if {$tile_master ne ""} {
+  set tile_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    lappend tile_boxes [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+      [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}] [$inst getName]]
+  }
+  set tile_boxes [lsort -real -index 0 $tile_boxes]
+  set channels {}
+  set wide {}
+  foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
+    lassign $left lx0 ly0 lx1 ly1 lname
+    lassign $right rx0 ry0 rx1 ry1 rname
+    if {$ry0 >= $ly1 || $ry1 <= $ly0} {
+      lappend wide "$lname and $rname not side by side"
+      continue
+    }
+    set gap [expr {$rx0 - $lx1}]
+    lappend channels [format %.2f $gap]
+    if {$gap > [dict get $target channel_max]} {
+      lappend wide [format "%s to %s %.2f um" $lname $rname $gap]
+    }
+  }
+  judge tile_channels [expr {[llength $tile_boxes] > 1 && ![llength $wide]}] \
+    "[llength $tile_boxes] tiles, channels {$channels} um, at most [dict get $target channel_max] $wide"
+}
 
 # ----------------------------------------------------------------
 # Scan chains

@@ -18,11 +18,24 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - $depth}] \
   [expr {[$die xMax] / 2 + $width}] [$die yMax]
 
-# The scan link into the first flop of chain 2 cut
-foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
+# The scan link into the first flop of chain 2 cut, past the port's input
+# buffer if there is one
+set cut 0
+set net [[$block findBTerm {scan_in[2]}] getNet]
+while {!$cut && $net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      set cut 1
+    } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
   }
+  set net $next
+}
+if {!$cut} {
+  error "check_floorplan_bad_layout: no scan link of chain 2 to cut"
 }
 
 # A second shape of the scan enable pin on TopMetal1

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# check_floorplan_bad_top.tcl : placed top with six planted faults
+# check_floorplan_bad_top.tcl : placed top with seven planted faults
 # ---------------------------------------------------------------
 
 # Read by scripts/check_floorplan.tcl through LAYOUT_EDIT, after the placed
@@ -92,3 +92,9 @@ $clock_pin connect [[$block findBTerm clk] getNet]
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [$tech findLayer TopMetal2] [expr {100 * $dbu}] [expr {500 * $dbu}] \
   [expr {1500 * $dbu}] [expr {510 * $dbu}] STRIPE
+
+# Tile 3 moved 12 um to the right, which widens its channel past 40 um
+set tile [$block findInst u_tile3]
+lassign [$tile getLocation] x y
+$tile setPlacementStatus PLACED
+$tile setLocation [expr {$x + 12 * $dbu}] $y
