@@ -294,6 +294,27 @@ top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	done; \
 	exit $$status
 
+# Clock arrivals across both levels, one session a corner: the SRAM port
+# clocks' lead and the tiles' insertion against the top's registers
+.PHONY: top-clocks
+top-clocks: $(FLAT_TOP).odb $(FLAT_TILE).odb
+	@mkdir -p $(rpc_fitter_BUILD)/reports
+	status=0; \
+	for corner in slow fast; do \
+	  $(FLAT_ENV) CORNER=$$corner REPORT=$(rpc_fitter_BUILD)/reports/flat_clocks_$$corner.rpt \
+	    $(PNR) scripts/flat_clocks.tcl > $(rpc_fitter_BUILD)/logs/flat_clocks_$$corner.log 2>&1 || status=1; \
+	  cat $(rpc_fitter_BUILD)/reports/flat_clocks_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
+
+# The slow corner once more with a late store clock (tests/cases/flat_clocks_bad.tcl)
+.PHONY: top-clocks-fault
+top-clocks-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb
+	scripts/expect_failure.sh $(BUILD)/faults/flat_clocks.log \
+	  '^FAIL sram_lead: g_layer\[3\]\.u_clusterer\.u_store\.u_macro/A_CLK leads by -' -- \
+	  env $(FLAT_ENV) CORNER=slow REPORT=$(BUILD)/faults/flat_clocks.rpt \
+	    FLAT_CLOCKS_EDIT=tests/cases/flat_clocks_bad.tcl $(PNR) scripts/flat_clocks.tcl
+
 # The flat timing once more in func mode with a planted slow stall copy and
 # a tighter hold (tests/cases/flat_timing_bad.tcl): both groups must fail
 .PHONY: top-flat-fault
@@ -409,6 +430,7 @@ signoff: handoff
 	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
+	$(MAKE) top-clocks top-clocks-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-sram-inputs rpc_fitter_LAST=final || status=1; \
 	$(MAKE) check-faults || status=1; \
 	$(MAKE) antenna-strict || status=1; \
