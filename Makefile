@@ -335,7 +335,7 @@ top-sram-inputs: $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
 	@mkdir -p $(rpc_fitter_BUILD)/reports
 	$(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
 	  SRAM_REPORT=$(rpc_fitter_BUILD)/reports/sram_inputs.rpt \
-	  openroad -no_splash -exit scripts/check_sram_inputs.tcl 2>&1 | tee $(rpc_fitter_BUILD)/logs/sram_inputs.log
+	  $(PNR) scripts/check_sram_inputs.tcl 2>&1 | tee $(rpc_fitter_BUILD)/logs/sram_inputs.log
 
 # Each own layout check on its planted faults (tests/cases), on the last
 # layout of each level: every fault must fail its own item.
@@ -357,7 +357,7 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 	  '^MISS .*A_ADDR\[0\]: pin register .* has a reset' '^MISS .*A_DIN\[0\]: input port hit5_data\[0\]' -- \
 	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
 	    LAYOUT_EDIT=tests/cases/sram_inputs_bad.tcl SRAM_REPORT=$(BUILD)/faults/sram_inputs.rpt \
-	    openroad -no_splash -exit scripts/check_sram_inputs.tcl
+	    $(PNR) scripts/check_sram_inputs.tcl
 
 # ----------------------------------------------------------------
 # Stricter antenna rules on both GDS files

@@ -208,9 +208,10 @@ written. The table gives the decision taken.
        access that started completes with stable inputs. Only ``hitN_ready``
        and ``trk_valid`` clear at once
      - not shown by RTL simulation; recovery and removal of the internal
-       reset are timed at sign-off. No check of the netlist yet confirms that
-       every register driving an SRAM pin has no reset; this rests on reading
-       the RTL
+       reset are timed at sign-off. ``make top-sram-inputs`` checks the
+       layout: every register that reaches an SRAM input through buffers
+       alone is unreset, the rest of each input's cone is reset only from the
+       core reset, and no port reaches a pin
    * - S6
      - Clearing ``RUN`` while one layer had closed window 7 and another had
        not left the window open for good, so every write got ``reg_err``

@@ -521,8 +521,11 @@ so their port clocks (``A_CLK``, ``B_CLK``) are tapped 1.0 ns ahead of the
 registers' leaves, each through a buffer of its own; their BIST clocks stay
 tied off. Read data then has 1 ns more, and their inputs 1 ns less of over
 3 ns of slack. The top's tree allows for the tiles' insertion delay from their
-timing views. Each tile has its own tree under a skew bound of 0.12 ns, with
-at most eight sinks a leaf buffer (the kit's fan-out limit).
+timing views. Each tile has its own tree, built with a skew bound of 0.12 ns
+and at most eight sinks a leaf buffer (the kit's fan-out limit). The bound
+steers the tree builder. The arrivals at the tile's registers, clock gates
+aside, then spread by 0.16 ns at the slow corner (run 013), and sign-off judges skew
+between the registers that face each other.
 
 11.6 Power grid
 ---------------
