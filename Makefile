@@ -40,6 +40,11 @@ help:
 	@echo "  make tile-image      picture of the placed tile"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make top-flat        stall and coefficient bus timed flat with the tile"
+	@echo "  make top-clocks      clock arrivals across both levels, one corner a session"
+	@echo "  make top-sram-inputs no SRAM input moves between clock edges"
+	@echo "  make check-faults    the layout checks on their planted faults"
+	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
+	@echo "  make density         the kit's density rules on the tile, for the chip's fill"
 	@echo "  make handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "  make signoff         both levels to GDS, the sign-off command and own checks"
 	@echo "  make ci              the flow that CI runs"
@@ -383,6 +388,18 @@ antenna-strict:
 	  $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/$$level.lyrdb $$level || status=1; \
 	done; \
 	exit $$status
+
+# The kit's density rules on the tile's GDS, which has no metal fill: a
+# report for the chip's fill step, not part of make signoff, since the metals
+# stay below their minimum until the chip is filled
+KIT_DRC     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_DIR = $(BUILD)/density
+.PHONY: density
+density:
+	rm -rf $(DENSITY_DIR)
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(fit_tile_BUILD)/final.gds --topcell=fit_tile \
+	  --run_dir=$(DENSITY_DIR) --density_only --density_thr=$(THREADS) > $(BUILD)/density.log 2>&1 \
+	  || { grep -h "Density % =" $(DENSITY_DIR)/*.log | sed 's/.*: //'; exit 1; }
 
 # ----------------------------------------------------------------
 # Hand-off views and sign-off

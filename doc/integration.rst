@@ -55,6 +55,13 @@ left edge (*Specification*, section 11.4).
 No shape of the block lies in the notch, and nothing is drawn on TopMetal2,
 which belongs to the chip grid.
 
+The block carries no metal fill, which the chip's fill step adds. The kit's
+density rules, run on the tile's GDS alone (run 013), pass the front-end
+layers (Activ 37.0%, GatPoly 21.4%) and find the metals below their minimum
+of 35% (Metal1 31.9%, Metal2 11.4%, Metal3 12.7%, Metal4 19.0%, Metal5 12.1%),
+with no TopMetal1 or TopMetal2 at all. The top's GDS was not run against the
+density rules.
+
 3. Supplies
 ===========
 
