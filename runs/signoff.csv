@@ -15,7 +15,21 @@ fit_tile,setup_slack_ns,0.763402
 fit_tile,synth_cells,21808
 fit_tile,timed_endpoints,32364
 fit_tile,wire_length_um,1.56964e+06
+rpc_fitter,bench_candidates_per_kcycle,420
+rpc_fitter,bench_lanes,3
+rpc_fitter,bench_latency_cycles,56
+rpc_fitter,bench_refit_permille,250
+rpc_fitter,candidates_per_kcycle_at_six_lanes,840
 rpc_fitter,cell_area_um2,1.69898e+06
 rpc_fitter,core_area_um2,1.42884e+07
 rpc_fitter,die_area_um2,1.46077e+07
+rpc_fitter,excepted_endpoints,362
+rpc_fitter,exceptions,11
+rpc_fitter,hold_slack_ns,0.063515
+rpc_fitter,max_delays_ns,7.3
+rpc_fitter,period_ns,7.3
+rpc_fitter,power_mw,191.495
+rpc_fitter,setup_slack_ns,0.120735
 rpc_fitter,synth_cells,69429
+rpc_fitter,timed_endpoints,70327
+rpc_fitter,wire_length_um,8.8566e+06
