@@ -374,17 +374,20 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 # about half an hour.
 ANTENNA_DIR  = $(BUILD)/antenna
 KIT_ANTENNA  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-antenna_run  = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) \
-               -rd report=$(ANTENNA_DIR)/$(2).lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/$(2).log 2>&1
+antenna_run  = rm -f $(ANTENNA_DIR)/$(2).lyrdb; \
+               klayout -b -r $(abspath $(ANTENNA_DIR))/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+               -rd report=$(abspath $(ANTENNA_DIR))/$(2).lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/$(2).log 2>&1
 .PHONY: antenna-strict
 antenna-strict:
 	$(PYTHON_EXE) scripts/strict_antenna.py deck $(KIT_ANTENNA) $(ANTENNA_DIR)/strict.drc
 	$(PYTHON_EXE) tests/cases/antenna_bad.py $(ANTENNA_DIR)/antenna_bad.gds
 	$(call antenna_run,$(ANTENNA_DIR)/antenna_bad.gds,antenna_bad)
-	! $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/antenna_bad.lyrdb antenna_bad
+	scripts/expect_failure.sh $(ANTENNA_DIR)/antenna_bad_count.log \
+	  '^strict_antenna: antenna_bad: Ant.b_Metal1: [1-9]' '^strict_antenna: antenna_bad: FAIL, [1-9][0-9]* markers' -- \
+	  $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/antenna_bad.lyrdb antenna_bad
 	status=0; \
 	for level in fit_tile rpc_fitter; do \
-	  $(call antenna_run,$(BUILD)/$$level/final.gds,$$level) || status=1; \
+	  { $(call antenna_run,$(BUILD)/$$level/final.gds,$$level); } || status=1; \
 	  $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/$$level.lyrdb $$level || status=1; \
 	done; \
 	exit $$status
