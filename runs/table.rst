@@ -158,3 +158,23 @@ kit's deck. Area is the cell area of the layout.
      - not read
      - see runs/012
      - 5,797,526 with tiles and SRAMs
+   * - 013
+     - ``fit_tile``
+     - 7a90b12
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +0.763
+     - 0
+     - +0.096
+     - 4
+     - 0
+     - 544,540
+   * - 013
+     - ``rpc_fitter``
+     - 7a90b12
+     - ``make signoff`` from a clean checkout, SIGNOFF OPEN (size, mutants)
+     - +0.121
+     - 0
+     - +0.064
+     - 1,321, none short of tracks
+     - 0
+     - 5,797,526 with tiles and SRAMs
