@@ -136,8 +136,11 @@ design it reads +0.035 ns of setup at the slow corner, on
 ``u_output_merger.trk_data[0]``, where the top's sign-off reads +0.121 ns;
 the flat run uses the flow's extraction, sign-off its own.
 
-The checks below were added after the first run. They were run on its
-build, and again in the second run with the same results.
+The checks below were added after the first run and were run on its build.
+The second run gave the same results for the first five, and the density
+run stays outside ``make signoff``. Its stricter antenna step, run again at
+commit 3227960 on its build, found no marker at either level in 50 minutes,
+and the planted fault showed its 14 markers.
 
 .. list-table::
    :header-rows: 1
