@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 830000                       # the tile outline at 60% starting utilization, fixed at RTL freeze (885.12 x 937.44 um)

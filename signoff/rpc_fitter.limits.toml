@@ -1,7 +1,7 @@
 # rpc_fitter: top level of the RPC cluster timing fitter, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000                      # twice the planned 15,000 of the top level's own logic
+cells = 67000                      # planned cells of the top level's own logic, from the synthesis of the frozen RTL (66,373)
 
 [limits]
 ir_drop_pct = 1.8                  # the top's share of the 3% per rail; the tile holds 1.2
@@ -80,3 +80,7 @@ min = 250
 [[goal]]
 figure = "bench_latency_cycles"
 max = 56
+
+[[goal]]
+figure = "die_area_um2"
+max = 14610000                     # the L's bounding box at 52% starting utilization, fixed at RTL freeze (3820.32 x 3823.68 um)
