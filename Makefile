@@ -129,7 +129,8 @@ $$($(2)_BUILD)/pdn.odb: $$($(2)_BUILD)/pdn.stamp
 # Placement
 $$($(2)_BUILD)/place.stamp: $$($(2)_BUILD)/pdn.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/pdn.def $$($(2)_COMMON) flow/common/place.tcl \
-	  flow/common/scan_stitch.tcl $$($(2)_LEVEL)/pins.tcl $$(wildcard $$($(2)_LEVEL)/post_place.tcl),$$(PNR))
+	  flow/common/scan_stitch.tcl $$($(2)_LEVEL)/pins.tcl \
+	  $$(wildcard $$($(2)_LEVEL)/post_place.tcl $$($(2)_LEVEL)/reset_tree.tcl),$$(PNR))
 
 $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/place.tcl 2>&1 | tee $$($(2)_BUILD)/logs/place.log
@@ -137,7 +138,7 @@ $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp
 # Clock tree
 $$($(2)_BUILD)/cts.stamp: $$($(2)_BUILD)/place.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/place.def $$($(2)_COMMON) flow/common/cts.tcl \
-	  $$(wildcard $$($(2)_LEVEL)/post_tree.tcl),$$(PNR))
+	  $$(wildcard $$($(2)_LEVEL)/pre_tree.tcl $$($(2)_LEVEL)/post_tree.tcl),$$(PNR))
 
 $$($(2)_BUILD)/cts.odb: $$($(2)_BUILD)/cts.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/cts.tcl 2>&1 | tee $$($(2)_BUILD)/logs/cts.log

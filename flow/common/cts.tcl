@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
+# A level's own trunk, where it has one
+if {[file exists $level_dir/pre_tree.tcl]} {
+  source $level_dir/pre_tree.tcl
+}
+
 # Without a skew bound the builder spends skew on timing, which moves the
 # port registers away from the mean arrival of the port budgets. Leaves
 # span up to clock_leaf_diameter so that they fill to the fanout limit.
