@@ -359,6 +359,10 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
 	    LAYOUT_EDIT=tests/cases/check_floorplan_bad_top.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	scripts/expect_failure.sh $(BUILD)/faults/outline_tile.log '^FAIL outline: die 885.12 x 937.44 um, settings die 885.12 x 941.22 um' -- \
+	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
+	    SETTINGS_FILE=tests/cases/outline_bad_settings.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	scripts/expect_failure.sh $(BUILD)/faults/sram_inputs.log \
 	  '^MISS .*A_ADDR\[0\]: pin register .* has a reset' '^MISS .*A_DIN\[0\]: input port hit5_data\[0\]' -- \
 	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \

@@ -406,19 +406,20 @@ at least 20 um from every die edge, notch edges included. Core edges lie on
 the site grid (0.48 um across, 3.78 um up) and die edges on a 3.36 um grid,
 where both track pitches meet.
 
-The floorplan derives the outline from the macros and the synthesized cell
-area. The bottom leg is as wide as the tile row with 60 um at each end, and as
-high as the bottom strip, the tile row, the band over it and the two table rows
-with the band between them. The left leg brings the core to the planned
-utilization of 52%, counted as every instance (flops at their scan size, SRAMs
-and tile outlines) over the area of the L. It is as narrow as two store columns
-with a 94 um channel allow, and widens once a narrower leg would make the die
-taller than wide.
+The outline is fixed. It is the one that the floorplan's rule gave at RTL
+freeze, from the macros and the synthesized cell area: the bottom leg as wide
+as the tile row with 60 um at each end, and as high as the bottom strip, the
+tile row, the band over it and the two table rows with the band between them,
+and the left leg wide enough to bring the core to the planned utilization of
+52%. Utilization counts every instance (flops at their scan size, SRAMs and
+tile outlines) over the area of the L. The die and notch are now given as
+figures in the layout settings, so a change in cell count moves utilization
+and not the die, and the floorplan stops if a leg can no longer hold its
+macros and bands. The tile's outline is fixed in the same way at 885.12 x
+937.44 um, the size that 60% gave.
 
-The figures below were measured on the synthesized top of this build (69,263
-cells, three-lane tiles) with the tile's abstract of 885.12 x 937.44 um, in
-runs/010_top_place.rst. They are derived again by the same rule at each
-synthesis.
+The table below gives the outline and the utilization of the frozen RTL
+(66,373 cells at the top, run 013).
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +427,19 @@ synthesis.
    * - Figure
      - Value
    * - Die bounding box
-     - 3820.32 x 3823.68 um
+     - 3820.32 x 3823.68 um (14.61 mm2)
    * - Notch
-     - 1629.60 x 2184.00 um
+     - 1626.24 x 2184.00 um
    * - Core area of the L
-     - 10.73 mm2
+     - 10.74 mm2
    * - Instance area
      - 5.58 mm2
    * - Utilization on the L, floorplan
      - 52.0%
-   * - Utilization on the L, placed
-     - 52.9%
+   * - Tile die
+     - 885.12 x 937.44 um (0.83 mm2)
+   * - Tile utilization, floorplan
+     - 60.0%
 
 11.2 Regions
 ------------

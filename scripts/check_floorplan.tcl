@@ -132,6 +132,29 @@ proc judge {name ok detail} {
   }
 }
 
+# The die and notch hold the outline fixed in the settings
+set die_box [list [expr {[$die dx] / $units}] [expr {[$die dy] / $units}]]
+set fixed   [list $die_width $die_height]
+if {[llength $notch]} {
+  lassign $notch x0 y0 x1 y1
+  lappend die_box [expr {($x1 - $x0) / $units}] [expr {($y1 - $y0) / $units}]
+  lappend fixed $notch_width $notch_height
+}
+set same 1
+foreach have $die_box want $fixed {
+  if {$want eq "" || abs($have - $want) > 0.001} {
+    set same 0
+  }
+}
+proc outline_text {sizes} {
+  set text [format "die %.2f x %.2f um" {*}[lrange $sizes 0 1]]
+  if {[llength $sizes] > 2} {
+    append text [format ", notch %.2f x %.2f um" {*}[lrange $sizes 2 3]]
+  }
+  return $text
+}
+judge outline $same "[outline_text $die_box], settings [outline_text $fixed]"
+
 # ----------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------

@@ -11,11 +11,12 @@ set asynchronous_inputs {}
 # ----------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------
-# The core holds the synthesized cells, flops at scan size, at 60%. Its
-# height over width follows the planned 680 x 720 um tile. The margins are
-# whole tracks across and a whole row up.
+# The outline is fixed at the one that 60% starting utilization, flops at
+# scan size, and the planned tile's height over width gave at RTL freeze.
+# The margins are whole tracks across and a whole row up.
 set utilization    0.60
-set aspect_ratio   [expr {720.0 / 680.0}]
+set die_width      885.12
+set die_height     937.44
 set margin_x       3.36
 set margin_y       3.78
 

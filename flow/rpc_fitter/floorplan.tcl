@@ -54,40 +54,37 @@ set lower_offset  [snap_up [expr {$tile_offset + $tile_height + $tile_band}] $ro
 set upper_offset  [snap_up [expr {$lower_offset + $table_height + $table_band}] $row_height]
 set bottom_height [snap_up [expr {$upper_offset + $table_height + $macro_halo}] $row_height]
 
-# Left leg: two columns of stores with at least the channel between them.
-# It brings the L to the planned utilization, at its narrowest unless that
-# would make the die taller than wide; then it keeps the die square and
-# widens. It never falls below three store rows with their bands and one
-# more band above them.
-set left_minimum  [snap_up [expr {2 * $store_width + $store_channel}] $site_width]
-set store_stack   [expr {3 * ($store_band + $store_height) + $store_band}]
-set instance_area [cell_area_with_scan]
-set left_area     [expr {$instance_area / $utilization - $bottom_width * $bottom_height}]
-set left_height   [expr {min($left_area / $left_minimum, $bottom_width - $bottom_height)}]
-set left_height   [snap_up [expr {max($left_height, $store_stack)}] $row_height]
-set left_width    [snap_up [expr {max($left_area / $left_height, $left_minimum)}] $site_width]
-if {$left_width >= $bottom_width} {
-  error "floorplan: the L has no notch left, its left leg is $left_width um wide"
-}
-
 # ----------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------
 # The die is a polygon, so rows, straps and routes stay out of the notch.
-# Core edges fall on the site grid, and die edges at least the margin out on
-# the grid where both track pitches meet (7 x 0.48 and 8 x 0.42 um).
-set die_grid 3.36
+# Core edges fall on the site and row grid at least the margin inside the
+# fixed die edges.
+set notch_x      [expr {$die_width - $notch_width}]
+set notch_y      [expr {$die_height - $notch_height}]
 set core_left    [snap_up $core_margin $site_width]
 set core_bottom  [snap_up $core_margin $row_height]
-set core_right   [expr {$core_left + $bottom_width}]
-set core_notch_x [expr {$core_left + $left_width}]
-set core_notch_y [expr {$core_bottom + $bottom_height}]
-set core_top     [expr {$core_notch_y + $left_height}]
+set core_right   [snap_down [expr {$die_width - $core_margin}] $site_width]
+set core_notch_x [snap_down [expr {$notch_x - $core_margin}] $site_width]
+set core_notch_y [expr {$core_bottom + [snap_down [expr {$notch_y - $core_margin - $core_bottom}] $row_height]}]
+set core_top     [expr {$core_bottom + [snap_down [expr {$die_height - $core_margin - $core_bottom}] $row_height]}]
 
-set die_width    [snap_up [expr {$core_right + $core_margin}] $die_grid]
-set die_height   [snap_up [expr {$core_top + $core_margin}] $die_grid]
-set notch_x      [snap_up [expr {$core_notch_x + $core_margin}] $die_grid]
-set notch_y      [snap_up [expr {$core_notch_y + $core_margin}] $die_grid]
+# The legs must hold what the macros and their bands need: the tile row
+# and the table strip in the bottom leg, three store rows with their bands
+# and one more band above them in the left leg
+set left_width    [expr {$core_notch_x - $core_left}]
+set left_height   [expr {$core_top - $core_notch_y}]
+set left_minimum  [snap_up [expr {2 * $store_width + $store_channel}] $site_width]
+set store_stack   [expr {3 * ($store_band + $store_height) + $store_band}]
+if {$core_right - $core_left < $bottom_width || $core_notch_y - $core_bottom < $bottom_height} {
+  error "floorplan: the bottom leg is smaller than the tile row and table strip need"
+}
+if {$left_width < $left_minimum || $left_height < $store_stack} {
+  error "floorplan: the left leg is smaller than the store columns need"
+}
+set bottom_width  [expr {$core_right - $core_left}]
+set bottom_height [expr {$core_notch_y - $core_bottom}]
+set instance_area [cell_area_with_scan]
 
 set die_area [list \
   0          0 \

@@ -7,10 +7,14 @@
 # ----------------------------------------------------------------
 # The die is an L, with the notch at the upper right for the TDC block. Its
 # bottom leg holds the bottom strip, the tile row and the table strip, and
-# its left leg the cluster stores and the front end. The floorplan derives
-# the legs from the macros and these figures, and sizes the left leg for
-# the planned utilization.
+# its left leg the cluster stores and the front end. The outline is fixed:
+# it is the one that the planned utilization of 52% gave at RTL freeze, so
+# that a change in cell count moves utilization and not the die.
 set utilization    0.52
+set die_width      3820.32
+set die_height     3823.68
+set notch_width    1626.24
+set notch_height   2184.00
 set core_margin    20.0
 
 set tile_master    fit_tile
