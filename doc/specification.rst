@@ -337,6 +337,55 @@ Settings come from ``register_file`` as registered signals: ``run``,
 ``cluster_window``, ``road_strips``, ``road_position``, ``residual_cut``,
 ``velocity`` (6 x 8), ``offset`` (6 x 13) and ``radius`` (6 x 12).
 
+9.3 Size
+--------
+
+The planned size of the top's own logic is 67,000 cells, buffers and tie cells
+aside. The synthesis of the frozen RTL gives 66,373 (run 013). The first
+estimate of 15,000 took the candidate builder for one search engine and the
+clusterers for plain comparators. The builder instead runs one road search per
+non-seed layer in parallel, each over eight cluster records with their window
+and position compares, and each clusterer keeps a group index for each of its
+eight windows in the ring. The coefficient bus also carries one 256-bit copy to
+each tile's register stage beside the capture registers. The table below shows
+how the cells divide between the units. The shares come from a synthesis that
+keeps the hierarchy (run 014, 64,943 cells in all, open synthesis with the kit's slow
+library), since the flow's own synthesis flattens the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+   * - ``candidate_builder``, five road searches and the seed engine
+     - 26,787
+     - 41%
+   * - ``clusterer``, six
+     - 15,385
+     - 24%
+   * - ``conditioner``, six
+     - 6,544
+     - 10%
+   * - ``output_merger``
+     - 5,563
+     - 9%
+   * - ``coefficient_bus``
+     - 3,046
+     - 5%
+   * - ``dispatcher``
+     - 2,613
+     - 4%
+   * - ``register_file``
+     - 2,419
+     - 4%
+   * - ``hit_input``, six
+     - 2,134
+     - 3%
+   * - ``register_port``, ``coefficient_table``, resets, stall copies
+     - 452
+     - 1%
+
 10. Throughput and latency
 ==========================
 
