@@ -331,6 +331,27 @@ top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------
+# Congestion of the top's global route
+# ----------------------------------------------------------------
+# The tree stage's database routed again with the flow's layer adjustments
+# and without them, and a picture of the overflowing edges of each
+.PHONY: top-congestion
+CONGESTION_DIR = $(rpc_fitter_BUILD)/congestion
+top-congestion: $(rpc_fitter_BUILD)/cts.odb
+	@mkdir -p $(CONGESTION_DIR)
+	for scale in 1 0; do \
+	  $(rpc_fitter_ENV) ADJUSTMENT_SCALE=$$scale CONGESTION_REPORT=$(CONGESTION_DIR)/scale_$$scale.rpt \
+	    $(PNR) scripts/route_capacity.tcl > $(CONGESTION_DIR)/scale_$$scale.log 2>&1; \
+	  grep -E 'GRT-9010|GRT-9011|Total  ' $(CONGESTION_DIR)/scale_$$scale.log | sed "s/^/scale $$scale: /"; \
+	  if [ ! -f $(CONGESTION_DIR)/scale_$$scale.rpt ]; then \
+	    grep -qE '^Total .* 0 / +0 / +0$$' $(CONGESTION_DIR)/scale_$$scale.log; \
+	    : > $(CONGESTION_DIR)/scale_$$scale.rpt; \
+	  fi; \
+	  $(PYTHON_EXE) scripts/congestion_map.py $(rpc_fitter_BUILD)/cts.def $(CONGESTION_DIR)/scale_$$scale.rpt \
+	    $(CONGESTION_DIR)/scale_$$scale.png $(filter %.lef,$(rpc_fitter_MACRO_LEFS)); \
+	done
+
+# ----------------------------------------------------------------
 # SRAM inputs and the own layout checks' planted faults
 # ----------------------------------------------------------------
 # No SRAM input may move between clock edges: pin registers unreset, the
