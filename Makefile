@@ -264,40 +264,41 @@ $(eval $(call level_flow,top,rpc_fitter))
 # ----------------------------------------------------------------
 # Flat timing of the top with the tile
 # ----------------------------------------------------------------
-# The top's last layout is linked with the tile's hand-off netlist in all
-# four instances. A level without extracted parasitics of that stage is
-# timed on the estimate of its placement, written here. Clocks are
-# propagated once the top has its tree.
+# The top's final netlist is linked with the tile's in all four instances,
+# on the parasitics that sign-off extracted from both final layouts, one
+# session a mode and a corner. FLAT_TOP_DIR, FLAT_TILE_DIR and FLAT_SIGNOFF
+# may point at another build's layouts and sign-off folders.
 .PHONY: top-flat
-FLAT_DIR        = $(rpc_fitter_BUILD)/flat
-FLAT_TOP        = $(rpc_fitter_BUILD)/$(rpc_fitter_LAST)
-FLAT_TILE       = $(fit_tile_BUILD)/$(fit_tile_HANDOFF)
-FLAT_TOP_SPEF   = $(if $(wildcard $(FLAT_TOP)_slow.spef),$(FLAT_TOP),$(FLAT_DIR)/rpc_fitter)
-FLAT_TILE_SPEF  = $(if $(wildcard $(FLAT_TILE)_slow.spef),$(FLAT_TILE),$(FLAT_DIR)/fit_tile)
-FLAT_ENV        = SRAM_LEFS="$(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lef,.lef))" \
-                  SRAM_LIBS_SLOW="$(filter-out %fit_tile_slow.lib,$(rpc_fitter_MACRO_LIBS_SLOW))" \
-                  SRAM_LIBS_FAST="$(filter-out %fit_tile_fast.lib,$(rpc_fitter_MACRO_LIBS_FAST))" \
-                  TOP_NETLIST=$(FLAT_TOP).v TILE_NETLIST=$(FLAT_TILE).v \
-                  TOP_SPEF_SLOW=$(FLAT_TOP_SPEF)_slow.spef TOP_SPEF_FAST=$(FLAT_TOP_SPEF)_fast.spef \
-                  TILE_SPEF_SLOW=$(FLAT_TILE_SPEF)_slow.spef TILE_SPEF_FAST=$(FLAT_TILE_SPEF)_fast.spef \
-                  CLOCK_TREE=$(if $(filter cts groute route final,$(rpc_fitter_LAST)),1,0)
+FLAT_TOP_DIR    ?= $(rpc_fitter_BUILD)
+FLAT_TILE_DIR   ?= $(fit_tile_BUILD)
+FLAT_SIGNOFF    ?= $(BUILD)/signoff
+FLAT_REPORTS    ?= $(rpc_fitter_BUILD)/reports
+FLAT_TOP         = $(FLAT_TOP_DIR)/final
+FLAT_TILE        = $(FLAT_TILE_DIR)/$(fit_tile_HANDOFF)
+FLAT_SPEF_SLOW   = parasitics/slow_1p08V_125C.spef
+FLAT_SPEF_FAST   = parasitics/fast_1p32V_m40C.spef
+FLAT_SPEFS       = $(foreach level,rpc_fitter fit_tile,$(foreach spef,$(FLAT_SPEF_SLOW) $(FLAT_SPEF_FAST), \
+                     $(FLAT_SIGNOFF)/$(level)/$(spef)))
+FLAT_ENV         = SRAM_LEFS="$(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lef,.lef))" \
+                   SRAM_LIBS_SLOW="$(filter-out %fit_tile_slow.lib,$(rpc_fitter_MACRO_LIBS_SLOW))" \
+                   SRAM_LIBS_FAST="$(filter-out %fit_tile_fast.lib,$(rpc_fitter_MACRO_LIBS_FAST))" \
+                   TOP_NETLIST=$(FLAT_TOP).v TILE_NETLIST=$(FLAT_TILE).v \
+                   TOP_SPEF_SLOW=$(FLAT_SIGNOFF)/rpc_fitter/$(FLAT_SPEF_SLOW) \
+                   TOP_SPEF_FAST=$(FLAT_SIGNOFF)/rpc_fitter/$(FLAT_SPEF_FAST) \
+                   TILE_SPEF_SLOW=$(FLAT_SIGNOFF)/fit_tile/$(FLAT_SPEF_SLOW) \
+                   TILE_SPEF_FAST=$(FLAT_SIGNOFF)/fit_tile/$(FLAT_SPEF_FAST)
 
-top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb
-	@mkdir -p $(FLAT_DIR) $(rpc_fitter_BUILD)/reports
-	if [ ! -f $(FLAT_TOP)_slow.spef ]; then \
-	  $(rpc_fitter_ENV) STAGE=$(rpc_fitter_LAST) SPEF_FILE=$(FLAT_DIR)/rpc_fitter.spef \
-	    $(PNR) scripts/estimate_spef.tcl > $(rpc_fitter_BUILD)/logs/flat_estimate.log 2>&1; \
-	fi
-	if [ ! -f $(FLAT_TILE)_slow.spef ]; then \
-	  $(fit_tile_ENV) STAGE=$(fit_tile_HANDOFF) SPEF_FILE=$(FLAT_DIR)/fit_tile.spef \
-	    $(PNR) scripts/estimate_spef.tcl > $(rpc_fitter_BUILD)/logs/flat_estimate_tile.log 2>&1; \
-	fi
+top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
+	@mkdir -p $(FLAT_REPORTS) $(rpc_fitter_BUILD)/logs
 	status=0; \
 	for mode in func shift; do \
-	  $(FLAT_ENV) MODE=$$mode REPORT=$(rpc_fitter_BUILD)/reports/flat_timing_$$mode.rpt \
-	    $(PNR) scripts/flat_timing.tcl > $(rpc_fitter_BUILD)/logs/flat_timing_$$mode.log 2>&1 || status=1; \
-	  cat $(rpc_fitter_BUILD)/reports/flat_timing_$$mode.rpt; \
-	done; \
+	  for corner in slow fast; do \
+	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner REPORT=$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt \
+	      $(PNR) scripts/flat_timing.tcl > $(rpc_fitter_BUILD)/logs/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt || status=1; \
+	  done; \
+	done > $(FLAT_REPORTS)/flat_timing.rpt; \
+	cat $(FLAT_REPORTS)/flat_timing.rpt; \
 	exit $$status
 
 # Clock arrivals across both levels, one session a corner: the SRAM port
@@ -322,13 +323,30 @@ top-clocks-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	    FLAT_CLOCKS_EDIT=tests/cases/flat_clocks_bad.tcl $(PNR) scripts/flat_clocks.tcl
 
 # The flat timing once more in func mode with a planted slow stall copy and
-# a tighter hold (tests/cases/flat_timing_bad.tcl): both groups must fail
+# a tighter hold (tests/cases/flat_timing_bad.tcl), setup failing at the slow
+# corner and hold at the fast one, and with one loaded net taken out of the
+# top's parasitics (tests/cases/flat_spef_missing_net.tcl)
 .PHONY: top-flat-fault
-top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb
-	scripts/expect_failure.sh $(BUILD)/faults/flat_timing.log \
-	  '^FAIL stall_tile\[2\] to gates setup at slow' '^FAIL bus into u_tile[0-3] hold at fast' -- \
-	  env $(FLAT_ENV) MODE=func REPORT=$(BUILD)/faults/flat_timing.rpt \
-	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl
+FLAT_FAULTS = $(BUILD)/faults
+top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
+	@mkdir -p $(FLAT_FAULTS)
+	status=0; \
+	scripts/expect_failure.sh $(FLAT_FAULTS)/flat_timing_slow.log \
+	  '^FAIL stall_tile\[2\] to gates setup: ' -- \
+	  env $(FLAT_ENV) MODE=func CORNER=slow REPORT=$(FLAT_FAULTS)/flat_timing_slow.rpt \
+	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl || status=1; \
+	scripts/expect_failure.sh $(FLAT_FAULTS)/flat_timing_fast.log \
+	  '^FAIL bus into u_tile[0-3] hold: ' -- \
+	  env $(FLAT_ENV) MODE=func CORNER=fast REPORT=$(FLAT_FAULTS)/flat_timing_fast.rpt \
+	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl || status=1; \
+	tclsh tests/cases/flat_spef_missing_net.tcl $(FLAT_SIGNOFF)/rpc_fitter/$(FLAT_SPEF_SLOW) \
+	  $(FLAT_FAULTS)/flat_missing_net.spef trk_ready || status=1; \
+	scripts/expect_failure.sh $(FLAT_FAULTS)/flat_annotation.log \
+	  '^FAIL unannotated driver trk_ready \(port, [1-9][0-9]* loads?\)' -- \
+	  env $(FLAT_ENV) TOP_SPEF_SLOW=$(FLAT_FAULTS)/flat_missing_net.spef MODE=func CORNER=slow \
+	    REPORT=$(FLAT_FAULTS)/flat_annotation.rpt $(PNR) scripts/flat_timing.tcl || status=1; \
+	rm -f $(FLAT_FAULTS)/flat_missing_net.spef; \
+	exit $$status
 
 # ----------------------------------------------------------------
 # SRAM inputs and the own layout checks' planted faults
