@@ -46,6 +46,7 @@ help:
 	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
 	@echo "  make density         the kit's density rules on the tile, for the chip's fill"
 	@echo "  make handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "  make handoff-faults  the view check and the SDC comparison on their planted faults"
 	@echo "  make signoff         both levels to GDS, the sign-off command and own checks"
 	@echo "  make ci              the flow that CI runs"
 
@@ -408,24 +409,111 @@ density:
 # ----------------------------------------------------------------
 # Hand-off views and sign-off
 # ----------------------------------------------------------------
-# Both levels from their finished layouts: GDS, LEF, Liberty per corner,
-# netlist, parasitics per corner and constraints, gathered in one folder.
-HANDOFF_DIR ?= $(BUILD)/handoff
-.PHONY: handoff gds-layers signoff
+# Both levels from their finished layouts, gathered in build/handoff/LEVEL:
+# GDS, netlist, LEF, Liberty and extraction at each corner, and constraints
+# for each mode and corner with the port budgets resolved. The extraction is
+# sign-off's, since its slack is the one signed off: from its last run where
+# that run read this layout, else from a run of its extraction and timing
+# alone (3 minutes for the tile at THREADS=2).
+# HANDOFF_KEEP names databases that make takes as they stand (make -o),
+# such as the final layouts of a copied build.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_KEEP    ?=
+HANDOFF_LEVELS   = fit_tile rpc_fitter
+HANDOFF_CORNERS  = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff_make     = $(MAKE) $(addprefix -o ,$(HANDOFF_KEEP))
+handoff_macros_rpc_fitter = fit_tile=4 RM_IHPSG13_2P_256x32_c2_bm_bist=6 RM_IHPSG13_1P_64x64_c2_bm_bist=4
+.PHONY: handoff handoff-layout handoff-faults gds-layers signoff
+.PHONY: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
-handoff:
-	$(MAKE) tile-finish
-	$(MAKE) tile-views
-	$(MAKE) top-finish
-	$(MAKE) top-views rpc_fitter_HANDOFF=final
-	for level in fit_tile rpc_fitter; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.def \
-	     $(BUILD)/$$level/final_slow.spef $(BUILD)/$$level/final_typ.spef $(BUILD)/$$level/final_fast.spef \
-	     $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib \
-	     $(BUILD)/$$level/$${level}_typ.lib $(BUILD)/$$level/$${level}_fast.lib \
-	     constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+handoff: handoff-layout
+	$(MAKE) handoff-fit_tile
+	$(MAKE) handoff-rpc_fitter
+	$(MAKE) handoff-faults
+
+# The top's views list the tile's, which exist only once the first two
+# calls have run
+handoff-layout:
+	$(handoff_make) tile-finish
+	$(handoff_make) tile-views
+	$(handoff_make) top-finish
+	$(handoff_make) top-views rpc_fitter_HANDOFF=final
+
+# One level: its extraction, the views, the constraints of each mode and
+# corner, their slack against sign-off's at both corners, the build stamp
+# and the check of the whole folder
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	layout=$$(sha256sum $(BUILD)/$*/final.def | cut -d' ' -f1); \
+	extraction=$(BUILD)/signoff/$*; \
+	if [ "$$(jq -r '.inputs["build/$*/final.def"] // empty' $$extraction/report.json 2>/dev/null)" != "$$layout" ]; then \
+	  extraction=$(HANDOFF_DIR)/signoff_$*; \
+	  signoff run signoff/$*.toml --only parasitics,slack -j $(THREADS) --out $$extraction \
+	    > $(HANDOFF_DIR)/logs/$*/signoff.log 2>&1 || true; \
+	fi; \
+	{ echo "layout $$layout"; echo "extraction $$extraction/report.json"; } > $(HANDOFF_DIR)/$*/build.txt; \
+	echo "$*: extraction of $$extraction"
+	cp $(BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(BUILD)/$*/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(BUILD)/$*/$*.lef $(BUILD)/$*/$*_slow.lib $(BUILD)/$*/$*_typ.lib $(BUILD)/$*/$*_fast.lib $(HANDOFF_DIR)/$*/
+	extraction=$$(dirname $$(sed -n 's/^extraction //p' $(HANDOFF_DIR)/$*/build.txt)); \
+	for pair in $(HANDOFF_CORNERS); do \
+	  cp $$extraction/parasitics/$${pair#*:}.spef $(HANDOFF_DIR)/$*/$*_$${pair%%:*}.spef; \
 	done
+	for mode in func shift; do \
+	  for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $($*_ENV) MODE=$$mode SDC_CORNER=$$corner SPEF_FILE=$(HANDOFF_DIR)/$*/$*_$$corner.spef \
+	      SDC_OUT=$(HANDOFF_DIR)/$*/$*_$${mode}_$$corner.sdc openroad -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+	      > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done
+	extraction=$$(dirname $$(sed -n 's/^extraction //p' $(HANDOFF_DIR)/$*/build.txt)); \
+	status=0; \
+	for mode in func shift; do \
+	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $($*_MACRO_LIBS_SLOW)" \
+	    SDC=$(HANDOFF_DIR)/$*/$*_$${mode}_slow.sdc SPEF=$(HANDOFF_DIR)/$*/$*_slow.spef \
+	    SIGNOFF_FACTS=$$extraction/timing/$$mode/slow_1p08V_125C/sta.tsv LABEL="$* $$mode slow" \
+	    NETLIST=$(HANDOFF_DIR)/$*/$*.v DESIGN=$* REPORT=$(HANDOFF_DIR)/logs/$*/slack_$${mode}_slow.rpt \
+	    sta -no_init -no_splash -exit scripts/compare_sdc_slack.tcl > $(HANDOFF_DIR)/logs/$*/slack_$${mode}_slow.log 2>&1 \
+	    || status=1; \
+	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $($*_MACRO_LIBS_FAST)" \
+	    SDC=$(HANDOFF_DIR)/$*/$*_$${mode}_fast.sdc SPEF=$(HANDOFF_DIR)/$*/$*_fast.spef \
+	    SIGNOFF_FACTS=$$extraction/timing/$$mode/fast_1p32V_m40C/sta.tsv LABEL="$* $$mode fast" \
+	    NETLIST=$(HANDOFF_DIR)/$*/$*.v DESIGN=$* REPORT=$(HANDOFF_DIR)/logs/$*/slack_$${mode}_fast.rpt \
+	    sta -no_init -no_splash -exit scripts/compare_sdc_slack.tcl > $(HANDOFF_DIR)/logs/$*/slack_$${mode}_fast.log 2>&1 \
+	    || status=1; \
+	  cat $(HANDOFF_DIR)/logs/$*/slack_$${mode}_slow.rpt $(HANDOFF_DIR)/logs/$*/slack_$${mode}_fast.rpt || status=1; \
+	done; \
+	exit $$status
+	cd $(HANDOFF_DIR)/$* && sha256sum $$(ls | grep -v '^build.txt$$') >> build.txt
+	$(PYTHON_EXE) scripts/check_views.py $(HANDOFF_DIR)/$* $* $(addprefix --macro ,$(handoff_macros_$*))
+
+# The view check on a planted bad copy of the top's folder
+# (tests/cases/handoff_views_bad.py), and the slack comparison on the tile
+# with one port budget moved (tests/cases/handoff_sdc_bad.tcl)
+handoff-faults:
+	$(PYTHON_EXE) tests/cases/handoff_views_bad.py $(HANDOFF_DIR)/rpc_fitter $(BUILD)/faults/handoff_views rpc_fitter
+	scripts/expect_failure.sh $(BUILD)/faults/handoff_views.log \
+	  '^views: FAIL rpc_fitter presence: rpc_fitter_typ.lib is empty' \
+	  '^views: FAIL rpc_fitter build: rpc_fitter.v has changed since' \
+	  '^views: FAIL rpc_fitter design: rpc_fitter_fast.spef does not name' \
+	  '^views: FAIL rpc_fitter sdc: rpc_fitter_func_slow.sdc still calls the sign-off helper' \
+	  '^views: FAIL rpc_fitter notch: [0-9]+ obstructions on Metal3 reach into the notch' \
+	  '^views: FAIL rpc_fitter notch: TopMetal2 is obstructed' \
+	  '^views: FAIL rpc_fitter notch: pin hit3_data\[0\] reaches into the notch' \
+	  '^views: FAIL rpc_fitter notch: 1 drawn shapes lie in the notch' \
+	  '^views: FAIL rpc_fitter gds: fit_tile is not merged' -- \
+	  $(PYTHON_EXE) scripts/check_views.py $(BUILD)/faults/handoff_views rpc_fitter \
+	    $(addprefix --macro ,$(handoff_macros_rpc_fitter))
+	extraction=$$(dirname $$(sed -n 's/^extraction //p' $(HANDOFF_DIR)/fit_tile/build.txt)); \
+	scripts/expect_failure.sh $(BUILD)/faults/handoff_sdc.log '^FAIL fit_tile func slow setup' -- \
+	  env LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+	    SDC=$(HANDOFF_DIR)/fit_tile/fit_tile_func_slow.sdc SPEF=$(HANDOFF_DIR)/fit_tile/fit_tile_slow.spef \
+	    SIGNOFF_FACTS=$$extraction/timing/func/slow_1p08V_125C/sta.tsv LABEL="fit_tile func slow" \
+	    NETLIST=$(HANDOFF_DIR)/fit_tile/fit_tile.v DESIGN=fit_tile REPORT=$(BUILD)/faults/handoff_sdc.rpt \
+	    SDC_EDIT=tests/cases/handoff_sdc_bad.tcl sta -no_init -no_splash -exit scripts/compare_sdc_slack.tcl
 
 # Nothing of either level may lie on TopMetal2 (GDS layer 134), which the
 # chip grid owns. The planted fault shows that the check can fail.
@@ -439,14 +527,16 @@ gds-layers:
 # (tile first, since the top's levels check reads its report), then the
 # project's own checks on the final layouts. Every step runs; the target
 # fails at the end if any did. SIGNOFF_FLAGS=--record writes the figures
-# of both runs to runs/signoff.csv.
+# of both runs to runs/signoff.csv. The hand-off views follow the sign-off
+# runs, so that they take the extraction that those runs timed.
 # SIGNOFF_JOBS sets the sign-off runs' cores apart from the layout's THREADS.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(THREADS)
-signoff: handoff
+signoff: handoff-layout
 	status=0; \
 	signoff run signoff/fit_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rpc_fitter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) gds-layers || status=1; \
 	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
