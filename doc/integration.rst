@@ -7,111 +7,429 @@
 RPC Cluster Timing Fitter: Integration Notes
 ==============================================
 
-1. Hand-off views
+1. Block
+========
+
+``rpc_fitter`` is one hard block in IHP SG13G2. It holds the four ``fit_tile``
+partitions and ten SRAMs, merged into its GDS, and it is placed in the chip
+as one macro beside the TDC block. The figures in these notes were measured on
+the final layouts of run 013, the sign-off from a clean checkout, and they are to
+be taken again from each release run. The top is not signed off at run 013: its
+sign-off is open on the cell count and the mutant score (``signoff/pending``),
+while every timing, layout and deck check passed.
+
+2. Hand-off views
 =================
 
-``make handoff`` builds the views below for each level from the routed
-database and gathers them in ``build/handoff/LEVEL/``. Nothing of them is
-committed. The views of commit a0ed50b were built so (runs/012_top_signoff.rst).
+2.1 Views
+---------
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
+from the finished layout. The table below lists them. Nothing of them is
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``rpc_fitter``
-     - ``fit_tile``
+     - Files
+     - Source
    * - GDS
-     - ``build/rpc_fitter/final.gds``, tiles and SRAMs merged
-     - ``build/fit_tile/final.gds``
-   * - LEF abstract
-     - ``build/rpc_fitter/rpc_fitter.lef``
-     - ``build/fit_tile/fit_tile.lef``
-   * - Liberty
-     - ``rpc_fitter_{slow,typ,fast}.lib``
-     - ``fit_tile_{slow,typ,fast}.lib``
+     - ``LEVEL.gds``
+     - Final layout, the top with the tiles and SRAMs merged
    * - Netlist
-     - ``final.v``
-     - ``final.v``
+     - ``LEVEL.v``
+     - Routed netlist without fill cells
+   * - Abstract
+     - ``LEVEL.lef``
+     - Final layout, obstructions cut to the outline (section 3)
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - One session a corner on the final layout
    * - Parasitics
-     - ``final_{slow,fast}.spef``
-     - ``final_{slow,fast}.spef``
+     - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Sign-off's extraction of the final layout
    * - Constraints
-     - ``constraints/rpc_fitter.sdc``
-     - ``constraints/fit_tile.sdc``
+     - ``LEVEL_MODE_CORNER.sdc`` for ``func`` and ``shift``
+     - Written back by the timer, port budgets resolved (section 7)
+   * - Build stamp
+     - ``build.txt``
+     - Layout hash, extraction report and the hash of every view
 
-Each Liberty view was written in a session with one corner loaded and from
-constraints without driving cells, so that the clock-to-output of one corner
-never stands in another corner's view.
+The parasitics are sign-off's extraction, not the layout flow's own
+``final_*.spef``, because the signed-off slack rests on them. Sign-off sets
+the kit's via resistances, so at the slow corner the tile's total wire
+resistance is 4.1 times the flow's and its wire capacitance 2.3% lower
+(run 013). ``make handoff`` takes the extraction of the last sign-off run
+where that run read this very layout (its report holds the hash of
+``final.def``), and otherwise runs sign-off's extraction and timing alone for
+the level. ``make signoff`` writes the views after both sign-off runs for
+that reason.
 
-2. Placement in the chip
-========================
+2.2 Checks
+----------
 
-The block is an L whose notch, at its upper right, takes the TDC block. The hit
-pins lie on the two notch edges, layers 0 to 2 on the upright edge and 3 to 5
-on the flat one, so the TDC abuts them with short wires. The track output and
-the clocks are on the bottom edge, the register port and the test pins on the
-left edge (*Specification*, section 11.4).
+At the end of ``make handoff`` each folder is checked by
+``scripts/check_views.py``. Every view must be present and non-empty, name its
+level, carry the same signal ports bit by bit in the netlist, abstract, timing
+models and extractions, and match its hash in ``build.txt``. The extraction's
+sign-off report must name the same layout. The top's GDS must hold the tile
+four times, the 256x32 SRAM six times and the 64x64 SRAM four times, each
+with its drawn layers, and no shape may lie in the notch. A planted copy of
+the top's folder (``tests/cases/handoff_views_bad.py``) must fail each of
+these items (``make handoff-faults``).
 
-No shape of the block lies in the notch, and nothing is drawn on TopMetal2,
-which belongs to the chip grid.
+On the layouts of run 013, with the layout stages kept as they stood
+(``HANDOFF_KEEP``) and sign-off's extraction taken from that run, ``make
+handoff`` took 8 minutes at ``THREADS=2``. Writing the views adds about a
+minute, and running sign-off's extraction and timing for the tile added 3
+minutes where no sign-off run matched its layout. The top's was not timed.
 
-The block carries no metal fill, which the chip's fill step adds. The kit's
-density rules, run on the tile's GDS alone (run 013), pass the front-end
-layers (Activ 37.0%, GatPoly 21.4%) and find the metals below their minimum
-of 35% (Metal1 31.9%, Metal2 11.4%, Metal3 12.7%, Metal4 19.0%, Metal5 12.1%),
-with no TopMetal1 or TopMetal2 at all. The top's GDS was not run against the
-density rules.
-
-3. Supplies
-===========
-
-The block's supply pins are its TopMetal1 straps, 12 um wide at a pitch of
-78.72 um per net. The chip grid on TopMetal2 must drop onto every strap, at
-least once every 3.2 mm along it, to keep the block's drop within its share of
-1.8% (the tile holds 1.2% of the 3% per rail). TopMetal2 lines wider than
-5 um that run side by side for more than 50 um need 5 um of space between them.
-
-4. Clocks and resets
+3. Outline and notch
 ====================
 
-``clk`` (137 MHz) and ``cfg_clk`` (40 MHz) are asynchronous and enter on the
-bottom edge. ``rst_n`` and ``cfg_rst_n`` may be asserted at any time, but must
-meet the minimum lengths of *Interface*, section 7, with both clocks running.
-The detector's TDC need not be reset with the block: after ``rst_n`` each layer
-realigns on the window numbers of the end markers.
+The block is an L whose notch, at the upper right, takes the TDC block. The
+table gives the outline of run 013, with the origin at the lower left.
 
-5. Port timing
-==============
+.. list-table::
+   :header-rows: 1
 
-The port budgets count from the mean clock arrival at the block's registers.
+   * - Figure
+     - Value
+   * - Bounding box
+     - 3820.32 x 3823.68 um
+   * - Inner corner of the notch
+     - (2194.08, 1639.68) um
+   * - Notch
+     - 1626.24 x 2184.00 um
+   * - Die polygon
+     - (0, 0), (0, 3823.68), (2194.08, 3823.68), (2194.08, 1639.68),
+       (3820.32, 1639.68), (3820.32, 0)
+
+A LEF macro has a rectangular ``SIZE``, which is the bounding box. The L is
+given on the ``OVERLAP`` layer as one polygon, which marks the notch as the
+neighbour's for placement and overlap checks. The obstructions on GatPoly,
+Metal1 to TopMetal1 and the kit's LOCKED layers are rectangles that tile the
+L, so that nothing obstructs the notch. No pin lies in it, and the GDS has no shape there. The
+abstract writer itself covers the bounding box on every occupied layer, so
+``flow/common/views.tcl`` cuts its obstructions to the die polygon
+(``flow/common/outline_lef.py``) whenever the outline is not a rectangle.
+
+The pins on the two notch edges stand 0.21 um inside the edge, their layer's
+spacing, since the layout closes the notch with an obstruction that a pin
+touching the edge would short against. The abstract leaves a corridor of the
+pin's own width free from each of these 210 pins to the edge, and the TDC
+block's wire must enter it at no more than that width and overlap the pin.
+
+The TDC block abuts both notch edges and may take the whole notch. The block's
+core stands at least 20 um back from every die edge, the notch edges
+included, and the hit streams' budgets of section 7 assume the short wires of
+that abutment.
+
+TopMetal2 is not obstructed, since neither level draws on it and the chip grid
+needs it.
+
+4. Pins
+=======
+
+Every pin is 0.2 um wide and 1 um deep, on a track. The table lists the signal
+pins of run 013 by edge and layer, with the span of their centres along the
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Ports
+   * - Bottom (y = 0)
+     - Metal2
+     - 69
+     - x 1791.36 to 2027.52
+     - ``trk_valid``, ``trk_ready``, ``trk_data[63:0]``, ``clk``,
+       ``cfg_clk``, ``rst_n``
+   * - Left (x = 0)
+     - Metal3
+     - 50
+     - y 120.96 to 244.44
+     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - Left (x = 0)
+     - Metal3
+     - 85
+     - y 2434.32 to 2646.00
+     - ``cfg_rst_n`` and the register port ``reg_*``
+   * - Upright notch edge (x = 2194.08)
+     - Metal3
+     - 105
+     - y 1680.84 to 2187.36
+     - ``hit0_*`` at 1681 to 1767, ``hit1_*`` at 1865 to 1950, ``hit2_*`` at
+       2102 to 2187
+   * - Flat notch edge (y = 1639.68)
+     - Metal2
+     - 105
+     - x 2234.88 to 2574.72
+     - ``hit3_*`` at 2235 to 2333, ``hit4_*`` at 2356 to 2454, ``hit5_*`` at
+       2477 to 2575
+
+5. Supplies and grid
+====================
+
+The supply pins ``VDD`` and ``VSS`` are the top's TopMetal1 straps, 12 um
+wide, upright, at a pitch of 78.72 um for each net (51 shapes of ``VDD`` and
+52 of ``VSS`` in the abstract). They run the height of each leg and drop onto
+the tiles' Metal5 straps and, through a Metal5 grid over each SRAM, onto the
+SRAMs' supply pins. Nothing of the block lies on
+TopMetal2, which belongs to the chip grid. That grid must cross every strap
+and drop onto it with TopVia2. Its lines wider than 5 um that run side by side
+for more than 50 um need 5 um of space between them (TM2.bR).
+
+The 3% static drop allowed on each rail is shared out as 1.2% in the tile and
+1.8% at the top, since the drops add. Sign-off measured the drops below on the
+workload's power with every TopMetal1 strap held at the supply, so the chip
+grid's own drop down to the straps is not in them and must fit the chip's
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured, run 013
+   * - ``fit_tile``
+     - 1.2%
+     - 0.050% (0.60 mV)
+   * - ``rpc_fitter``
+     - 1.8%
+     - 0.139% (1.67 mV)
+
+6. Clocks
+=========
+
+``clk`` (137 MHz, 7.30 ns) and ``cfg_clk`` (40 MHz, 25.0 ns) are asynchronous
+and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
+own tree inside the block. The table gives sign-off's mean clock arrival at
+the registers, counted from the clock port, for run 013. The tile's figure is
+from its own port. Inside the top the tiles' registers are clocked 0.20 to
+0.31 ns ahead of the top's median at the slow corner and 0.06 to 0.12 ns at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk`` at the top
+     - 3.499
+     - 2.225
+     - 1.512
+   * - ``cfg_clk`` at the top
+     - 1.803
+     - 1.141
+     - 0.765
+   * - ``clk`` in the tile
+     - 1.244
+     - 0.790
+     - 0.524
+
+The SRAMs give read data 5.15 to 5.40 ns after their clock at the slow corner,
+so their port clocks are tapped ahead of the registers' leaves. The 16 SRAM
+port clocks lead the top's median register arrival by 0.875 to 1.052 ns at
+the slow corner and by 0.343 to 0.428 ns at the fast corner
+(``make top-clocks``, run 013). The spread of the top's register arrivals is
+0.514 ns at the slow corner, and sign-off's clock skew between registers that
+face each other is 0.500 ns.
+
+7. Port budgets
+===============
+
+7.1 Budgets by mode
+-------------------
+
+The budgets count from the mean clock arrival at the block's registers. An
+input delay of 2.55 ns, for example, lets the data reach the pin 2.55 ns after
+the clock edge reaches the registers, which is the insertion delay of section
+6 after the edge at the clock port. Every
+minimum delay is 0.0 ns. Every input is driven by ``sg13g2_buf_4`` in the
+timing, every output loads 10 fF, and ``trk_*``, ``reg_ack``, ``reg_rdata``,
+``reg_err`` and ``scan_out`` load 20 fF. The table gives the maximum input and
+output delays.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output delay
+     - ``func`` (ns)
+     - ``shift`` (ns)
    * - ``hitN_*``
      - ``clk``
-     - 2.55 ns
+     - 2.55
+     - 2.55
    * - ``trk_*``
      - ``clk``
-     - 3.65 ns
+     - 3.65
+     - 3.65
    * - ``reg_*``
      - ``cfg_clk``
-     - 11.0 ns
-   * - ``scan_*``
-     - shift, 25 MHz
-     - 10.0 ns
+     - 11.0
+     - 11.0
+   * - ``scan_in``, ``scan_out``, ``test_mode``
+     - ``clk`` (chain 7: ``cfg_clk``)
+     - 3.65
+     - 10.0
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 10.0
 
-6. Test
+The clock periods are those of section 6, with a setup uncertainty of 3% of
+each period (0.219 ns and 0.75 ns, 1.2 ns in shift) and a hold uncertainty of
+0.05 ns. Cells and nets carry 5% early and late derates.
+
+7.2 Hand-off constraints
+------------------------
+
+``constraints/*.sdc`` find the register at the mean arrival with a helper of
+the sign-off command. The hand-off constraints do without it: each is written
+back by the timer after the constraints were read on the final layout with
+sign-off's extraction (``scripts/handoff_sdc.tcl``). The budgets then name
+that register with ``-reference_pin``. The writer runs in openroad on the
+DEF, as sign-off reads the layout, since the layout tool's database and the
+netlist alone both put the top's mean arrival 1.3 ps off sign-off's and named
+another register. The register at the mean differs from corner to corner, so
+each mode has one file for each corner. A file taken to another corner moved
+port slack by up to 12 ps on the tile.
+
+Each file reads in a plain timer session (``sta``) on the routed netlist with
+sign-off's extraction, on-chip variation and recovery and removal checks on.
+``scripts/compare_sdc_slack.tcl`` compares every endpoint's worst slack with
+the one that sign-off recorded, and fails above 1 ps. The table gives the
+worst slack of run 013 in that session and the largest difference at any
+endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Setup fast (ns)
+     - Hold fast (ns)
+     - Largest difference (ps)
+   * - ``fit_tile``, ``func``
+     - +0.763
+     - +0.345
+     - +4.115
+     - +0.096
+     - 0.00
+   * - ``fit_tile``, ``shift``
+     - +27.667
+     - +0.345
+     - +28.337
+     - +0.096
+     - 0.00
+   * - ``rpc_fitter``, ``func``
+     - +0.121
+     - +0.279
+     - +2.125
+     - +0.064
+     - 0.00
+   * - ``rpc_fitter``, ``shift``
+     - +4.581
+     - +0.279
+     - +6.341
+     - +0.064
+     - 0.03
+
+8. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the register port. Both
+assert asynchronously and leave through reset synchronizers, and both clocks
+must run during a reset. The table gives the minimum lengths of the
+*Interface* specification, section 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 5 ``cfg_clk`` and 8 ``clk`` cycles, 125 ns at the nominal clocks
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` and 4 ``clk`` cycles, 100 ns
+
+The wire from each reset pin to its synchronizers is bounded to one ``clk``
+period and has no hold check. ``hitN_ready`` and ``trk_valid`` clear as soon
+as ``rst_n`` falls, and no hit is accepted after a reset until ``RUN`` is set.
+The TDC block need not be reset with the block, since each layer realigns on
+the window numbers of the end markers after ``rst_n``.
+
+9. Test
 =======
 
-The block has 24 scan chains: chains 0 to 6 on ``clk`` and chain 7 on
-``cfg_clk`` at the top, and chains 8 + 4t to 11 + 4t inside tile t. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clock ports run at 25 MHz.
-``test_mode`` also bypasses the reset synchronizers, so that the tester
-controls every reset from the pins.
+The block has 24 scan chains, each within one clock domain. The table gives
+their lengths in run 013.
 
-The SRAMs' BIST ports are tied off, and their ``A_DLY`` and ``B_DLY`` pins are
-tied to 1 as the memory's datasheet asks.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+   * - 0 to 6, at the top
+     - ``clk``
+     - 2,227 to 2,228
+   * - 7, at the top
+     - ``cfg_clk``
+     - 92
+   * - 8 + 4t to 11 + 4t, in tile t
+     - ``clk``
+     - 1,339 to 1,340
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock ports run at
+25 MHz, so a full load of the longest chain takes 2,228 cycles (89 us).
+``test_mode`` also bypasses the reset synchronizers, so that the tester holds
+both resets inactive from the pins while it shifts. In functional use
+``test_mode`` and ``scan_en`` must be tied to 0. The SRAMs' BIST ports are
+tied off inside the block, and their ``A_DLY`` and ``B_DLY`` pins are tied to
+1 as the memory's datasheet asks.
+
+10. Fill and density
+====================
+
+.. note::
+
+   Placeholder. The metal fill of the block and its density figures are
+   decided by the chip's fill step and written here once that step is set.
+
+The block carries no metal fill. The kit's density rules, run on the tile's GDS
+alone (run 013), pass the front-end layers (Activ 37.0%, GatPoly 21.4%) and
+find the metals below their minimum of 35% (Metal1 31.9%, Metal2 11.4%, Metal3
+12.7%, Metal4 19.0%, Metal5 12.1%), with no TopMetal1 or TopMetal2 at all.
+The top's GDS was not run against the density rules.
+
+11. Known limits of the views
+=============================
+
+The timing models are extracted from each level's final layout with the
+layout flow's own extraction, which differs from sign-off's in its via
+resistance (section 2.1), and they hold only the paths seen at the ports.
+The top's model is written with the tiles as their own timing models. Timing
+at the chip with ``rpc_fitter_*.lib`` is therefore an estimate. The
+block's own figures in these notes come from sign-off's flat timing of the
+layout, and chip sign-off should time the block from its netlist and
+extraction.
+
+Sign-off's extraction scales only the capacitance between corners (1.12 at
+slow, 1.00 at typical, 0.88 at fast), and the resistance is the same at every
+corner. The SRAMs' fast views are characterized at -55 C and the cells' at
+-40 C.
+
+The abstract obstructs the whole L on every layer up to TopMetal1, so the chip
+can route over the block only on TopMetal2. Its pins carry antenna areas, but
+its obstructions hold no detail of the block's wiring.
