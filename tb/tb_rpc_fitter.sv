@@ -1529,6 +1529,8 @@ module tb_rpc_fitter;
     check_counters();
   endtask
 
+  `include "reset_tests.svh"
+
   // ===============================================================
   // Run dispatch
   // ===============================================================
@@ -1538,9 +1540,13 @@ module tb_rpc_fitter;
     case (test_name)
       "workload":          run_workload();
       "latency":           run_latency();
-      "backpressure":      run_backpressure();
+      "backpressure":      begin
+        run_backpressure();
+        check_accounting();
+      end
       "ready_after_valid": run_ready_after_valid();
       "resets":            run_resets();
+      "reset_start":       run_reset_start();
       "registers":         run_registers();
       "limits":            run_limits();
       "realign":           run_realign();
