@@ -63,6 +63,7 @@
       "+test=backpressure +seed=2",
       "+test=ready_after_valid +seed=3",
       "+test=resets +seed=4",
+      "+test=reset_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=registers +seed=5",
       "+test=limits +seed=6",
       "+test=realign +seed=7",
