@@ -122,3 +122,76 @@ gate-faults:
 	perl -p tests/cases/scan_link_cut.pl $(GATE_TILE_SCAN) > $(FAULT_BUILD)/scan/place.v
 	$(call must_fail,gate-scan-tile GATE_TILE_SCAN=$(FAULT_BUILD)/scan/place.v \
 	  GATE_BUILD=$(FAULT_BUILD)/scan/run,scan_tile,scan)
+
+# ----------------------------------------------------------------
+# Bench runs from a random start and under back-pressure
+# ----------------------------------------------------------------
+# The design runs in two states from a random start (a seed each run), the
+# bench in four. Netlists run from X. Each run prints one line with its
+# verdict, the candidate accounting where the run reached it, and else the
+# bench's first error.
+BENCH_BUILD        ?= $(BUILD)/bench_runs
+BENCH_FILES         = $(shell jq -r '.bench.files[]' designs/rpc_fitter.json)
+BENCH_SIM           = $(GATE_SIM) --timescale 1ns/1ps +incdir+tb --top tb_rpc_fitter
+BENCH_TOP_RTL      ?= $(rpc_fitter_RTL)
+RESET_SEEDS        ?= 1 2 3 4 5 6
+BACKPRESSURE_SEEDS ?= 2 21 22 23 24
+BACKPRESSURE_LEVELS ?= rtl tile top
+BACKPRESSURE_TILE  ?= $(fit_tile_BUILD)/final.v
+BACKPRESSURE_TOP   ?= $(rpc_fitter_BUILD)/final.v
+
+# The tile level keeps the top's RTL around the tile's netlist in all four
+# instances; the top level links both netlists
+tile_rtl_only   = $(filter-out rtl/fitter_pkg.sv rtl/clock_gate.sv,$(fit_tile_RTL))
+bench_sources   = $(if $(filter rtl,$(1)),$(BENCH_TOP_RTL), \
+                    $(if $(filter tile,$(1)),$(filter-out $(tile_rtl_only),$(rpc_fitter_RTL)) $(BACKPRESSURE_TILE), \
+                      rtl/fitter_pkg.sv $(BACKPRESSURE_TILE) $(BACKPRESSURE_TOP)))
+
+# $(call bench_summary,TAG,RUN,LOG) prints the run's line and fails unless
+# its bench passed
+bench_summary = awk -v tag='$(1)' -v run='$(2)' \
+  '/^ACCOUNT / { account = substr($$0, 9); sub(/ result [A-Z]+$$/, "", account) } \
+   /^reset_start: order / { account = substr($$0, 14) } \
+   /^BENCH PASS/ { verdict = "PASS" } \
+   /^BENCH FAIL/ { verdict = "FAIL"; reason = substr($$0, 12) } \
+   END { if (verdict == "") { verdict = "FAIL"; reason = "no verdict" } \
+         printf "%s: %s %s %s%s\n", tag, verdict, run, account, (reason == "" ? "" : " (" reason ")"); \
+         exit verdict != "PASS" }' $(3)
+
+.PHONY: reset-start backpressure bench-faults
+
+reset-start:
+	mkdir -p $(BENCH_BUILD)/reset_start
+	status=0; \
+	$(foreach seed,$(RESET_SEEDS), \
+	  $(BENCH_SIM) --two-state=random:$(seed) --two-state-module rpc_fitter $(CELL_MODELS) $(SRAM_MODELS) \
+	    $(BENCH_TOP_RTL) $(BENCH_FILES) +test=reset_start +seed=$(seed) \
+	    > $(BENCH_BUILD)/reset_start/seed$(seed).log 2>&1 || true; \
+	  $(call bench_summary,reset-start,seed $(seed),$(BENCH_BUILD)/reset_start/seed$(seed).log) || status=1;) \
+	exit $$status
+
+# The netlists are read where they lie and never rebuilt from here
+backpressure:
+	mkdir -p $(BENCH_BUILD)/backpressure
+	status=0; \
+	$(foreach level,$(BACKPRESSURE_LEVELS),$(foreach seed,$(BACKPRESSURE_SEEDS), \
+	  $(BENCH_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(call bench_sources,$(level)) $(BENCH_FILES) \
+	    +test=backpressure +seed=$(seed) > $(BENCH_BUILD)/backpressure/$(level).seed$(seed).log 2>&1 || true; \
+	  $(call bench_summary,backpressure,$(level),$(BENCH_BUILD)/backpressure/$(level).seed$(seed).log) \
+	    || status=1;)) \
+	exit $$status
+
+# Each new bench check on a broken copy of the RTL
+bench-faults:
+	$(call fault_rtl,reset_counters,reset_no_counter_reset.patch)
+	$(call must_fail,reset-start RESET_SEEDS=1 BENCH_BUILD=$(FAULT_BUILD)/reset_counters/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/reset_counters/,$(rpc_fitter_RTL))",reset_counters,reset-start)
+	$(call fault_rtl,reset_request,reset_no_request_reset.patch)
+	$(call must_fail,reset-start RESET_SEEDS=1 BENCH_BUILD=$(FAULT_BUILD)/reset_request/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/reset_request/,$(rpc_fitter_RTL))",reset_request,reset-start)
+	$(call fault_rtl,reset_run,reset_no_run_reset.patch)
+	$(call must_fail,reset-start RESET_SEEDS=1 BENCH_BUILD=$(FAULT_BUILD)/reset_run/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/reset_run/,$(rpc_fitter_RTL))",reset_run,reset-start)
+	$(call fault_rtl,backpressure,backpressure_seed_drop_in_stall.patch)
+	$(call must_fail,backpressure BACKPRESSURE_LEVELS=rtl BACKPRESSURE_SEEDS=2 BENCH_BUILD=$(FAULT_BUILD)/backpressure/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/backpressure/,$(rpc_fitter_RTL))",backpressure,backpressure)
