@@ -590,6 +590,7 @@ signoff: handoff-layout
 	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) gate-fsm GATE_TILE_SYNTH=$(fit_tile_BUILD)/final.v GATE_TOP_SYNTH=$(rpc_fitter_BUILD)/final.v || status=1; \
 	$(MAKE) gate-xreset gate-faults || status=1; \
+	$(MAKE) reset-start backpressure bench-faults || status=1; \
 	$(MAKE) gate-scan GATE_TILE_SCAN=$(fit_tile_BUILD)/final.v GATE_TOP_SCAN=$(rpc_fitter_BUILD)/final.v || status=1; \
 	exit $$status
 
