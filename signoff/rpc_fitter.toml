@@ -101,7 +101,14 @@ to     = ["u_register_port.reg_rdata", "u_register_port.reg_err"]
 reason = "answer fields held stable while the answer level is up; the cfg side loads them only after its synchronized copy of the level rises"
 
 
-# Registers of the builder that the register-by-register comparison cannot pair
+# One-bit register arrays of the builder
 [[retimed]]
-registers = ["u_candidate_builder.*"]
-reason = "the comparison with the RTL finds 2,771 builder registers whose next state differs, while the equivalence proof of the same final netlist against the RTL (make top-equiv, runs/012_top_signoff.rst) finds no difference from any reachable state; their fan-out rests on the random runs"
+registers = [
+  "u_candidate_builder.pair_valid_q*",
+  "u_candidate_builder.engine_free*",
+  "u_candidate_builder.g_layer*.g_search.u_search.entry_valid*",
+  "u_candidate_builder.g_layer*.g_search.u_search.pair_valid*",
+  "u_candidate_builder.g_layer*.g_seed.u_seed.queue_valid*",
+  "u_candidate_builder.g_layer*.g_seed.u_seed.queue_last*",
+]
+reason = "The comparison reads each one-bit unpacked array of the RTL as a vector with element 0 in its top bit, while synthesis names each flop of such an array by its element index. The comparison then pairs these flops with the wrong elements, and 2,771 builder registers that read them differ. With these flops set aside the comparison proves every other register of the top, and the equivalence proof of the final netlist against the RTL (make top-equiv) finds no difference."
