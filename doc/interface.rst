@@ -466,6 +466,19 @@ the tiles one edge after that. The port logic leaves reset two ``clk`` edges
 after ``rst_n`` rises, the rest of the top four and the tiles five. ``RUN`` is
 0 after the reset, so no hit is accepted until it is set.
 
+7.1 Reset in test mode
+----------------------
+
+With ``test_mode`` at 1, ``rst_n`` bypasses the synchronizers and the tile
+reset copies and reaches every ``clk`` register that has a reset at once. A
+pulse of 2 ns or more then clears the ``clk`` domain as a full reset does,
+even when it begins and ends between two ``clk`` edges: ``hitN_ready`` and
+``trk_valid`` are 0 while it lasts, no candidate, window or track word that
+was in flight leaves afterwards, settings return to their defaults and the
+table keeps its contents. ``test_mode`` must change only while ``rst_n`` is 1
+and no sooner than 8 ``clk`` edges after ``rst_n`` rose, so that the
+synchronizers hold 1 again when they take over.
+
 8. Partition ``fit_tile``
 =========================
 

@@ -802,6 +802,30 @@ module tb_rpc_fitter;
     end
   endtask
 
+  // Reset pulse between two clk edges in test mode, which bypasses the
+  // synchronizers. Every register with a reset must clear at once, so nothing
+  // fitted before the pulse may leave afterwards.
+  task automatic test_mode_pulse();
+    logic [31:0] data;
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * (0.15 + 0.3 * real'(test_random.range(0, 1000)) / 1000.0));
+    rst_n = 1'b0;
+    #(0.1);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (hit_ready[layer] !== 1'b0) bench_error($sformatf("hit%0d_ready is not 0 right after rst_n fell in test mode", layer));
+    end
+    if (trk_valid !== 1'b0) bench_error("trk_valid is not 0 right after rst_n fell in test mode");
+    #(clk_period_ns * 0.3 - 0.1);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    settle_access(ADDR_CONTROL, data);
+    if (data !== 32'h0) bench_error($sformatf("CONTROL reads %08h after a reset pulse in test mode", data));
+  endtask
+
   // ===============================================================
   // Run: sustained workload
   // ===============================================================
@@ -1024,6 +1048,21 @@ module tb_rpc_fitter;
       end
     end
 
+    stop_feeding();
+    wait_quiet();
+    check_counters();
+
+    // Short pulses in test mode under dense traffic, so that some fall in a
+    // cycle in which a tile presents a result
+    sink_mode = READY_ALWAYS;
+    fork
+      feed_until_stopped(4);
+    join_none
+    for (int pulse = 0; pulse < 40; pulse++) begin
+      repeat (test_random.range(120, 300)) @(posedge clk);
+      test_mode_pulse();
+      set_run(1'b1);
+    end
     stop_feeding();
     wait_quiet();
     check_counters();
