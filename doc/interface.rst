@@ -602,3 +602,11 @@ until the tile has received a new word.
 ``refit_valid`` and ``res_valid`` are one-cycle pulses, counted in unstalled
 cycles: a pulse that is present when ``stall`` rises stays on the port until the
 stall ends and is then taken once.
+
+Between pulses, ``refit_context`` and ``refit_mask`` hold the fields of the
+last refit request, and ``res_tag``, ``res_mask``, ``res_refit`` and the three
+results hold those of the last result. ``res_tag`` is the whole
+``fit_cand_tag`` of the candidate, although the track word keeps only its
+window bits 8:5. Every output is 0 as soon as ``rst_n`` falls, before any
+clock edge. In test mode the tile's ``rst_n`` follows the top's pin (7.1), so
+a pulse between two edges clears the tile as a longer reset does.

@@ -28,6 +28,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Bench at the tile's own ports, for the fields that the top drops
+[[extra_bench]]
+top       = "tb_fit_tile"
+files     = ["model/fitter_model_pkg.sv", "tb/bench_pkg.sv", "tb/tb_fit_tile.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=tile +seed=21", "+test=tile +seed=22"]
+
 # Tile ports, timed against the top's registers beside them
 [[timing.port]]
 name      = ["fit_*", "setting_*", "rst_n"]
