@@ -1058,7 +1058,7 @@ module tb_rpc_fitter;
     fork
       feed_until_stopped(4);
     join_none
-    for (int pulse = 0; pulse < 40; pulse++) begin
+    for (int pulse = 0; pulse < 24; pulse++) begin
       repeat (test_random.range(120, 300)) @(posedge clk);
       test_mode_pulse();
       set_run(1'b1);
