@@ -147,10 +147,11 @@ survivors.
      - ``entry_newer`` is read only by the search's terminator. A record of a
        newer window reaches the buffer only after the engine has moved past
        the seed's window and every read of that window has landed, because
-       reads land in issue order. The ring holds eight windows, so the engine
-       is then one to seven windows ahead of the seed and ``engine_offset[3]``
-       is 0. ``issued_all`` is therefore 1 and ``in_flight`` 0, and ``done``
-       is already 1 without the term.
+       reads land in issue order. With the engine one to seven windows ahead
+       of the seed, ``engine_offset[3]`` is 0, ``issued_all`` is 1 and
+       ``in_flight`` 0, so ``done`` is already 1 without the term. This rests
+       on the search's own bound that buffered records are never more than
+       eight windows from the seed, which was not proved here.
    * - ``fit_tile``
      - 5
      - After any reset, a kept ``operand_valid`` lets one product of context 0,
@@ -169,5 +170,8 @@ survivors.
      - Without ``!stall`` the word gate of context 0 also pulses in stalled
        cycles, but its inputs (the input register and the held word) are
        frozen then, so it loads the value that it already holds.
+
+These are reasoned arguments. No equivalence proof was run for them: the
+mutant check's own proof gave no answer within its time on either level.
 
 The top's pending row for mutants was removed, as the top now passes its bar.
