@@ -169,7 +169,10 @@ survivors.
      - 106
      - Without ``!stall`` the word gate of context 0 also pulses in stalled
        cycles, but its inputs (the input register and the held word) are
-       frozen then, so it loads the value that it already holds.
+       frozen then, so it loads the value that it will hold after the stall.
+       The check's own proof reports a difference one cycle from a start of
+       zeros, which is consistent with the word register loading a cycle
+       early, and neither bench shows any difference at the ports.
 
 These are reasoned arguments. No equivalence proof was run for them: the
 mutant check's own proof gave no answer within its time on either level.
