@@ -83,8 +83,11 @@ run.
 ==========
 
 The table gives the mutant figures before and after, from
-``signoff run signoff/NAME.toml --only bench,mutants -j 2`` on commit 533920b.
-Both benches pass on the RTL in every run.
+``signoff run signoff/NAME.toml --only bench,mutants -j 2`` (the tile on commit
+533920b, the top on commit 87fac61 with ``--only
+bench,coverage,mutants,gatesim``). Both benches pass on the RTL in every run,
+and the top's bench also passes on both netlists (gatesim, 20 of 20 items),
+with line coverage 98.3% and branch coverage 98.0%.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +115,17 @@ Both benches pass on the RTL in every run.
      - 99 and 105 by ``tile``
 
 The ``resets`` run took 0.42 s before and about 0.8 s after, and the ``tile``
-runs take 0.03 s each. The extra bench does not count at a release, where the
+runs take 0.03 s each. The top's mutant check alone took 922 s on two cores,
+against 713 s on four in run 013. The last simulation of each of its 50
+mutants took 34.2 s in all, against 36.0 s in run 013, so the added pulses do
+not lengthen the check. The tile's mutant check took 280 s on two cores. The extra bench does not count at a release, where the
 tile's figure is that of the top's bench.
+
+Sign-off's gate-level check runs only the top's bench, which passed on the
+tile's synthesized and final netlists (``--only coverage,gatesim``, 20 of 20
+items; line and branch coverage 97.9%). Both ``tile`` runs were also built by
+hand on the two flattened tile netlists that this check writes, and passed
+from three random starts and from all ones.
 
 4. Survivors
 ============
