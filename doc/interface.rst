@@ -466,6 +466,19 @@ the tiles one edge after that. The port logic leaves reset two ``clk`` edges
 after ``rst_n`` rises, the rest of the top four and the tiles five. ``RUN`` is
 0 after the reset, so no hit is accepted until it is set.
 
+7.1 Reset in test mode
+----------------------
+
+With ``test_mode`` at 1, ``rst_n`` bypasses the synchronizers and the tile
+reset copies and reaches every ``clk`` register that has a reset at once. A
+pulse of 2 ns or more then clears the ``clk`` domain as a full reset does,
+even when it begins and ends between two ``clk`` edges: ``hitN_ready`` and
+``trk_valid`` are 0 while it lasts, no candidate, window or track word that
+was in flight leaves afterwards, settings return to their defaults and the
+table keeps its contents. ``test_mode`` must change only while ``rst_n`` is 1
+and no sooner than 8 ``clk`` edges after ``rst_n`` rose, so that the
+synchronizers hold 1 again when they take over.
+
 8. Partition ``fit_tile``
 =========================
 
@@ -589,3 +602,11 @@ until the tile has received a new word.
 ``refit_valid`` and ``res_valid`` are one-cycle pulses, counted in unstalled
 cycles: a pulse that is present when ``stall`` rises stays on the port until the
 stall ends and is then taken once.
+
+Between pulses, ``refit_context`` and ``refit_mask`` hold the fields of the
+last refit request, and ``res_tag``, ``res_mask``, ``res_refit`` and the three
+results hold those of the last result. ``res_tag`` is the whole
+``fit_cand_tag`` of the candidate, although the track word keeps only its
+window bits 8:5. Every output is 0 as soon as ``rst_n`` falls, before any
+clock edge. In test mode the tile's ``rst_n`` follows the top's pin (7.1), so
+a pulse between two edges clears the tile as a longer reset does.
