@@ -18,9 +18,18 @@ if {[file exists $level_dir/pre_tree.tcl]} {
 # Without a skew bound the builder spends skew on timing, which moves the
 # port registers away from the mean arrival of the port budgets. Leaves
 # span up to clock_leaf_diameter so that they fill to the fanout limit.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_leaf_diameter \
-  -max_skew $clock_max_skew
+# A level with its own trunk names the nets below it that want a tree, in
+# passes from the leaves up, so that each pass balances the one below by
+# its insertion delay
+set tree_passes {{}}
+if {[info exists clock_tree_passes]} {
+  set tree_passes [lmap nets $clock_tree_passes {list -clk_nets $nets}]
+}
+foreach tree_nets $tree_passes {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_leaf_diameter \
+    -max_skew $clock_max_skew {*}$tree_nets
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
