@@ -89,3 +89,50 @@ set scan_chains {
   cfg_clk {7}
 }
 set scan_pair_pattern *stage1*
+
+# ----------------------------------------------------------------
+# Clock distribution
+# ----------------------------------------------------------------
+# The trunk runs from the clock port along the bottom strip and up the tile
+# channel over the port into the table strip and the left leg. Each tap
+# drives the registers and clock gates of one region, and the tree builder
+# grows a tree below each tap only. Regions are boxes in um, taken in turn.
+set clock_trunk_buffer sg13g2_buf_16
+set clock_regions {
+  strip_west  {0    0    1906 124}
+  strip_east  {1906 0    3820 124}
+  table_west  {0    124  1906 1700}
+  table_east  {1906 124  3820 1700}
+  leg_low     {0    1700 3820 2400}
+  leg_high    {0    2400 3820 3820}
+}
+
+# Median insertion from the tile's clock pin to its registers at the slow
+# corner, read in flat timing of the finished tile (run 013). The tile taps
+# are delayed until pin arrival plus this meets the top's register median.
+set tile_clock_insertion    1.15
+
+# Routed minus placed estimate of each tap's register median at the slow
+# corner, from the finished top built with this trunk before the figures
+# were added. The bottom strip is crowded and routes slower than estimated,
+# the left leg faster. The tap balance aims at the routed medians.
+set clock_tap_corrections {
+  strip_west   0.12
+  strip_east   0.12
+  table_west   0.00
+  table_east   0.13
+  leg_low      0.00
+  leg_high    -0.12
+  u_tile0      0.06
+  u_tile1      0.07
+  u_tile2      0.08
+  u_tile3      0.08
+}
+
+# Early taps get delay buffers until their register median is within the
+# tolerance of the latest tap's. An SRAM's early tap may miss its aim by
+# the SRAM tolerance.
+set clock_delay_buffer      sg13g2_buf_4
+set clock_balance_tolerance 0.04
+set clock_balance_rounds    40
+set sram_clock_tolerance    0.10
