@@ -97,14 +97,16 @@ set scan_pair_pattern *stage1*
 # channel over the port into the table strip and the left leg. Each tap
 # drives the registers and clock gates of one region, and the tree builder
 # grows a tree below each tap only. Regions are boxes in um, taken in turn.
+# The leg's lower region ends at the top edge of the store columns, so that
+# its tree stays in the bands between the stores.
 set clock_trunk_buffer sg13g2_buf_16
 set clock_regions {
   strip_west  {0    0    1906 124}
   strip_east  {1906 0    3820 124}
   table_west  {0    124  1906 1700}
   table_east  {1906 124  3820 1700}
-  leg_low     {0    1700 3820 2400}
-  leg_high    {0    2400 3820 3820}
+  leg_low     {0    1700 3820 2340}
+  leg_high    {0    2340 3820 3820}
 }
 
 # Median insertion from the tile's clock pin to its registers at the slow
@@ -135,4 +137,4 @@ set clock_tap_corrections {
 set clock_delay_buffer      sg13g2_buf_4
 set clock_balance_tolerance 0.04
 set clock_balance_rounds    40
-set sram_clock_tolerance    0.10
+set sram_clock_tolerance    0.05
