@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
     set iterm
   }]
   set leaf [[lindex $clock_pins 0] getNet]
-  set goal [expr {$latest - $sram_clock_advance}]
+  set goal [expr {$latest - $sram_clock_advance - $sram_clock_correction}]
 
   # Tree nets up from the leaf through its buffers, earliest last, that
   # still have room for one more load

@@ -133,8 +133,10 @@ set clock_tap_corrections {
 
 # Early taps get delay buffers until their register median is within the
 # tolerance of the latest tap's. An SRAM's early tap may miss its aim by
-# the SRAM tolerance.
+# the SRAM tolerance. The long branches to the SRAMs route about 0.1 ns
+# faster than estimated, so their aim is that much later.
 set clock_delay_buffer      sg13g2_buf_4
 set clock_balance_tolerance 0.04
 set clock_balance_rounds    40
 set sram_clock_tolerance    0.05
+set sram_clock_correction  -0.10
