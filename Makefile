@@ -171,7 +171,7 @@ $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 # level names
 $(2)_ROUTED ?= route
 $$($(2)_BUILD)/final.stamp: $$($(2)_BUILD)/$$($(2)_ROUTED).odb FORCE
-	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_ROUTED).def $$($(2)_COMMON) flow/common/finish.tcl \
+	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_ROUTED).def $$($(2)_COMMON) flow/common/finish.tcl flow/common/fill.tcl \
 	  flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
 
 $$($(2)_BUILD)/final.odb: $$($(2)_BUILD)/final.stamp

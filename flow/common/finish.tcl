@@ -14,6 +14,7 @@ file mkdir $reports
 # ----------------------------------------------------------------
 filler_placement $fill_cells
 global_connect
+source $flow_dir/fill.tcl
 
 # ----------------------------------------------------------------
 # Checks
