@@ -44,7 +44,8 @@ help:
 	@echo "  make top-sram-inputs no SRAM input moves between clock edges"
 	@echo "  make check-faults    the layout checks on their planted faults"
 	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
-	@echo "  make density         the kit's density rules on the tile, for the chip's fill"
+	@echo "  make density         the kit's density rules on both levels, fill included"
+	@echo "  make density-fault   the density rules on a copy of the tile without fill"
 	@echo "  make handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "  make signoff         both levels to GDS, the sign-off command and own checks"
 	@echo "  make ci              the flow that CI runs"
@@ -393,17 +394,49 @@ antenna-strict:
 	done; \
 	exit $$status
 
-# The kit's density rules on the tile's GDS, which has no metal fill: a
-# report for the chip's fill step, not part of make signoff, since the metals
-# stay below their minimum until the chip is filled
+# The kit's density rules on each level's GDS, with the fill that the finish
+# stage draws and the die outline as prBoundary. A level leaves empty the
+# layers above its own top layer (TopMetal2 for the chip grid, and TopMetal1
+# in the tile for the top's straps), so the kit's minimum there is listed and
+# left to the chip. The tile's global minimum is met as part of the top,
+# whose GDS holds the four tiles, and a window that crosses the top's notch
+# is judged on its part inside the die. Any other marker fails. The fault run
+# strips the fill from a copy of the tile's GDS, which must then break the
+# kit's minimum in its 800 um windows on Metal2 to Metal5.
 KIT_DRC     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_DIR = $(BUILD)/density
-.PHONY: density
+fit_tile_DENSITY_LEFT   = TM1 TM2 global
+rpc_fitter_DENSITY_LEFT = TM2
+# $(call density_run,GDS,DEF,CELL,RUN) leaves the verdict to the report,
+# since the kit's runner exits 1 on any marker.
+define density_run
+$(PYTHON_EXE) scripts/density_rules.py boundary $(1) $(2) $(DENSITY_DIR)/$(4).gds; \
+$(PYTHON_EXE) $(KIT_DRC) --path=$(DENSITY_DIR)/$(4).gds --topcell=$(3) --run_dir=$(DENSITY_DIR)/$(4) \
+  --density_only --density_thr=$(THREADS) > $(DENSITY_DIR)/$(4).log 2>&1 || true; \
+grep -h "Density % =" $(DENSITY_DIR)/$(4)/*.log | sed 's/.*: /$(4): /' || true
+endef
+.PHONY: density density-fault
 density:
-	rm -rf $(DENSITY_DIR)
-	$(PYTHON_EXE) $(KIT_DRC) --path=$(fit_tile_BUILD)/final.gds --topcell=fit_tile \
-	  --run_dir=$(DENSITY_DIR) --density_only --density_thr=$(THREADS) > $(BUILD)/density.log 2>&1 \
-	  || { grep -h "Density % =" $(DENSITY_DIR)/*.log | sed 's/.*: //'; exit 1; }
+	rm -rf $(DENSITY_DIR)/fit_tile $(DENSITY_DIR)/rpc_fitter
+	mkdir -p $(DENSITY_DIR)
+	status=0; \
+	$(call density_run,$(fit_tile_BUILD)/final.gds,$(fit_tile_BUILD)/final.def,fit_tile,fit_tile); \
+	$(PYTHON_EXE) scripts/density_rules.py judge $(DENSITY_DIR)/fit_tile/*_density.lyrdb \
+	  $(DENSITY_DIR)/fit_tile.gds fit_tile $(fit_tile_DENSITY_LEFT) || status=1; \
+	$(call density_run,$(rpc_fitter_BUILD)/final.gds,$(rpc_fitter_BUILD)/final.def,rpc_fitter,rpc_fitter); \
+	$(PYTHON_EXE) scripts/density_rules.py judge $(DENSITY_DIR)/rpc_fitter/*_density.lyrdb \
+	  $(DENSITY_DIR)/rpc_fitter.gds rpc_fitter $(rpc_fitter_DENSITY_LEFT) || status=1; \
+	exit $$status
+
+density-fault:
+	rm -rf $(DENSITY_DIR)/fit_tile_unfilled*
+	mkdir -p $(DENSITY_DIR)
+	$(PYTHON_EXE) tests/cases/density_unfilled.py $(fit_tile_BUILD)/final.gds $(DENSITY_DIR)/fit_tile_unfilled_source.gds
+	$(call density_run,$(DENSITY_DIR)/fit_tile_unfilled_source.gds,$(fit_tile_BUILD)/final.def,fit_tile,fit_tile_unfilled)
+	! $(PYTHON_EXE) scripts/density_rules.py judge $(DENSITY_DIR)/fit_tile_unfilled/*_density.lyrdb \
+	  $(DENSITY_DIR)/fit_tile_unfilled.gds fit_tile_unfilled $(fit_tile_DENSITY_LEFT)
+	$(PYTHON_EXE) scripts/density_rules.py expect $(DENSITY_DIR)/fit_tile_unfilled/*_density.lyrdb \
+	  fit_tile_unfilled M2Fil.h M3Fil.h M4Fil.h M5Fil.h
 
 # ----------------------------------------------------------------
 # Hand-off views and sign-off
@@ -448,6 +481,7 @@ signoff: handoff
 	signoff run signoff/fit_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rpc_fitter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) gds-layers || status=1; \
+	$(MAKE) density density-fault || status=1; \
 	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
