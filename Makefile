@@ -442,7 +442,9 @@ antenna-strict:
 # stage draws and the die outline as prBoundary. A level leaves empty the
 # layers above its own top layer (TopMetal2 for the chip grid, and TopMetal1
 # in the tile for the top's straps), so the kit's minimum there is listed and
-# left to the chip. The tile's global minimum is met as part of the top,
+# left to the chip. Active fill is the chip's too at the top: rows are full
+# of filler cells, over which no device layer may be drawn, and the kit's
+# front-end fill runs at the chip. The tile's global minimum is met as part of the top,
 # whose GDS holds the four tiles, and a window that crosses the top's notch
 # is judged on its part inside the die. Any other marker fails. The fault run
 # strips the fill from a copy of the tile's GDS, which must then break the
@@ -450,7 +452,7 @@ antenna-strict:
 KIT_DRC     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_DIR = $(BUILD)/density
 fit_tile_DENSITY_LEFT   = TM1 TM2 global
-rpc_fitter_DENSITY_LEFT = TM2
+rpc_fitter_DENSITY_LEFT = TM2 A
 # $(call density_run,GDS,DEF,CELL,RUN) leaves the verdict to the report,
 # since the kit's runner exits 1 on any marker.
 define density_run
