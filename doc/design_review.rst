@@ -219,3 +219,58 @@ written. The table gives the decision taken.
      - On a stop each layer keeps accepting until all six have closed the same
        window, then stops; ``STATUS.DRAINED`` reports it
      - ``drain`` run
+
+5. Closure findings
+===================
+
+Closing the design against its limits showed faults of the plan that no
+earlier reading had found. The table gives each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first full synthesis gave the top 66,373 cells against the planned
+       15,000. The plan had counted the candidate builder as one search engine
+       and the clusterers as plain comparators, while the builder runs five
+       road searches over eight records each and every clusterer keeps a
+       group index for each of its eight windows
+     - medium
+     - The planned size is 67,000 cells (*Specification*, section 9.3), and
+       the outline is fixed at its freeze size so that the die does not
+       follow the cell count
+     - sign-off's size and goals items; the floorplan check's outline item
+   * - C2
+     - The plan gave the core reset as one net from one synchronizer to every
+       register of the top. Routed, repair built it into chains of up to 46
+       buffers, and the worst recovery path kept +0.204 ns of 7.30
+     - medium
+     - The core reset is built as a buffer tree after placement, at most four
+       levels deep with eight loads a buffer, and repair may not change it
+     - sign-off's recovery and removal slack; the tree stage stops if repair
+       changed a tree net (run 014)
+   * - C3
+     - The plan left the top's clock to the stock tree builder. It clocked the
+       tiles' registers 0.20 to 0.31 ns ahead of the top's and spread the
+       top's registers over 0.51 ns at the slow corner, which the hold repair
+       between the levels then had to pay for
+     - medium
+     - A placed trunk along the legs of the L with region taps, and taps
+       balanced so that tile and top register medians meet
+       (*Specification*, section 11.5)
+     - ``make top-clocks`` and ``make top-flat`` (run 014)
+   * - C4
+     - The plan drew no metal fill. The kit's density rules on the tile's GDS
+       found Metal1 to Metal5 at 11 to 32% against 35%, and its abstract,
+       which obstructs Metal1 to Metal5, would keep the chip's fill out
+     - medium
+     - Each level draws its own metal fill before the final extraction; the
+       minimums on layers that a level must leave empty, and the top's active
+       area, are left to the chip (*Integration Notes*, section 10)
+     - ``make density`` in ``make signoff`` (run 014)

@@ -402,16 +402,61 @@ tied off inside the block, and their ``A_DLY`` and ``B_DLY`` pins are tied to
 10. Fill and density
 ====================
 
-.. note::
+Both levels carry their own metal fill, drawn in the finish stage before the
+final extraction and the GDS. The tile's abstract obstructs Metal1 to Metal5,
+so the chip's fill could not reach inside it, and fill drawn in the flow is
+seen by the flow's extraction, the timing views and sign-off's DRC. The tile
+fills Metal1 to Metal5 and the top Metal1 to TopMetal1. Nothing is drawn on
+TopMetal2 or in the notch, and fill keeps 1 um inside the die edge.
 
-   Placeholder. The metal fill of the block and its density figures are
-   decided by the chip's fill step and written here once that step is set.
+Three minimums are left to the chip. TopMetal2 belongs to the chip's grid at
+both levels, and TopMetal1 to the top's straps over the tile. The tile's
+global minimum on Metal2 and Metal3 (35%) cannot be reached at the kit's fill
+spacing, and it is met by the top that contains the tile. The top's active
+area is 31.6% against the kit's global minimum of 35%, with five 800 um
+windows under 25%. Its rows are full of filler cells, over which no device
+layer may be drawn, so the active and poly fill is the chip's front-end fill
+step. That step was not run on the block's GDS here.
 
-The block carries no metal fill. The kit's density rules, run on the tile's GDS
-alone (run 013), pass the front-end layers (Activ 37.0%, GatPoly 21.4%) and
-find the metals below their minimum of 35% (Metal1 31.9%, Metal2 11.4%, Metal3
-12.7%, Metal4 19.0%, Metal5 12.1%), with no TopMetal1 or TopMetal2 at all.
-The top's GDS was not run against the density rules.
+The table gives each layer's density in percent after fill, from the kit's
+density rules (``make density``, run 014).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+   * - ``fit_tile``
+     - TILE_A
+     - TILE_G
+     - TILE_M1
+     - TILE_M2
+     - TILE_M3
+     - TILE_M4
+     - TILE_M5
+     - 0
+   * - ``rpc_fitter``
+     - TOP_A
+     - TOP_G
+     - TOP_M1
+     - TOP_M2
+     - TOP_M3
+     - TOP_M4
+     - TOP_M5
+     - TOP_T1
+
+Sign-off's extraction does not read the fill, so its slack is that of the
+unfilled wires. The flow's extraction does, and on the tile its wire
+capacitance rises 5.3% and its slow-corner setup slack falls from 0.796 to
+0.656 ns, with hold unchanged. The hand-off timing views are written with the
+fill.
 
 11. Known limits of the views
 =============================
