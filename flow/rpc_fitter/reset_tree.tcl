@@ -53,7 +53,7 @@ proc pin_name {iterm} {
 }
 
 # ----------------------------------------------------------------
-# Root of the core reset
+# Roots of the resets
 # ----------------------------------------------------------------
 # Every asynchronous reset pin is followed back through repeaters to the
 # net that feeds them. The core reset is the one of these nets with the
@@ -74,8 +74,10 @@ foreach pin [all_registers -async_pins] {
   dict incr root_pins [$net getName]
 }
 
-set root ""
-set root_count 0
+# Every such net with a logic driver gets its own tree, the core reset
+# first: the port reset, which reaches the hit inputs at the notch and the
+# track output at the bottom edge, needs one as much as the core reset.
+set roots {}
 dict for {name count} $root_pins {
   set net [$block findNet $name]
   set driver [reset_driver $net]
@@ -86,73 +88,18 @@ dict for {name count} $root_pins {
     if {![$iterm isInputSignal]} continue
     set iterm
   }]
-  if {[llength $inputs] && $count > $root_count} {
-    set root $net
-    set root_count $count
+  if {[llength $inputs]} {
+    lappend roots [list $net $count]
   }
 }
-if {$root eq ""} {
+if {![llength $roots]} {
   error "reset tree: no reset net driven by logic"
 }
+set roots [lmap entry [lsort -integer -decreasing -index 1 $roots] {lindex $entry 0}]
+set root [lindex $roots 0]
 set root_driver [reset_driver $root]
 
-# ----------------------------------------------------------------
-# Sinks and the repair buffers before them
-# ----------------------------------------------------------------
-# Each sink keeps its polarity: an odd count of inverters in front of it
-# puts it on the inverted branch.
-set sinks(0) {}
-set sinks(1) {}
-set old_repeaters {}
-set old_depth 0
-set frontier [list [list $root 0 0]]
-while {[llength $frontier]} {
-  set next {}
-  foreach item $frontier {
-    lassign $item net depth inverted
-    if {[llength [$net getBTerms]]} {
-      error "reset tree: [$net getName] reaches a port"
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        lappend old_repeaters $inst
-        set flip [matches_any [[$inst getMaster] getName] $inverter_cells]
-        lappend next [list [[repeater_output $inst] getNet] [expr {$depth + 1}] [expr {$inverted ^ $flip}]]
-      } else {
-        lappend sinks($inverted) $iterm
-        set old_depth [expr {max($old_depth, $depth)}]
-      }
-    }
-  }
-  set frontier $next
-}
-
-# ----------------------------------------------------------------
-# Removal of the repair buffers
-# ----------------------------------------------------------------
-foreach polarity {0 1} {
-  foreach iterm $sinks($polarity) {
-    $iterm disconnect
-  }
-}
-foreach inst $old_repeaters {
-  set output [[repeater_output $inst] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# ----------------------------------------------------------------
-# Tree construction
-# ----------------------------------------------------------------
-# A node is {x y iterm}. Nodes are split at the median of the longer side
-# of their box, the first part taking a whole number of groups, until a
-# group fits the fanout. Each group gets a driver at the member nearest
-# its centre, which lies in a row, and the drivers become the nodes of the
-# next level.
+# Grouping by place
 proc split_groups {nodes size} {
   if {[llength $nodes] <= $size} {
     return [list $nodes]
@@ -201,86 +148,163 @@ proc node_of {iterm} {
 set tree_insts {}
 set tree_nets  {}
 set tree_levels {}
-set branch_names {0 reset_tree 1 reset_tree_inverted}
-foreach polarity {0 1} {
-  if {![llength $sinks($polarity)]} {
-    continue
-  }
-  set prefix [dict get $branch_names $polarity]
-  set nodes [lmap iterm $sinks($polarity) {node_of $iterm}]
-  set level 0
-  set levels {}
-  while {1} {
-    set groups [split_groups $nodes $reset_fanout]
-    set top [expr {[llength $groups] == 1}]
-    set cells [expr {$top && $polarity ? $reset_inverters : $reset_buffers}]
+set tree_report {}
+set root_index 0
+foreach tree_root $roots {
+  set tree_driver [reset_driver $tree_root]
+
+  # ----------------------------------------------------------------
+  # Sinks and the repair buffers before them
+  # ----------------------------------------------------------------
+  # Each sink keeps its polarity: an odd count of inverters in front of it
+  # puts it on the inverted branch.
+  set sinks(0) {}
+  set sinks(1) {}
+  set old_repeaters {}
+  set old_depth 0
+  set frontier [list [list $tree_root 0 0]]
+  while {[llength $frontier]} {
     set next {}
-    set index 0
-    foreach group $groups {
-      set name "${prefix}_${level}_$index"
-      set inst [odb::dbInst_create $block [$db findMaster [lindex $cells 0]] $name]
-      set net [odb::dbNet_create $block "${name}_net"]
-      $net setSigType RESET
-      [repeater_output $inst] connect $net
-      foreach node $group {
-        [lindex $node 2] connect $net
+    foreach item $frontier {
+      lassign $item net depth inverted
+      if {[llength [$net getBTerms]]} {
+        error "reset tree: [$net getName] reaches a port"
       }
-      lassign [group_site $group] x y
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-      lappend tree_insts $inst
-      lappend tree_nets $net
-      lappend next [node_of [$inst findITerm A]]
-      incr index
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          lappend old_repeaters $inst
+          set flip [matches_any [[$inst getMaster] getName] $inverter_cells]
+          lappend next [list [[repeater_output $inst] getNet] [expr {$depth + 1}] [expr {$inverted ^ $flip}]]
+        } else {
+          lappend sinks($inverted) $iterm
+          set old_depth [expr {max($old_depth, $depth)}]
+        }
+      }
     }
-    lappend levels [llength $groups]
-    set nodes $next
-    incr level
-    if {$top} {
-      break
+    set frontier $next
+  }
+
+  # ----------------------------------------------------------------
+  # Removal of the repair buffers
+  # ----------------------------------------------------------------
+  foreach polarity {0 1} {
+    foreach iterm $sinks($polarity) {
+      $iterm disconnect
+    }
+  }
+  foreach inst $old_repeaters {
+    set output [[repeater_output $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  # ----------------------------------------------------------------
+  # Tree construction
+  # ----------------------------------------------------------------
+  # A node is {x y iterm}. Nodes are split at the median of the longer side
+  # of their box, the first part taking a whole number of groups, until a
+  # group fits the fanout. Each group gets a driver at the member nearest
+  # its centre, which lies in a row, and the drivers become the nodes of the
+  # next level.
+  set base [expr {$root_index ? "reset_tree$root_index" : "reset_tree"}]
+  set branch_names [list 0 $base 1 ${base}_inverted]
+  set root_insts {}
+  foreach polarity {0 1} {
+    if {![llength $sinks($polarity)]} {
+      continue
+    }
+    set prefix [dict get $branch_names $polarity]
+    set nodes [lmap iterm $sinks($polarity) {node_of $iterm}]
+    set level 0
+    set levels {}
+    while {1} {
+      set groups [split_groups $nodes $reset_fanout]
+      set top [expr {[llength $groups] == 1}]
+      set cells [expr {$top && $polarity ? $reset_inverters : $reset_buffers}]
+      set next {}
+      set index 0
+      foreach group $groups {
+        set name "${prefix}_${level}_$index"
+        set inst [odb::dbInst_create $block [$db findMaster [lindex $cells 0]] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType RESET
+        [repeater_output $inst] connect $net
+        foreach node $group {
+          [lindex $node 2] connect $net
+        }
+        lassign [group_site $group] x y
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+        lappend tree_insts $inst
+        lappend root_insts $inst
+        lappend tree_nets $net
+        lappend next [node_of [$inst findITerm A]]
+        incr index
+      }
+      lappend levels [llength $groups]
+      set nodes $next
+      incr level
+      if {$top} {
+        break
+      }
+    }
+
+    # The top of each branch stands beside the reset multiplexer
+    set top_inst [[lindex $nodes 0 2] getInst]
+    set box [[$tree_driver getInst] getBBox]
+    $top_inst setLocation [$box xMax] [$box yMin]
+    [$top_inst findITerm A] connect $tree_root
+    lappend tree_levels $prefix $levels
+  }
+  detailed_placement
+
+  # ----------------------------------------------------------------
+  # Sizing
+  # ----------------------------------------------------------------
+  # From the leaves up, each driver takes the smallest size that meets the
+  # slew target at every one of its loads, so that its parent sees the final
+  # input capacitance.
+  estimate_parasitics -placement
+  foreach inst $root_insts {
+    set cells [expr {[[$inst getMaster] getName] in $reset_inverters ? $reset_inverters : $reset_buffers}]
+    foreach cell $cells {
+      $inst swapMaster [$db findMaster $cell]
+      set net [[repeater_output $inst] getNet]
+      set slew 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+        }
+      }
+      if {$slew <= $reset_slew_target} {
+        break
+      }
     }
   }
 
-  # The top of each branch stands beside the reset multiplexer
-  set top_inst [[lindex $nodes 0 2] getInst]
-  set box [[$root_driver getInst] getBBox]
-  $top_inst setLocation [$box xMax] [$box yMin]
-  [$top_inst findITerm A] connect $root
-  lappend tree_levels $prefix $levels
-}
-detailed_placement
-
-# ----------------------------------------------------------------
-# Sizing
-# ----------------------------------------------------------------
-# From the leaves up, each driver takes the smallest size that meets the
-# slew target at every one of its loads, so that its parent sees the final
-# input capacitance.
-estimate_parasitics -placement
-foreach inst $tree_insts {
-  set cells [expr {[[$inst getMaster] getName] in $reset_inverters ? $reset_inverters : $reset_buffers}]
-  foreach cell $cells {
-    $inst swapMaster [$db findMaster $cell]
-    set net [[repeater_output $inst] getNet]
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max])}]
-      }
-    }
-    if {$slew <= $reset_slew_target} {
-      break
-    }
+  # Repair keeps off the tree: no buffer enters its nets and none of its
+  # cells is resized or removed
+  foreach net $tree_nets {
+    $net setDoNotTouch 1
   }
-}
+  foreach inst $tree_insts {
+    $inst setDoNotTouch 1
+  }
 
-# Repair keeps off the tree: no buffer enters its nets and none of its
-# cells is resized or removed
-foreach net $tree_nets {
-  $net setDoNotTouch 1
-}
-foreach inst $tree_insts {
-  $inst setDoNotTouch 1
+  # ----------------------------------------------------------------
+  # Report lines of this root
+  # ----------------------------------------------------------------
+  lappend tree_report [format "%-24s %s" "root" "[$tree_root getName] from [[$tree_driver getInst] getName]"]
+  lappend tree_report [format "%-24s %d" "sinks" [expr {[llength $sinks(0)] + [llength $sinks(1)]}]]
+  lappend tree_report [format "%-24s %d" "inverted sinks" [llength $sinks(1)]]
+  lappend tree_report [format "%-24s %d" "repeaters removed" [llength $old_repeaters]]
+  lappend tree_report [format "%-24s %d" "depth before" $old_depth]
+  lappend tree_report [format "%-24s %d" "cells in the tree" [llength $root_insts]]
+  incr root_index
 }
 
 # ----------------------------------------------------------------
@@ -290,12 +314,7 @@ set reset_tree_cells [lmap inst $tree_insts {$inst getName}]
 set reports $build_dir/reports
 file mkdir $reports
 set out [open $reports/reset_tree.rpt w]
-puts $out [format "%-24s %s" "root" "[$root getName] from [[$root_driver getInst] getName]"]
-puts $out [format "%-24s %d" "sinks" [expr {[llength $sinks(0)] + [llength $sinks(1)]}]]
-puts $out [format "%-24s %d" "inverted sinks" [llength $sinks(1)]]
-puts $out [format "%-24s %d" "repeaters removed" [llength $old_repeaters]]
-puts $out [format "%-24s %d" "depth before" $old_depth]
-puts $out [format "%-24s %d" "cells in the tree" [llength $tree_insts]]
+puts $out [join $tree_report "\n"]
 puts $out [format "%-24s %d" "depth" [tcl::mathfunc::max {*}[dict values [dict map {prefix levels} $tree_levels {llength $levels}]]]]
 dict for {prefix levels} $tree_levels {
   puts $out [format "%-24s %s" "$prefix levels" [lreverse $levels]]
