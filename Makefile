@@ -90,7 +90,8 @@ $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SD
                 MACRO_LEFS="$$($(2)_MACRO_LEFS)" MACRO_GDS="$$($(2)_MACRO_GDS)" \
                 MACRO_LIBS_SLOW="$$($(2)_MACRO_LIBS_SLOW)" \
                 MACRO_LIBS_FAST="$$($(2)_MACRO_LIBS_FAST)" MACRO_LIBS_TYP="$$($(2)_MACRO_LIBS_TYP)" \
-                CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR)
+                CLOCKS="$$($(2)_CLOCKS)" BLACKBOXES="$$($(2)_BLACKBOXES)" SIGNOFF_SDC_DIR=$$(SIGNOFF_DIR) \
+                $$($(2)_PNR_ENV)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
 .PHONY: $(1)-timing $(1)-views $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-finish

@@ -32,8 +32,13 @@ if {[info exists clock_tree_passes]} {
 # its clock buffer area. Each buffer gets back the size of its own pass.
 set tree_db [ord::get_db]
 set tree_sizes [dict create]
-foreach tree_nets $tree_passes {
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+set pass_buffers [lrepeat [llength $tree_passes] [list $clock_buffers $clock_root_buffer]]
+if {[info exists clock_pass_buffers]} {
+  set pass_buffers $clock_pass_buffers
+}
+foreach tree_nets $tree_passes buffers $pass_buffers {
+  lassign $buffers buffer_list root_buffer
+  clock_tree_synthesis -buf_list $buffer_list -root_buf $root_buffer \
     -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_leaf_diameter \
     -max_skew $clock_max_skew {*}$tree_nets
   dict for {name master} $tree_sizes {

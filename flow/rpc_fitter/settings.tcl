@@ -144,3 +144,11 @@ set clock_balance_tolerance 0.04
 set clock_balance_rounds    40
 set sram_clock_tolerance    0.05
 set sram_clock_correction  -0.10
+
+# The gated nets' trees stay local to their registers and take buffers up
+# to buf_8; the taps' trees take the whole list. With buf_16 throughout, the
+# output merger's gated trees crowded the bottom strip (run 014).
+set clock_pass_buffers {
+  {{sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_8}
+  {{sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} sg13g2_buf_16}
+}
