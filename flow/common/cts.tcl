@@ -34,6 +34,9 @@ set tree_db [ord::get_db]
 set tree_sizes [dict create]
 set pass_buffers [lrepeat [llength $tree_passes] [list $clock_buffers $clock_root_buffer]]
 if {[info exists clock_pass_buffers]} {
+  if {[llength $clock_pass_buffers] != [llength $tree_passes]} {
+    error "clock tree: [llength $clock_pass_buffers] buffer lists for [llength $tree_passes] passes"
+  }
   set pass_buffers $clock_pass_buffers
 }
 foreach tree_nets $tree_passes buffers $pass_buffers {
