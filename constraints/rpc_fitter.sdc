@@ -155,12 +155,9 @@ set_output_delay {*}$control -max $test_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$control -min 0.0          [get_ports {scan_out[7]}]
 
 # The layout flow frees scan_en only for the hold of the shift paths, so its
-# own tree counts from the clock edge there. Sign-off holds scan_en constant
-# in both modes and never times its setup, so the flow gives it four compute
-# periods ahead of the edge; otherwise the paths into the tiles' scan_en,
-# which no repair at the top can mend, stop the routed repair early.
+# own tree counts from the clock edge there
 if {$mode eq "flow"} {
-  set enable_budget [expr {-4 * $compute_period}]
+  set enable_budget 0.0
 } else {
   set enable_budget $test_budget
 }
