@@ -23,10 +23,9 @@ SYNTH_SCRIPTS = tools/synth.tcl flow/common/kit.tcl
 # Each stage is one session on a stage script of flow/common
 PNR      = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 
-# laypnr's repair stops where a step gains less slack than it costs in area.
-# The top's routed repair stopped so with 77 endpoints short and room for
-# 246% more cells, so the top lets a step spend 20% of area per period.
-rpc_fitter_PNR_ENV = PNR_AREA_PER_PERIOD=20
+# The top's routed repair takes laypnr settings of its own
+rpc_fitter_PNR_ENV   = ECO_HOOK=tools/eco_hook.tcl
+rpc_fitter_ECO_HOOKS = tools/eco_hook.tcl
 
 # ----------------------------------------------------------------
 # Equivalence
