@@ -165,7 +165,7 @@ $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 # Timing repair on the routed database and its extracted wires
 $$($(2)_BUILD)/eco.stamp: $$($(2)_BUILD)/route.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/eco.tcl \
-	  flow/common/scale_spef.py,$$(PNR))
+	  flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
 
 $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/eco.tcl 2>&1 | tee $$($(2)_BUILD)/logs/eco.log

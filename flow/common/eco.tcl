@@ -48,6 +48,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Settings of the router's own for this repair, where the level has them
+if {[info exists ::env(ECO_HOOK)]} {
+  source $::env(ECO_HOOK)
+}
 global_route -start_incremental
 
 # A level may ask for capacitance and slew headroom against the extraction
