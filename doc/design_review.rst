@@ -261,10 +261,11 @@ earlier reading had found. The table gives each with its failing case.
        top's registers over 0.51 ns at the slow corner, which the hold repair
        between the levels then had to pay for
      - medium
-     - A placed trunk along the legs of the L with region taps, and taps
-       balanced so that tile and top register medians meet
-       (*Specification*, section 11.5)
-     - ``make top-clocks`` and ``make top-flat`` (run 014)
+     - Open. A placed trunk along the legs of the L with region taps,
+       balanced so that tile and top register medians meet, met the medians
+       and halved the spread but left the output merger 0.22 ns short of
+       setup at sign-off; the stock tree stays (*Specification*, section 11.5)
+     - ``make top-clocks`` and ``make top-flat`` (runs 014 and 015)
    * - C4
      - The plan drew no metal fill. The kit's density rules on the tile's GDS
        found Metal1 to Metal5 at 11 to 32% against 35%, and its abstract,

@@ -568,31 +568,25 @@ the table, and every other pin on its bottom edge.
 11.5 Clock tree
 ---------------
 
-The top's clock runs from its port on the bottom edge through a placed trunk
-of five ``sg13g2_buf_16``: one over the port, one on each half of the bottom
-strip, one at the top of the channel between tiles 1 and 2, and one between
-the two store columns at their bottom edge. Six region taps (the two halves of
-the bottom strip, of the table strip and of the left leg, low and high) sit at
-the centre of their sinks, and each tile has a tap under its clock pin. The
-tree builder grows a tree below each tap only, the clock gates' trees first.
-
-The taps are then balanced with delay buffers until each tap's median register
-arrival meets the latest one within 0.04 ns. A tile counts as its pin arrival
-plus its own insertion of 1.15 ns at the slow corner, so that its registers
-and the top's meet. The tap estimates carry corrections for how much faster or
-slower each region routes than placement estimates, measured once on the
-routed top with this trunk and given in the layout settings.
+The top's clock tree is the tree builder's, from the clock port on the bottom
+edge, with at most eight sinks a leaf buffer (the kit's fan-out limit). The
+tiles enter it as sinks at their clock pins, with the insertion delay of their
+timing views.
 
 The SRAMs give read data 5.15 to 5.40 ns after their clock at the slow corner,
 so their port clocks (``A_CLK``, ``B_CLK``) are tapped 1.0 ns ahead of the
-balanced register median, each through a buffer of its own; their BIST clocks
-stay tied off. Read data then has 1 ns more, and their inputs 1 ns less of over
+registers' leaves, each through a buffer of its own; their BIST clocks stay
+tied off. Read data then has 1 ns more, and their inputs 1 ns less of over
 3 ns of slack.
 
 Each tile has its own tree, built with a skew bound of 0.12 ns and at most
-eight sinks a leaf buffer (the kit's fan-out limit). The bound steers the tree
-builder. Sign-off judges skew between the registers that face each other, and
-``make top-clocks`` gives the arrivals at every register of both levels.
+eight sinks a leaf buffer. The bound steers the tree builder. Sign-off judges
+skew between the registers that face each other, and ``make top-clocks`` gives
+the arrivals at every register of both levels. A trunk placed along the legs
+of the L, with region taps balanced so that the tiles' and the top's register
+medians meet, was built and measured (run 014). It met the medians and halved
+the top's spread, but it left the output merger short of setup at sign-off,
+so the stock tree stays.
 
 11.6 Power grid
 ---------------
