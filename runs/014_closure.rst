@@ -207,11 +207,13 @@ Metal5 (``make density-fault``).
 
 The stock tree of run 013 had 3.50 ns of latency and 0.50 ns of skew at slow;
 the tiles' register medians arrived 0.20 to 0.31 ns ahead of the top's and the
-register file's counters came last. The trunk is now placed along the legs
-of the L (specification, section 11.5): five buffers from the port, six region
-taps and one tap a tile, trees built below the taps only, and taps balanced
-with delay buffers until their register medians meet, each tile counted at its
-pin arrival plus 1.15 ns inside it.
+register file's counters came last. A trunk was placed along the legs of the
+L: five buffers from the port, six region taps and one tap a tile, trees built
+below the taps only, gated nets first, and taps balanced with delay buffers
+until their register medians met, each tile counted at its pin arrival plus
+1.15 ns inside it. Built alone on commit 255c15a it gave the figures below.
+Merged with the reset trees and the fill it did not close setup, and it was
+set aside (section 9).
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +293,56 @@ A wider table gap (120 um) took the gap's vertical overflow from 319 to 67
 tracks, but the total rose from 1,330 to 1,591 as the crowding moved into the
 front end of the left leg, so the gap stays at 40 um. Detailed routing is clean
 in every build, and the overflow is therefore left as the adjustments' share.
+
+9. Setup at the top after the merge
+===================================
+
+The classes above were built apart. Merged, the top missed setup at sign-off,
+and the table gives each build that decided the release's configuration. All
+were built from the same RTL with the fixed outline, the fill and the core
+reset tree; sign-off ran ``--only timing`` on each finished layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clock
+     - Sign-off worst setup (ns), endpoints short
+     - Worst path
+   * - A
+     - trunk, gated trees up to buf_16
+     - -0.174, 3; recovery -0.074, hold -0.017
+     - output merger ``queue_count`` to ``spare_data``; port reset into
+       ``hit_ready``
+   * - B
+     - trunk, gated trees up to buf_8, port reset tree
+     - -0.230, 61
+     - output merger ``queue_count`` to ``spare_data``
+   * - C
+     - stock tree, port reset tree
+     - -0.066, 11
+     - ``trk_ready`` to ``u_output_merger.trk_data[50]``
+   * - D
+     - as B, routed repair allowed more area per period
+     - -0.222, 58
+     - output merger ``queue_count`` to ``spare_data``
+   * - E
+     - as C, routed repair allowed more area per period
+     - -0.075, 11
+     - ``trk_ready`` to ``u_output_merger.trk_data[50]``
+
+In build A the bottom strip's global route overflowed by 5,942 tracks, most of
+them on the trees of the output merger's gated clocks, which the tree builder
+had made of buf_16 throughout; buf_8 at most (build B) halved it, and the
+stock tree (build C) left 814. The merger's long path starts on the register
+behind its main clock gate, whose tree under the trunk was seven levels deep,
+and ends on registers of the strip's tap, which arrived 0.23 ns earlier. The
+port reset reached the hit inputs through 48 repair buffers, 28 deep, and
+missed recovery; it now has a tree of its own (13 cells, 3 deep), as does the
+slow-control reset. In the flow's own timing the paths from ``scan_en`` into
+the tiles, which sign-off never times for setup, stop the routed repair, which
+reports that further steps would cost more area than they gain. Giving the
+flow's ``scan_en`` an early budget made its timer check hold against that
+budget and was taken back at once. The stock tree (build E) misses by the
+least, on the track stream's input path, where hold repair had put a 0.68 ns
+delay cell; it is the configuration of run 015.
