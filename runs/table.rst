@@ -178,3 +178,55 @@ kit's deck. Area is the cell area of the layout.
      - 1,321, none short of tracks
      - 0
      - 5,797,526 with tiles and SRAMs
+   * - 014 A
+     - ``rpc_fitter``
+     - c8f4ce0
+     - Final layout, trunk, gated trees up to buf_16; sign-off timing
+     - -0.174
+     - -0.432
+     - -0.017
+     - 5,942, none short of tracks
+     - 0 (router)
+     - not kept
+   * - 014 B
+     - ``rpc_fitter``
+     - 4dab46f with the tree buffers of f24f661
+     - Final layout, trunk, gated trees up to buf_8, port reset tree;
+       sign-off timing
+     - -0.230
+     - -5.151
+     - met
+     - 6,215, none short of tracks
+     - 0 (router)
+     - not kept
+   * - 014 C
+     - ``rpc_fitter``
+     - 4dab46f with the clock of a58ff73
+     - Final layout, stock tree, port reset tree; sign-off timing
+     - -0.066
+     - -0.342
+     - met
+     - 814, none short of tracks
+     - 0 (router)
+     - not kept
+   * - 014 D
+     - ``rpc_fitter``
+     - e0f6ae4
+     - As B, routed repair with more area per period; sign-off timing
+     - -0.222
+     - -3.826
+     - met
+     - 6,215, none short of tracks
+     - 0 (router)
+     - 5,818,840 with tiles and SRAMs
+   * - 014 E
+     - ``rpc_fitter``
+     - a58ff73
+     - As C, routed repair with more area per period, the layout of run 015;
+       sign-off timing
+     - -0.075
+     - -0.407
+     - met
+     - 814, none short of tracks
+     - 0 (router)
+     - 5,804,406 with tiles and SRAMs
