@@ -364,7 +364,10 @@ must run during a reset. The table gives the minimum lengths of the
      - 4 ``cfg_clk`` and 4 ``clk`` cycles, 100 ns
 
 The wire from each reset pin to its synchronizers is bounded to one ``clk``
-period and has no hold check. ``hitN_ready`` and ``trk_valid`` clear as soon
+period and has no hold check. Inside the top each synchronized reset reaches
+its registers through a buffer tree of its own, at most four levels deep with
+eight loads a buffer, which repair leaves as built. The tiles take their reset
+from four registered copies beside them. ``hitN_ready`` and ``trk_valid`` clear as soon
 as ``rst_n`` falls, and no hit is accepted after a reset until ``RUN`` is set.
 The TDC block need not be reset with the block, since each layer realigns on
 the window numbers of the end markers after ``rst_n``.
