@@ -94,7 +94,7 @@ $(2)_ENV      = DESIGN=$(2) LEVEL_DIR=$$($(2)_LEVEL) BUILD_DIR=$$($(2)_BUILD) SD
                 $$($(2)_PNR_ENV)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-equiv $(1)-early $(1)-image
-.PHONY: $(1)-timing $(1)-views $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-finish
+.PHONY: $(1)-timing $(1)-views $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-fix $(1)-finish
 $(1)-synth:     $$($(2)_BUILD)/synth.v
 $(1)-floorplan: $$($(2)_BUILD)/floorplan.odb
 $(1)-pdn:       $$($(2)_BUILD)/pdn.odb
@@ -169,6 +169,16 @@ $$($(2)_BUILD)/eco.stamp: $$($(2)_BUILD)/route.odb FORCE
 
 $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/eco.tcl 2>&1 | tee $$($(2)_BUILD)/logs/eco.log
+
+# Diodes at the pins that a level lists in antenna_fixes.txt, on the
+# routed and repaired database
+$(1)-fix: $$($(2)_BUILD)/fix.odb
+$$($(2)_BUILD)/fix.stamp: $$($(2)_BUILD)/eco.odb FORCE
+	$$(call stamp,$$@,$$($(2)_BUILD)/eco.def $$($(2)_COMMON) flow/common/fix.tcl \
+	  $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
+
+$$($(2)_BUILD)/fix.odb: $$($(2)_BUILD)/fix.stamp
+	$$($(2)_ENV) $$(PNR) flow/common/fix.tcl 2>&1 | tee $$($(2)_BUILD)/logs/fix.log
 
 # Fill, final netlist, parasitics and GDS, from the routed stage that the
 # level names
@@ -249,7 +259,7 @@ rpc_fitter_RTL    ?= $(or $(call design_files,rpc_fitter),rtl/fitter_pkg.sv \
 rpc_fitter_RESETS ?= rst_n cfg_rst_n
 rpc_fitter_CLOCKS ?= clk cfg_clk
 rpc_fitter_BLACKBOXES ?= fit_tile
-rpc_fitter_ROUTED     ?= eco
+rpc_fitter_ROUTED     ?= fix
 rpc_fitter_MACRO_LEFS ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),lef,.lef)) \
                          $(wildcard $(fit_tile_BUILD)/fit_tile.lef)
 rpc_fitter_MACRO_GDS  ?= $(foreach sram,$(rpc_fitter_SRAMS),$(call macro_view,$(sram),gds,.gds)) \
