@@ -210,10 +210,8 @@ share.
 ``clk`` (137 MHz, 7.30 ns) and ``cfg_clk`` (40 MHz, 25.0 ns) are asynchronous
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
 own tree inside the block. The table gives sign-off's mean clock arrival at
-the registers, counted from the clock port, for run 013. The tile's figure is
-from its own port. Inside the top the tiles' registers are clocked 0.20 to
-0.31 ns ahead of the top's median at the slow corner and 0.06 to 0.12 ns at
-the fast corner.
+the registers, counted from the clock port, for run 016. The tile's figure is
+from its own port (run 015).
 
 .. list-table::
    :header-rows: 1
@@ -223,25 +221,26 @@ the fast corner.
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` at the top
-     - 3.499
-     - 2.225
-     - 1.512
+     - @@CLK_SLOW@@
+     - @@CLK_TYP@@
+     - @@CLK_FAST@@
    * - ``cfg_clk`` at the top
-     - 1.803
-     - 1.141
-     - 0.765
+     - @@CFG_SLOW@@
+     - @@CFG_TYP@@
+     - @@CFG_FAST@@
    * - ``clk`` in the tile
      - 1.244
      - 0.790
      - 0.524
 
-The SRAMs give read data 5.15 to 5.40 ns after their clock at the slow corner,
-so their port clocks are tapped ahead of the registers' leaves. The 16 SRAM
-port clocks lead the top's median register arrival by 0.875 to 1.052 ns at
-the slow corner and by 0.343 to 0.428 ns at the fast corner
-(``make top-clocks``, run 013). The spread of the top's register arrivals is
-0.514 ns at the slow corner, and sign-off's clock skew between registers that
-face each other is 0.500 ns.
+Inside the top the tiles' register medians arrive 0.024 to 0.073 ns ahead of
+the top's median at the slow corner, and within 0.03 ns of it at the fast
+corner (``make top-clocks``, run 016). The SRAMs give read data 5.15 to 5.40
+ns after their clock at the slow corner, so their port clocks are tapped ahead
+of the registers' leaves: the 16 SRAM port clocks lead the top's median
+register arrival by 0.888 to 1.092 ns at the slow corner and by 0.386 to 0.475
+ns at the fast corner. The top's registers spread over 0.468 ns at the slow
+corner and 0.228 ns at the fast corner.
 
 7. Port budgets
 ===============
@@ -416,13 +415,13 @@ Three minimums are left to the chip. TopMetal2 belongs to the chip's grid at
 both levels, and TopMetal1 to the top's straps over the tile. The tile's
 global minimum on Metal2 and Metal3 (35%) cannot be reached at the kit's fill
 spacing, and it is met by the top that contains the tile. The top's active
-area is 31.6% against the kit's global minimum of 35%, with five 800 um
-windows under 25%. Its rows are full of filler cells, over which no device
+area is 31.6% against the kit's global minimum of 35%, and 17 of its 800 um
+windows are under 25%. Its rows are full of filler cells, over which no device
 layer may be drawn, so the active and poly fill is the chip's front-end fill
 step. That step was not run on the block's GDS here.
 
 The table gives each layer's density in percent after fill, from the kit's
-density rules (``make density``, run 014).
+density rules (``make density``, run 015).
 
 .. list-table::
    :header-rows: 1
@@ -437,23 +436,23 @@ density rules (``make density``, run 014).
      - Metal5
      - TopMetal1
    * - ``fit_tile``
-     - TILE_A
-     - TILE_G
-     - TILE_M1
-     - TILE_M2
-     - TILE_M3
-     - TILE_M4
-     - TILE_M5
+     - 37.0
+     - 21.4
+     - 41.0
+     - 27.9
+     - 30.0
+     - 37.0
+     - 43.0
      - 0
    * - ``rpc_fitter``
-     - TOP_A
-     - TOP_G
-     - TOP_M1
-     - TOP_M2
-     - TOP_M3
-     - TOP_M4
-     - TOP_M5
-     - TOP_T1
+     - 31.6
+     - 23.8
+     - 46.3
+     - 39.9
+     - 38.5
+     - 47.4
+     - 44.9
+     - 51.5
 
 Sign-off's extraction does not read the fill, so its slack is that of the
 unfilled wires. The flow's extraction does, and on the tile its wire

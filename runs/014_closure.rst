@@ -260,39 +260,41 @@ ends at the stores' top edge.
 
 ``make top-congestion`` routes the tree stage's database again with the flow's
 layer adjustments and without them, and draws each run's overflowing gcell
-edges over the die (runs/rpc_fitter_congestion.png). Against the full track
-capacity the route has no overflow. Against the adjusted capacity every
-overflowing edge still has free tracks: the adjustments keep a share of each
-layer for the detailed router's vias and pin access, and the overflow is what
-the global route takes of that share. Without them the router packs the
-crowded places tighter, and 4.0% of the die lies above what its estimate says
-the detailed router can fill, against 0.3% to 1.1% with them.
+edges over the die. On run 016's layout (runs/rpc_fitter_congestion.png)
+the route has no overflow against the full track capacity. Against the
+adjusted capacity every overflowing edge still has free tracks: the
+adjustments keep a share of each layer for the detailed router's vias and pin
+access, and the overflow is what the global route takes of that share.
+Without them the router packs the crowded places tighter, and 3.4% of the die
+lies above what its estimate says the detailed router can fill, against 0.3%
+with them.
 
 .. code-block:: text
 
-   scale 1: 2344 gcell edges exceed the adjusted capacity by 2891 tracks; all have free tracks.
-   scale 1: Tightest area (1972.8, 2203.2) (2001.6, 2232.0) um: 117% of what detailed routing can fill
-   scale 0: Total  8497630  1234128  14.52%  0 / 0 / 0
-   scale 0: Tightest area (1929.6, 2059.2) (1958.4, 2088.0) um: 136% of what detailed routing can fill
+   scale 1: 685 gcell edges exceed the adjusted capacity by 881 tracks; all have free tracks.
+   scale 1: Tightest area (1454.4, 2131.2) (1483.2, 2160.0) um: 114% of what detailed routing can fill
+   scale 0: Total  8497630  1157990  13.63%  0 / 0 / 0
+   scale 0: Tightest area (2088.0, 2232.0) (2116.8, 2260.8) um: 136% of what detailed routing can fill
 
-The map names four places:
+The flow's own global route of run 016 ends at 814 tracks on 698 edges,
+against 1,321 on 981 in run 013. The map names three places:
 
 * Vertical crossings over the SRAM rows. The SRAMs obstruct Metal1 to Metal4,
   so a route across a 64 um table row or a 137 um store has only TopMetal1
   upward, at 3.28 um pitch between the grid's straps.
-* The 40 um gap between the two lower table SRAMs and the left end of that
-  row, where the coefficient bus leaves the band between the table rows for
-  the tiles' register stages.
+* The left end of the lower table row, where the coefficient bus leaves the
+  band between the table rows for the tiles' register stages.
 * The notch edge beside the store column of layers 0 to 2, where the hit
   inputs enter.
-* New with the trunk: the middle of the bottom strip, where the output
-  merger's 32 gated queue entries each take a tree of their own beside the
-  clock port.
 
-A wider table gap (120 um) took the gap's vertical overflow from 319 to 67
-tracks, but the total rose from 1,330 to 1,591 as the crowding moved into the
-front end of the left leg, so the gap stays at 40 um. Detailed routing is clean
-in every build, and the overflow is therefore left as the adjustments' share.
+With the trunk of section 7 a fourth place appeared in the middle of the
+bottom strip, where the output merger's gated queue entries each took a tree
+of buf_16 beside the clock port, and the overflow reached 5,942 tracks. A
+wider table gap (120 um, on the stock tree) took the gap's vertical overflow
+from 319 to 67 tracks, but the total rose from 1,330 to 1,591 as the crowding
+moved into the front end of the left leg, so the gap stays at 40 um. Detailed
+routing is clean in every build, and the overflow is left as the
+adjustments' share.
 
 9. Setup at the top after the merge
 ===================================
