@@ -13,10 +13,12 @@ RPC Cluster Timing Fitter: Integration Notes
 ``rpc_fitter`` is one hard block in IHP SG13G2. It holds the four ``fit_tile``
 partitions and ten SRAMs, merged into its GDS, and it is placed in the chip
 as one macro beside the TDC block. The figures in these notes were measured on
-the final layouts of run 013, the sign-off from a clean checkout, and they are to
-be taken again from each release run. The top is not signed off at run 013: its
-sign-off is open on the cell count and the mutant score (``signoff/pending``),
-while every timing, layout and deck check passed.
+the final layouts of release 1.0 (runs 015 and 016) where a section says so,
+and on those of run 013 elsewhere; the outline, the pins and the grid did not
+change between them. The top is not signed off at release 1.0: its sign-off
+lists a setup miss of 0.075 ns on the track stream's input path as open and
+fails the clock slew limit on two pins at the typical corner
+(``signoff/pending``), while every other timing, layout and deck check passed.
 
 2. Hand-off views
 =================
@@ -196,13 +198,13 @@ share.
 
    * - Level
      - Share
-     - Measured, run 013
+     - Measured, runs 015 and 016
    * - ``fit_tile``
      - 1.2%
      - 0.050% (0.60 mV)
    * - ``rpc_fitter``
      - 1.8%
-     - 0.139% (1.67 mV)
+     - 0.140% (1.67 mV)
 
 6. Clocks
 =========
@@ -221,13 +223,13 @@ from its own port (run 015).
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` at the top
-     - @@CLK_SLOW@@
-     - @@CLK_TYP@@
-     - @@CLK_FAST@@
+     - 3.562
+     - 2.282
+     - 1.545
    * - ``cfg_clk`` at the top
-     - @@CFG_SLOW@@
-     - @@CFG_TYP@@
-     - @@CFG_FAST@@
+     - 1.546
+     - 1.022
+     - 0.723
    * - ``clk`` in the tile
      - 1.244
      - 0.790

@@ -230,3 +230,34 @@ kit's deck. Area is the cell area of the layout.
      - 814, none short of tracks
      - 0 (router)
      - 5,804,406 with tiles and SRAMs
+   * - 015
+     - ``fit_tile``
+     - a58ff73
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +0.763
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - 544,540
+   * - 015
+     - ``rpc_fitter``
+     - a58ff73
+     - ``make signoff`` from a clean checkout; sign-off stopped at the
+       antenna check (1 net)
+     - -0.075
+     - -0.408
+     - +0.082
+     - 814, none short of tracks
+     - 1 antenna net
+     - 5,804,406 with tiles and SRAMs
+   * - 016
+     - ``rpc_fitter``
+     - f424891
+     - Run 015's database with a diode at one pin, sign-off SIGNOFF FAIL (clock slew; setup open)
+     - -0.075
+     - -0.408
+     - +0.082
+     - 814, none short of tracks
+     - 0
+     - 5,804,412 with tiles and SRAMs
