@@ -57,8 +57,9 @@ over.
 The top's two items of run 016 are below. The setup miss stood in
 signoff/pending when the run began. The clock slew row was added while the
 run was under way, after the check had failed, and the run read the list
-before it, so the verdict is FAIL; the row now stands in the list for the
-next run. ``signoff run --release`` was not run at the top, where any open
+before it, so the verdict is FAIL. A run of the clocks check alone on the
+same layout with the row in place reads ``OPEN clocks 14 of 16 items
+passed``, so a whole run would read SIGNOFF OPEN with these two rows. ``signoff run --release`` was not run at the top, where any open
 item fails it.
 
 .. code-block:: text
