@@ -178,5 +178,6 @@ sign-off alone.
 * The stricter antenna rules, the density rules and the gate-level checks
   were not run again on run 016's layout, and its hand-off views were not
   written again.
-* CI was run on a clean clone of commit 9a72da0 with an empty home at 4
-  threads: 15 steps passed in 1,364 s.
+* CI was run on clean clones with an empty home: at commit 9a72da0 with 4
+  threads, 15 steps passed in 1,364 s, and at commit 13c66bf with the default
+  8 threads, 15 steps passed in 820 s. Later commits change documents only.
