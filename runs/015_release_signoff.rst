@@ -172,9 +172,14 @@ sign-off alone.
 
 * The setup miss of 0.075 ns on the track stream's input path (section 2 of
   the README) is listed after three attempts.
-* The clock slew of 183 ps on two capture registers beside the table SRAMs
-  at the typical corner was found by this run and is not mended. It should be
-  mended in the tree stage and the top signed off again.
+* The clock slew of 183 ps at the typical corner is on the leaf net of
+  ``clkbuf_leaf_28__001017_`` (buf_4), a leaf of the capture registers' gated
+  tree. The buffer stands in the band between the table rows beside
+  ``row_capture[154]`` and also drives ``row_capture[36]``, which placement
+  put 121 um away on the far side of the lower table SRAM row, so the leaf's
+  wire crosses the SRAM on the upper layers. It was found by this run and is
+  not mended; a leaf that stays on one side of the row, or a larger buffer,
+  should clear it before the top is signed off again.
 * The stricter antenna rules, the density rules and the gate-level checks
   were not run again on run 016's layout, and its hand-off views were not
   written again.
