@@ -1,10 +1,37 @@
 # ---------------------------------------------------------------
-# fix.tcl : diodes at listed pins of the routed, repaired level
+# fix.tcl : last repairs on the routed, repaired level
 # ---------------------------------------------------------------
 
+# Three scripted repairs on the routed database, each from a rule, so that
+# a rebuild gives the same edits:
+#   clock leaves  a clock pin whose slew at the typical corner exceeds
+#                 fix_clock_slew gets a copy of its leaf buffer beside it
+#   delay cells   a hold delay cell on a failing setup path becomes a
+#                 buffer where every corner's hold slack through it stays
+#                 at least fix_hold_keep
+#   diodes        a diode at each pin that antenna_fixes.txt lists
+# Only the new and resized cells move, and only their nets are routed again.
 source [file join [file dirname [info script]] setup.tcl]
+
+# Defaults that a level's settings may replace: the typical corner's clock
+# pin slew that sends a pin to a leaf of its own, the reach of that leaf,
+# the hold slack that a shortened delay cell keeps at every corner, and the
+# cells that may stand in for a delay cell, shortest first
+foreach {name value} {
+  fix_clock_slew     0.130
+  fix_clock_reach    40.0
+  fix_hold_keep      0.10
+  hold_delay_pattern sg13g2_dlygate*
+  fix_delay_swaps    {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  test_ports         {scan_en test_mode}
+} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 set ::clock_tree_built 1
-load_design $build_dir/eco.odb
+load_design $build_dir/eco.odb {slow typ fast}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -13,6 +40,203 @@ foreach {layer adjustment} $layer_adjustments {
 set reports $build_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
+set log [open $reports/fix_edits.rpt w]
+proc note {text} {
+  global log
+  puts "fix: $text"
+  puts $log $text
+}
+
+# The edits are judged on the routed wires
+extract_corners $build_dir/fix_before {slow typ fast}
+foreach corner {slow typ fast} {
+  file delete $build_dir/fix_before_$corner.spef
+}
+
+# Each net's pins and their places, to find the nets that the edits touch
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+      lappend ends [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient] [[[$iterm getInst] getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $ends]
+  }
+  return $pins
+}
+set before [net_pins]
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+  }
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------
+# A leaf whose wire reaches past a macro to one of its sinks loads its
+# buffer with the detour, so that all its sinks see a slow edge. The sink
+# with the slowest edge, and the sinks within fix_clock_reach of it, move
+# to a copy of the leaf buffer on the same input net, placed beside them.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+proc iterm_of {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+set dbu [$block getDbUnitsPerMicron]
+# The greatest rising or falling slew at a pin at one corner
+proc corner_slew {pin corner} {
+  utl::redirectStringBegin
+  report_slews -scenes $corner -digits 5 $pin
+  set text [utl::redirectStringEnd]
+  if {![regexp {\^ *([-0-9.]+):([-0-9.]+) +v *([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+    error "fix: no slew at [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise_max, $fall_max)}]
+}
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [corner_slew $pin typ]
+  if {$slew > $fix_clock_slew} {
+    lappend slow_pins [list $slew $pin]
+  }
+}
+set index 0
+set done_nets {}
+foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
+  lassign $entry slew pin
+  set sink [iterm_of $pin]
+  set net [$sink getNet]
+  if {[$net getName] in $done_nets} {
+    continue
+  }
+  lappend done_nets [$net getName] "clknet_fix_$index"
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ni [lmap c $clock_buffers {[ord::get_db] findMaster $c}]} {
+    error "fix: clock pin [get_full_name $pin] ($slew ns) is not on a leaf buffer"
+  }
+  set leaf [$driver getInst]
+  set input_net [[lindex [lmap it [$leaf getITerms] {
+    if {[$it isInputSignal]} { set it } else continue
+  }] 0] getNet]
+  set input_fanout [llength [lmap it [$input_net getITerms] { if {[$it isInputSignal]} { set it } else continue }]]
+  if {$input_fanout >= $clock_fanout} {
+    error "fix: [$input_net getName] has no room for another leaf ($input_fanout loads)"
+  }
+  lassign [pin_xy $sink] sx sy
+  set moved {}
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} {
+      continue
+    }
+    lassign [pin_xy $it] x y
+    if {abs($x - $sx) + abs($y - $sy) <= $fix_clock_reach * $dbu} {
+      lappend moved $it
+    }
+  }
+  set copy [odb::dbInst_create $block [$leaf getMaster] "clkbuf_fix_$index"]
+  [$copy findITerm A] connect $input_net
+  set copy_net [odb::dbNet_create $block "clknet_fix_$index"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach it $moved {
+    $it disconnect
+    $it connect $copy_net
+  }
+  $copy setLocation $sx $sy
+  $copy setPlacementStatus PLACED
+  note [format "clock leaf: clkbuf_fix_%d (%s) beside %s, on %s, takes %d of %d sinks of %s; slew %.1f ps at typical" \
+    $index [[$leaf getMaster] getName] [get_full_name $pin] [$input_net getName] [llength $moved] \
+    [expr {[llength $moved] + [llength [$net getITerms]] - 1}] [$leaf getName] [expr {$slew * 1000}]]
+  incr index
+}
+
+# ----------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------
+# Hold repair may leave a delay cell on a path that fails setup while the
+# hold paths through it keep slack to spare. Such a cell becomes a buffer
+# where every corner's hold slack through it stays at least fix_hold_keep;
+# otherwise the next shorter delay cell is tried, and the cell stays as it
+# was if none serves. Paths that start at the test ports are left out:
+# the flow times them free, while sign-off holds them in the functional
+# mode and gives them a budget of their own in shift.
+proc hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    foreach corner {slow typ fast} {
+      foreach path [find_timing_paths -through $pin -path_delay min -corner $corner] {
+        set worst [expr {min($worst, [$path slack])}]
+      }
+    }
+  }
+  return [expr {$worst * 1e9}]
+}
+proc setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    foreach path [find_timing_paths -through $pin -path_delay max -corner slow] {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+  }
+  return [expr {$worst * 1e9}]
+}
+set swapped {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -slack_max 0 -sort_by_slack] {
+  if {[[$path_end startpoint] is_top_level_port] && [get_full_name [$path_end startpoint]] in $test_ports} {
+    continue
+  }
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set master [[$inst getMaster] getName]
+    if {![string match $hold_delay_pattern $master] || [$inst getName] in $swapped} {
+      continue
+    }
+    set setup [setup_slack $inst]
+    if {$setup >= 0} {
+      continue
+    }
+    set hold [hold_slack $inst]
+    set taken ""
+    foreach candidate $fix_delay_swaps {
+      if {$candidate eq $master} {
+        break
+      }
+      replace_cell [$inst getName] $candidate
+      set new_hold [hold_slack $inst]
+      if {$new_hold >= $fix_hold_keep} {
+        set taken $candidate
+        break
+      }
+    }
+    if {$taken eq ""} {
+      replace_cell [$inst getName] $master
+      note [format "delay cell: %s (%s) kept, setup %.3f ns, hold %.3f ns" [$inst getName] $master $setup $hold]
+    } else {
+      lappend swapped [$inst getName]
+      note [format "delay cell: %s %s -> %s, setup %.3f -> %.3f ns, hold %.3f -> %.3f ns" [$inst getName] \
+        $master $taken $setup [setup_slack $inst] $hold $new_hold]
+    }
+  }
+}
 
 # ----------------------------------------------------------------
 # Diodes
@@ -21,7 +245,6 @@ set block [ord::get_db_block]
 # antenna check finds ratios that the router's own check passes, and the
 # level lists those pins in antenna_fixes.txt with the run that found them.
 set fixes [open $level_dir/antenna_fixes.txt]
-set touched {}
 set index 0
 foreach line [split [read $fixes] "\n"] {
   set line [string trim $line]
@@ -46,19 +269,17 @@ foreach line [split [read $fixes] "\n"] {
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  lappend touched $net
-  puts "fix: diode antenna_fix_$index on [$net getName] at $line"
+  note "diode: antenna_fix_$index on [$net getName] at $line"
   incr index
 }
 close $fixes
 
-# Only the diodes move into legal sites
-set standing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_fix_* [$inst getName]]} {
-    lappend standing $inst
-    $inst setPlacementStatus LOCKED
-  }
+# ----------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------
+# Only the new and resized cells move into legal sites
+foreach inst $standing {
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst $standing {
@@ -66,16 +287,19 @@ foreach inst $standing {
 }
 global_connect
 
-# ----------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------
-global_route -start_incremental
-foreach net $touched {
-  set wire [$net getWire]
+set touched 0
+dict for {name ends} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $ends} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr touched
 }
+note "$touched nets routed again"
+close $log
 global_route -end_incremental
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/fix_drc.rpt -verbose 1
@@ -90,7 +314,7 @@ check_antennas -report_file $reports/fix_antennas.rpt
 
 save_stage fix
 
-extract_corners $build_dir/fix {slow fast}
+extract_corners $build_dir/fix {slow typ fast}
 report_timing_summary $reports/fix_summary.rpt
 report_design_area >> $reports/fix_summary.rpt
 report_worst_paths $reports/fix_paths.rpt 20
