@@ -212,8 +212,8 @@ share.
 ``clk`` (137 MHz, 7.30 ns) and ``cfg_clk`` (40 MHz, 25.0 ns) are asynchronous
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
 own tree inside the block. The table gives sign-off's mean clock arrival at
-the registers, counted from the clock port, for run 016. The tile's figure is
-from its own port (run 015).
+the registers, counted from the clock port, for run 017. The tile's figure is
+from its own port (run 017).
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +237,18 @@ from its own port (run 015).
 
 Inside the top the tiles' register medians arrive 0.024 to 0.073 ns ahead of
 the top's median at the slow corner, and within 0.03 ns of it at the fast
-corner (``make top-clocks``, run 016). The SRAMs give read data 5.15 to 5.40
+corner (``make top-clocks``, run 017). The SRAMs give read data 5.15 to 5.40
 ns after their clock at the slow corner, so their port clocks are tapped ahead
 of the registers' leaves: the 16 SRAM port clocks lead the top's median
 register arrival by 0.888 to 1.092 ns at the slow corner and by 0.386 to 0.475
 ns at the fast corner. The top's registers spread over 0.468 ns at the slow
 corner and 0.228 ns at the fast corner.
+
+After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
+130 ps at the typical corner a copy of its leaf buffer beside it, fed from the
+same parent net. In run 017 it moved one capture register of the coefficient
+bus, whose leaf wire had detoured round the lower table SRAM row (177.8 ps);
+the worst register clock pin then reads 71.1 ps at sign-off.
 
 7. Port budgets
 ===============
@@ -423,7 +429,7 @@ layer may be drawn, so the active and poly fill is the chip's front-end fill
 step. That step was not run on the block's GDS here.
 
 The table gives each layer's density in percent after fill, from the kit's
-density rules (``make density``, run 015).
+density rules (``make density``, run 017).
 
 .. list-table::
    :header-rows: 1

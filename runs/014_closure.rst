@@ -348,3 +348,12 @@ flow's ``scan_en`` an early budget made its timer check hold against that
 budget and was taken back at once. The stock tree (build E) misses by the
 least, on the track stream's input path, where hold repair had put a 0.68 ns
 delay cell; it is the configuration of run 015.
+
+Run 017 closes the miss with a fourth attempt at its cause, the delay cell
+itself. The routed ``fix`` stage turns a hold delay cell on a failing setup
+path into the shortest cell that keeps 0.10 ns of hold at every corner: the
+0.68 ns cell and four shorter ones on neighbouring branches became buffers,
+their hold paths keep 0.27 to 0.33 ns in the flow's timing, and sign-off reads
++0.020 ns of setup and +0.082 ns of hold (runs/017_release_signoff.rst). The
+same stage splits the clock leaf that crossed the lower table SRAM row, which
+had failed the clock slew limit in run 016.

@@ -20,7 +20,7 @@ rpc_fitter,bench_lanes,3
 rpc_fitter,bench_latency_cycles,56
 rpc_fitter,bench_refit_permille,250
 rpc_fitter,candidates_per_kcycle_at_six_lanes,840
-rpc_fitter,cell_area_um2,1.70587e+06
+rpc_fitter,cell_area_um2,1.70585e+06
 rpc_fitter,core_area_um2,1.42884e+07
 rpc_fitter,die_area_um2,1.46077e+07
 rpc_fitter,excepted_endpoints,362
@@ -28,8 +28,8 @@ rpc_fitter,exceptions,11
 rpc_fitter,hold_slack_ns,0.082127
 rpc_fitter,max_delays_ns,7.3
 rpc_fitter,period_ns,7.3
-rpc_fitter,power_mw,191.071
-rpc_fitter,setup_slack_ns,-0.074701
+rpc_fitter,power_mw,191.055
+rpc_fitter,setup_slack_ns,0.020092
 rpc_fitter,synth_cells,69415
 rpc_fitter,timed_endpoints,70327
-rpc_fitter,wire_length_um,8.46587e+06
+rpc_fitter,wire_length_um,8.46494e+06

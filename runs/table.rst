@@ -261,3 +261,25 @@ kit's deck. Area is the cell area of the layout.
      - 814, none short of tracks
      - 0
      - 5,804,412 with tiles and SRAMs
+   * - 017
+     - ``fit_tile``
+     - 766713b
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS and ``--release``
+       PASS
+     - +0.763
+     - 0
+     - +0.096
+     - not read
+     - 0
+     - 544,540
+   * - 017
+     - ``rpc_fitter``
+     - 766713b
+     - ``make signoff`` from a clean checkout, with the fix stage's clock
+       leaf and delay cell rules; SIGNOFF PASS
+     - +0.020
+     - 0
+     - +0.082
+     - 814, none short of tracks
+     - 0
+     - 5,804,396 with tiles and SRAMs
