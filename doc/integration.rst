@@ -13,12 +13,11 @@ RPC Cluster Timing Fitter: Integration Notes
 ``rpc_fitter`` is one hard block in IHP SG13G2. It holds the four ``fit_tile``
 partitions and ten SRAMs, merged into its GDS, and it is placed in the chip
 as one macro beside the TDC block. The figures in these notes were measured on
-the final layouts of release 1.0 (runs 015 and 016) where a section says so,
-and on those of run 013 elsewhere; the outline, the pins and the grid did not
-change between them. The top is not signed off at release 1.0: its sign-off
-lists a setup miss of 0.075 ns on the track stream's input path as open and
-fails the clock slew limit on two pins at the typical corner
-(``signoff/pending``), while every other timing, layout and deck check passed.
+the final layouts of release 1.1 (run 017) or of release 1.0 (runs 015 and
+016) where a section says so, and on those of run 013 elsewhere; the outline,
+the pins and the grid did not change between them. Release 1.1 is signed off
+at both levels: ``make signoff`` from a clean checkout gave SIGNOFF PASS for
+``fit_tile`` and ``rpc_fitter``, and ``signoff run --release`` passes at both.
 
 2. Hand-off views
 =================
@@ -198,7 +197,7 @@ share.
 
    * - Level
      - Share
-     - Measured, runs 015 and 016
+     - Measured, run 017
    * - ``fit_tile``
      - 1.2%
      - 0.050% (0.60 mV)
