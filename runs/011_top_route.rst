@@ -75,8 +75,8 @@ a latency of 1.91 to 3.22 ns, the tiles' own 1.1 ns included, and its registers
 lie 528 ps apart by the timer. The antenna check of the router finds nothing,
 and the floorplan check passes all eleven checks on the final layout. The GDS
 holds the tile's 308,301 instances and all ten SRAMs, and the final netlist
-is equal to the RTL (eqcheck, with ``scan_en`` at 0 and the tiles and SRAMs
-compared at their pins).
+is equal to the RTL (by the equivalence checker, with ``scan_en`` at 0 and the
+tiles and SRAMs compared at their pins).
 
 3. Causes and fixes
 ===================
