@@ -20,8 +20,10 @@ SYNTH_SCRIPTS = tools/synth.tcl flow/common/kit.tcl
 # ----------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------
-# Each stage is one session on a stage script of flow/common
-PNR      = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+# Each stage is one session on a stage script of flow/common, and each own
+# check of a layout one session on its script of scripts/
+PNR       = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+CHECK_PNR = $(PNR_TOOL) -no_splash -threads $(CHECK_THREADS) -exit
 
 # The top's routed repair takes laypnr settings of its own
 rpc_fitter_PNR_ENV   = ECO_HOOK=tools/eco_hook.tcl
