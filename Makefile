@@ -7,11 +7,12 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS      ?= 8
-BUILD        ?= build
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SIGNOFF_DIR  ?= /opt/signoff
-PYTHON_EXE   ?= /opt/eda/bin/python3
+THREADS       ?= 8
+CHECK_THREADS ?= 2
+BUILD         ?= build
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SIGNOFF_DIR   ?= /opt/signoff
+PYTHON_EXE    ?= /opt/eda/bin/python3
 export THREADS PLATFORM_DIR
 
 # The layout stages run in the flow's own mode; only the timing reports
@@ -307,7 +308,7 @@ top-flat: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner REPORT=$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt \
-	      $(PNR) scripts/flat_timing.tcl > $(rpc_fitter_BUILD)/logs/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	      $(CHECK_PNR) scripts/flat_timing.tcl > $(rpc_fitter_BUILD)/logs/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	    cat $(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.rpt || status=1; \
 	  done; \
 	done > $(FLAT_REPORTS)/flat_timing.rpt; \
@@ -322,7 +323,7 @@ top-clocks: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	status=0; \
 	for corner in slow fast; do \
 	  $(FLAT_ENV) CORNER=$$corner REPORT=$(rpc_fitter_BUILD)/reports/flat_clocks_$$corner.rpt \
-	    $(PNR) scripts/flat_clocks.tcl > $(rpc_fitter_BUILD)/logs/flat_clocks_$$corner.log 2>&1 || status=1; \
+	    $(CHECK_PNR) scripts/flat_clocks.tcl > $(rpc_fitter_BUILD)/logs/flat_clocks_$$corner.log 2>&1 || status=1; \
 	  cat $(rpc_fitter_BUILD)/reports/flat_clocks_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
@@ -333,7 +334,7 @@ top-clocks-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb
 	scripts/expect_failure.sh $(BUILD)/faults/flat_clocks.log \
 	  '^FAIL sram_lead: g_layer\[3\]\.u_clusterer\.u_store\.u_macro/A_CLK leads by -' -- \
 	  env $(FLAT_ENV) CORNER=slow REPORT=$(BUILD)/faults/flat_clocks.rpt \
-	    FLAT_CLOCKS_EDIT=tests/cases/flat_clocks_bad.tcl $(PNR) scripts/flat_clocks.tcl
+	    FLAT_CLOCKS_EDIT=tests/cases/flat_clocks_bad.tcl $(CHECK_PNR) scripts/flat_clocks.tcl
 
 # The flat timing once more in func mode with a planted slow stall copy and
 # a tighter hold (tests/cases/flat_timing_bad.tcl), setup failing at the slow
@@ -347,17 +348,17 @@ top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
 	scripts/expect_failure.sh $(FLAT_FAULTS)/flat_timing_slow.log \
 	  '^FAIL stall_tile\[2\] to gates setup: ' -- \
 	  env $(FLAT_ENV) MODE=func CORNER=slow REPORT=$(FLAT_FAULTS)/flat_timing_slow.rpt \
-	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl || status=1; \
+	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(CHECK_PNR) scripts/flat_timing.tcl || status=1; \
 	scripts/expect_failure.sh $(FLAT_FAULTS)/flat_timing_fast.log \
 	  '^FAIL bus into u_tile[0-3] hold: ' -- \
 	  env $(FLAT_ENV) MODE=func CORNER=fast REPORT=$(FLAT_FAULTS)/flat_timing_fast.rpt \
-	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(PNR) scripts/flat_timing.tcl || status=1; \
+	    FLAT_TIMING_EDIT=tests/cases/flat_timing_bad.tcl $(CHECK_PNR) scripts/flat_timing.tcl || status=1; \
 	tclsh tests/cases/flat_spef_missing_net.tcl $(FLAT_SIGNOFF)/rpc_fitter/$(FLAT_SPEF_SLOW) \
 	  $(FLAT_FAULTS)/flat_missing_net.spef trk_ready || status=1; \
 	scripts/expect_failure.sh $(FLAT_FAULTS)/flat_annotation.log \
 	  '^FAIL unannotated driver trk_ready \(port, [1-9][0-9]* loads?\)' -- \
 	  env $(FLAT_ENV) TOP_SPEF_SLOW=$(FLAT_FAULTS)/flat_missing_net.spef MODE=func CORNER=slow \
-	    REPORT=$(FLAT_FAULTS)/flat_annotation.rpt $(PNR) scripts/flat_timing.tcl || status=1; \
+	    REPORT=$(FLAT_FAULTS)/flat_annotation.rpt $(CHECK_PNR) scripts/flat_timing.tcl || status=1; \
 	rm -f $(FLAT_FAULTS)/flat_missing_net.spef; \
 	exit $$status
 
@@ -393,7 +394,7 @@ top-sram-inputs: $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
 	@mkdir -p $(rpc_fitter_BUILD)/reports
 	$(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
 	  SRAM_REPORT=$(rpc_fitter_BUILD)/reports/sram_inputs.rpt \
-	  $(PNR) scripts/check_sram_inputs.tcl 2>&1 | tee $(rpc_fitter_BUILD)/logs/sram_inputs.log
+	  $(CHECK_PNR) scripts/check_sram_inputs.tcl 2>&1 | tee $(rpc_fitter_BUILD)/logs/sram_inputs.log
 
 # Each own layout check on its planted faults (tests/cases), on the last
 # layout of each level: every fault must fail its own item.
@@ -419,7 +420,7 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 	  '^MISS .*A_ADDR\[0\]: pin register .* has a reset' '^MISS .*A_DIN\[0\]: input port hit5_data\[0\]' -- \
 	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
 	    LAYOUT_EDIT=tests/cases/sram_inputs_bad.tcl SRAM_REPORT=$(BUILD)/faults/sram_inputs.rpt \
-	    $(PNR) scripts/check_sram_inputs.tcl
+	    $(CHECK_PNR) scripts/check_sram_inputs.tcl
 
 # ----------------------------------------------------------------
 # Stricter antenna rules on both GDS files
@@ -469,7 +470,7 @@ rpc_fitter_DENSITY_LEFT = TM2 A
 define density_run
 $(PYTHON_EXE) scripts/density_rules.py boundary $(1) $(2) $(DENSITY_DIR)/$(4).gds; \
 $(PYTHON_EXE) $(KIT_DRC) --path=$(DENSITY_DIR)/$(4).gds --topcell=$(3) --run_dir=$(DENSITY_DIR)/$(4) \
-  --density_only --density_thr=$(THREADS) > $(DENSITY_DIR)/$(4).log 2>&1 || true; \
+  --density_only --density_thr=$(CHECK_THREADS) > $(DENSITY_DIR)/$(4).log 2>&1 || true; \
 grep -h "Density % =" $(DENSITY_DIR)/$(4)/*.log | sed 's/.*: /$(4): /' || true
 endef
 .PHONY: density density-fault
@@ -503,7 +504,7 @@ density-fault:
 # for each mode and corner with the port budgets resolved. The extraction is
 # sign-off's, since its slack is the one signed off: from its last run where
 # that run read this layout, else from a run of its extraction and timing
-# alone (3 minutes for the tile at THREADS=2).
+# alone (3 minutes for the tile at CHECK_THREADS=2).
 # HANDOFF_KEEP names databases that make takes as they stand (make -o),
 # such as the final layouts of a copied build.
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -538,7 +539,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	extraction=$(BUILD)/signoff/$*; \
 	if [ "$$(jq -r '.inputs["build/$*/final.def"] // empty' $$extraction/report.json 2>/dev/null)" != "$$layout" ]; then \
 	  extraction=$(HANDOFF_DIR)/signoff_$*; \
-	  signoff run signoff/$*.toml --only parasitics,slack -j $(THREADS) --out $$extraction \
+	  signoff run signoff/$*.toml --only parasitics,slack -j $(CHECK_THREADS) --out $$extraction \
 	    > $(HANDOFF_DIR)/logs/$*/signoff.log 2>&1 || true; \
 	fi; \
 	{ echo "layout $$layout"; echo "extraction $$extraction/report.json"; } > $(HANDOFF_DIR)/$*/build.txt; \
@@ -554,7 +555,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	  for pair in $(HANDOFF_CORNERS); do \
 	    corner=$${pair%%:*}; \
 	    $($*_ENV) MODE=$$mode SDC_CORNER=$$corner SPEF_FILE=$(HANDOFF_DIR)/$*/$*_$$corner.spef \
-	      SDC_OUT=$(HANDOFF_DIR)/$*/$*_$${mode}_$$corner.sdc openroad -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+	      SDC_OUT=$(HANDOFF_DIR)/$*/$*_$${mode}_$$corner.sdc openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_sdc.tcl \
 	      > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1; \
 	  done; \
 	done
