@@ -428,27 +428,46 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 # The kit's antenna deck credits a diode that only a higher metal joins, and
 # the tile's abstract carries no antenna areas into the top's router. The
 # variant deck (scripts/strict_antenna.py) counts each level's ratio without
-# such a diode. A planted gate on a Metal1 plate must fail it. The top takes
-# about half an hour.
-ANTENNA_DIR  = $(BUILD)/antenna
-KIT_ANTENNA  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-antenna_run  = rm -f $(ANTENNA_DIR)/$(2).lyrdb; \
-               klayout -b -r $(abspath $(ANTENNA_DIR))/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
-               -rd report=$(abspath $(ANTENNA_DIR))/$(2).lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/$(2).log 2>&1
-.PHONY: antenna-strict
-antenna-strict:
-	$(PYTHON_EXE) scripts/strict_antenna.py deck $(KIT_ANTENNA) $(ANTENNA_DIR)/strict.drc
+# such a diode. A planted gate on a Metal1 plate must fail it.
+# Every metal and via level needs a net extraction of its own, which KLayout
+# runs on one core whatever its thread count, so the deck runs as two
+# processes side by side on one core each: the metal ratios and the via
+# ratios. The top's GDS takes 26 minutes and 4.3 GB a process, against 46
+# minutes and 6.2 GB as one process.
+ANTENNA_DIR    = $(BUILD)/antenna
+KIT_ANTENNA    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_CHAINS = metal via
+# $(call antenna_run,GDS,CELL) leaves CELL_metal.lyrdb and CELL_via.lyrdb
+define antenna_run
+rm -f $(ANTENNA_DIR)/$(2)_*.lyrdb; \
+$(PYTHON_EXE) scripts/strict_antenna.py deck $(KIT_ANTENNA) $(ANTENNA_DIR)/$(2).drc; \
+pids=; \
+for chain in $(ANTENNA_CHAINS); do \
+  klayout -b -r $(abspath $(ANTENNA_DIR))/$(2).drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd chain=$$chain \
+    -rd report=$(abspath $(ANTENNA_DIR))/$(2)_$$chain.lyrdb -rd threads=1 > $(ANTENNA_DIR)/$(2)_$$chain.log 2>&1 & \
+  pids="$$pids $$!"; \
+done; \
+status=0; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+[ $$status -eq 0 ]
+endef
+antenna_reports = $(foreach chain,$(ANTENNA_CHAINS),$(ANTENNA_DIR)/$(1)_$(chain).lyrdb)
+
+.PHONY: antenna-strict antenna-strict-fault antenna-strict-fit_tile antenna-strict-rpc_fitter
+antenna-strict: antenna-strict-fault antenna-strict-fit_tile antenna-strict-rpc_fitter
+
+antenna-strict-fault:
+	mkdir -p $(ANTENNA_DIR)
 	$(PYTHON_EXE) tests/cases/antenna_bad.py $(ANTENNA_DIR)/antenna_bad.gds
 	$(call antenna_run,$(ANTENNA_DIR)/antenna_bad.gds,antenna_bad)
 	scripts/expect_failure.sh $(ANTENNA_DIR)/antenna_bad_count.log \
 	  '^strict_antenna: antenna_bad: Ant.b_Metal1: [1-9]' '^strict_antenna: antenna_bad: FAIL, [1-9][0-9]* markers' -- \
-	  $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/antenna_bad.lyrdb antenna_bad
-	status=0; \
-	for level in fit_tile rpc_fitter; do \
-	  { $(call antenna_run,$(BUILD)/$$level/final.gds,$$level); } || status=1; \
-	  $(PYTHON_EXE) scripts/strict_antenna.py count $(ANTENNA_DIR)/$$level.lyrdb $$level || status=1; \
-	done; \
-	exit $$status
+	  $(PYTHON_EXE) scripts/strict_antenna.py count antenna_bad $(call antenna_reports,antenna_bad)
+
+antenna-strict-fit_tile antenna-strict-rpc_fitter: antenna-strict-%:
+	mkdir -p $(ANTENNA_DIR)
+	$(call antenna_run,$(BUILD)/$*/final.gds,$*)
+	$(PYTHON_EXE) scripts/strict_antenna.py count $* $(call antenna_reports,$*)
 
 # The kit's density rules on each level's GDS, with the fill that the finish
 # stage draws and the die outline as prBoundary. A level leaves empty the

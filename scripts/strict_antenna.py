@@ -10,14 +10,27 @@
 #     credit for a diode that only a higher metal joins, so that a gate
 #     charged through the lower levels passes. Each edit must match the kit's
 #     deck exactly once, or the script stops.
+#     With -rd chain=metal or -rd chain=via the deck judges one chain of
+#     rules: the metal ratios (Ant.b, Ant.e) with Ant.g to Ant.i, or the via
+#     ratios (Ant.d, Ant.f) with Ant.a and Ant.c. Each level's ratio needs a
+#     net extraction of its own, which runs on one core, so the two chains
+#     run side by side and together give the whole deck.
 #
-# $PYTHON_EXE scripts/strict_antenna.py count REPORT NAME
-#     Counts the markers of a KLayout report by rule. Any marker, a missing
-#     or unreadable report, fails.
+# $PYTHON_EXE scripts/strict_antenna.py count NAME REPORT...
+#     Counts the markers of the KLayout reports by rule. Any marker, a
+#     missing or unreadable report, a rule of section 7.1 that no report
+#     judged or that two reports judged, fails.
 import os
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
+
+# Rules of the kit's section 7.1 that a whole run judges
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+RULES = (["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
+         + [f"Ant.{rule}_{metal}" for metal in METALS for rule in "be"]
+         + [f"Ant.{rule}_{via}" for via in VIAS for rule in "df"])
 
 
 def write_deck(kit_deck, output):
@@ -33,6 +46,25 @@ def write_deck(kit_deck, output):
         # The rule files stay where the kit keeps them
         ("script_dir = File.expand_path(File.dirname(__FILE__))",
          "script_dir = '%s'" % os.path.dirname(os.path.abspath(kit_deck))),
+        # Chains: Ant.a and Ant.c with the vias
+        ("# Rule Ant.a: Max",
+         "def chain?(name)\n  $chain.to_s.empty? || $chain == name\nend\n\nif chain?('via')\n# Rule Ant.a: Max"),
+        ("ant_c_errors.output('Ant.c', \"7.1 Ant.c: Max. ratio of Cont area to connected Gate area: #{ant_c_ratio}\")",
+         "ant_c_errors.output('Ant.c', \"7.1 Ant.c: Max. ratio of Cont area to connected Gate area: #{ant_c_ratio}\")\nend"),
+        # The via chain stops below TopMetal2, so that the diode flag reuses
+        # its last extraction
+        ("  # Connect previous layer to current\n",
+         "  break if !chain?('metal') && layer == layers.last.first\n\n  # Connect previous layer to current\n"),
+        ("  # Compute ratio and store in hash\n",
+         "  unless chain?(var == 'm' ? 'metal' : 'via')\n    previous = layer\n    next\n  end\n\n"
+         "  # Compute ratio and store in hash\n"),
+        ("# Loop through each step\nsteps.each_with_index do |step, idx|",
+         "# Loop through each step\n(chain?('metal') ? steps : []).each_with_index do |step, idx|"),
+        ("via_steps.each_with_index do |step, idx|",
+         "(chain?('via') ? via_steps : []).each_with_index do |step, idx|"),
+        # Ant.g to Ant.i with the metals, on the last extraction
+        ("# Rule Ant.g: Minimum Diode Size", "if chain?('metal')\n# Rule Ant.g: Minimum Diode Size"),
+        ("ant_i_errors.forget\n", "ant_i_errors.forget\nend\n"),
     ]
     for old, new in edits:
         found = text.count(old)
@@ -46,29 +78,40 @@ def write_deck(kit_deck, output):
     print(f"strict_antenna: wrote {output}")
 
 
-def count(report, name):
-    try:
-        root = ElementTree.parse(report).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        sys.exit(f"strict_antenna: {name}: FAIL, report {report} unreadable: {error}")
-    items = root.find("items")
-    if items is None:
-        sys.exit(f"strict_antenna: {name}: FAIL, report {report} has no item list")
-    rules = Counter(item.find("category").text.strip("'") for item in items)
+def count(name, reports):
+    rules = Counter()
+    judged = Counter()
+    for report in reports:
+        try:
+            root = ElementTree.parse(report).getroot()
+        except (OSError, ElementTree.ParseError) as error:
+            sys.exit(f"strict_antenna: {name}: FAIL, report {report} unreadable: {error}")
+        categories = root.find("categories")
+        items = root.find("items")
+        if categories is None or items is None:
+            sys.exit(f"strict_antenna: {name}: FAIL, report {report} has no rule or item list")
+        judged.update(category.find("name").text for category in categories)
+        rules.update(item.find("category").text.strip("'") for item in items)
+    status = 0
+    for rule in RULES:
+        if judged[rule] != 1:
+            print(f"strict_antenna: {name}: FAIL, {rule} judged {judged[rule]} times")
+            status = 1
     for rule, markers in sorted(rules.items()):
         print(f"strict_antenna: {name}: {rule}: {markers} markers")
     total = sum(rules.values())
     if total:
         print(f"strict_antenna: {name}: FAIL, {total} markers")
         return 1
-    print(f"strict_antenna: {name}: PASS, no marker")
-    return 0
+    if status == 0:
+        print(f"strict_antenna: {name}: PASS, no marker in {len(RULES)} rules")
+    return status
 
 
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "deck":
         write_deck(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 4 and sys.argv[1] == "count":
-        sys.exit(count(sys.argv[2], sys.argv[3]))
+    elif len(sys.argv) >= 4 and sys.argv[1] == "count":
+        sys.exit(count(sys.argv[2], sys.argv[3:]))
     else:
-        sys.exit("usage: strict_antenna.py deck KIT_DECK OUTPUT | count REPORT NAME")
+        sys.exit("usage: strict_antenna.py deck KIT_DECK OUTPUT | count NAME REPORT...")
