@@ -632,34 +632,71 @@ gds-layers:
 	$(PYTHON_EXE) tests/cases/gds_topmetal2_bad.py $(fit_tile_BUILD)/final.gds $(BUILD)/gds_layers_bad.gds
 	! $(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD)/gds_layers_bad.gds --layer 134
 
-# Every level from its sources to GDS, the sign-off command at each level
-# (tile first, since the top's levels check reads its report), then the
-# project's own checks on the final layouts. Every step runs; the target
-# fails at the end if any did. SIGNOFF_FLAGS=--record writes the figures
-# of both runs to runs/signoff.csv. The hand-off views follow the sign-off
-# runs, so that they take the extraction that those runs timed.
-# SIGNOFF_JOBS sets the sign-off runs' cores apart from the layout's THREADS.
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+# Every level from its sources to GDS, then the sign-off command at each
+# level and the project's own checks as the steps of SIGNOFF_TABLE, run side
+# by side by scripts/run_steps.sh on SIGNOFF_JOBS + CHECK_JOBS cores (15).
+# The tile's sign-off comes before the top's, whose levels check reads its
+# report. The checks of the final layouts and netlists run beside the two
+# sign-off runs, in the CHECK_JOBS cores that these leave. The hand-off and
+# the flat timing read sign-off's extraction and follow the top's run, so
+# that the views take the extraction that was timed. Every step runs, with
+# its log and a summary line (name, verdict, minutes) in build/signoff_steps,
+# and the target fails at the end if any step did. SIGNOFF_FLAGS=--record
+# writes the figures of both runs to runs/signoff.csv.
+# The steps take the layouts as they stand (make -o), so that no check
+# rebuilds a stage beside a sign-off run. Pass THREADS as the layout was
+# built all the same.
+# The top's sign-off run sets the length of the whole (71 minutes in run
+# 017). The checks beside it take about 45 minutes, the density rules of the
+# top being the longest, and the hand-off of the top adds 8 after it. The
+# checks take at most 11 GB beside the top's run, whose DRC and LVS need up
+# to 26 GB together (the DRC logs of run 017 and an LVS run alone).
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_JOBS  ?= 10
+CHECK_JOBS    ?= 5
+SIGNOFF_LOGS  ?= $(BUILD)/signoff_steps
+SIGNOFF_KEEP   = $(foreach level,fit_tile rpc_fitter,$(foreach stage,place final,$(BUILD)/$(level)/$(stage).odb))
+SIGNOFF_MAKE  ?= $(MAKE) -j1 -k --no-print-directory $(addprefix -o ,$(SIGNOFF_KEEP))
+FINAL_LAST     = fit_tile_LAST=final rpc_fitter_LAST=final
+
+# Steps in order of precedence: name, cores, the steps that must have ended
+# first, and the make goals with their settings. A check is added as one
+# more line.
+define SIGNOFF_TABLE
+tile-signoff     $(SIGNOFF_JOBS)   -                        signoff-fit_tile
+top-signoff      $(SIGNOFF_JOBS)   tile-signoff             signoff-rpc_fitter
+density          $(CHECK_THREADS)  -                        density density-fault
+antenna-top      2                 -                        antenna-strict-rpc_fitter
+antenna-tile     2                 -                        antenna-strict-fault antenna-strict-fit_tile
+floorplan        $(CHECK_THREADS)  -                        tile-check top-check $(FINAL_LAST)
+sram-inputs      $(CHECK_THREADS)  -                        top-sram-inputs rpc_fitter_LAST=final
+check-faults     $(CHECK_THREADS)  -                        check-faults
+gds-layers       1                 -                        gds-layers
+gate-fsm         $(GATE_THREADS)   -                        gate-fsm GATE_TILE_SYNTH=$(fit_tile_BUILD)/final.v GATE_TOP_SYNTH=$(rpc_fitter_BUILD)/final.v
+gate-faults      $(GATE_THREADS)   -                        gate-xreset gate-faults
+bench            $(GATE_THREADS)   -                        reset-start backpressure bench-faults
+gate-scan        $(GATE_THREADS)   -                        gate-scan GATE_TILE_SCAN=$(fit_tile_BUILD)/final.v GATE_TOP_SCAN=$(rpc_fitter_BUILD)/final.v
+handoff-top      $(CHECK_THREADS)  top-signoff              handoff-rpc_fitter
+handoff-tile     $(CHECK_THREADS)  top-signoff              handoff-fit_tile
+handoff-faults   1                 handoff-top,handoff-tile handoff-faults
+top-flat         $(CHECK_THREADS)  top-signoff              top-flat $(FINAL_LAST)
+top-flat-fault   $(CHECK_THREADS)  top-signoff              top-flat-fault $(FINAL_LAST)
+top-clocks       $(CHECK_THREADS)  top-signoff              top-clocks top-clocks-fault $(FINAL_LAST)
+endef
+
+.PHONY: signoff-fit_tile signoff-rpc_fitter
+signoff: export SIGNOFF_STEPS = $(SIGNOFF_TABLE)
 signoff: handoff-layout
-	status=0; \
-	signoff run signoff/fit_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rpc_fitter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) gds-layers || status=1; \
-	$(MAKE) density density-fault || status=1; \
-	$(MAKE) tile-check top-check fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
-	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
-	$(MAKE) top-flat-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
-	$(MAKE) top-clocks top-clocks-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
-	$(MAKE) top-sram-inputs rpc_fitter_LAST=final || status=1; \
-	$(MAKE) check-faults || status=1; \
-	$(MAKE) antenna-strict || status=1; \
-	$(MAKE) gate-fsm GATE_TILE_SYNTH=$(fit_tile_BUILD)/final.v GATE_TOP_SYNTH=$(rpc_fitter_BUILD)/final.v || status=1; \
-	$(MAKE) gate-xreset gate-faults || status=1; \
-	$(MAKE) reset-start backpressure bench-faults || status=1; \
-	$(MAKE) gate-scan GATE_TILE_SCAN=$(fit_tile_BUILD)/final.v GATE_TOP_SCAN=$(rpc_fitter_BUILD)/final.v || status=1; \
-	exit $$status
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	printf '%s\n' "$$SIGNOFF_STEPS" > $(SIGNOFF_LOGS)/steps.txt
+	scripts/run_steps.sh $(SIGNOFF_LOGS)/steps.txt $(SIGNOFF_LOGS) $$(( $(SIGNOFF_JOBS) + $(CHECK_JOBS) )) $(SIGNOFF_MAKE)
+
+signoff-fit_tile signoff-rpc_fitter: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------
 # Continuous integration
