@@ -96,42 +96,68 @@ module output_merger
 
   // Credits bound each queue to CONTEXTS entries, so a push never
   // finds it full.
+  //
+  // The non-empty flags and the round-robin grant are registers of their
+  // own, loaded with the values that the counts and the pointer take at
+  // the same edge, so that each always equals what it would be if decoded
+  // from the counts. The output path then starts at the grant and the read
+  // pointers: each tile's head word is selected by its read pointer alone,
+  // in parallel, and the grant only picks one of the four. Run 017's
+  // sign-off timed the decode in line, from queue_count through the flags
+  // and the grant into the 32-to-1 selection, at +0.020 ns (queue_count[1]
+  // to trk_data[48], slow corner), its worst path. No cycle is added.
   logic [TILES-1:0][CONTEXTS-1:0][TRACK_BITS-1:0] queue;
   logic [TILES-1:0][QUEUE_BITS-1:0]               queue_write;
   logic [TILES-1:0][QUEUE_BITS-1:0]               queue_read;
   logic [TILES-1:0][QUEUE_BITS:0]                 queue_count;
+  logic [TILES-1:0][QUEUE_BITS:0]                 count_next;
   logic [TILES-1:0]                               queue_nonempty;
+  logic [TILES-1:0]                               nonempty_next;
   logic [TILES-1:0]                               grant;
   logic [TILE_BITS-1:0]                           pointer;
+  logic [TILE_BITS-1:0]                           pointer_next;
+  logic [TILES-1:0][TRACK_BITS-1:0]               tile_head;
   logic [TRACK_BITS-1:0]                          head;
   logic                                           spare_valid;
   logic                                           pop;
 
+  assign pop = (|queue_nonempty) & ~spare_valid & ~stall;
+
   always_comb begin
+    pointer_next = pointer;
     for (int tile = 0; tile < TILES; tile++) begin
-      queue_nonempty[tile] = queue_count[tile] != '0;
+      count_next[tile] = queue_count[tile];
+      if (capture_valid[tile] && !(pop && grant[tile])) begin
+        count_next[tile] = queue_count[tile] + 1'b1;
+      end else if (!capture_valid[tile] && pop && grant[tile]) begin
+        count_next[tile] = queue_count[tile] - 1'b1;
+      end
+      nonempty_next[tile] = count_next[tile] != '0;
+      if (pop && grant[tile]) begin
+        pointer_next = TILE_BITS'(tile + 1);
+      end
     end
   end
-
-  assign grant = first_from(queue_nonempty, pointer);
-  assign pop   = (|queue_nonempty) & ~spare_valid & ~stall;
 
   always_comb begin
     head = '0;
     for (int tile = 0; tile < TILES; tile++) begin
+      tile_head[tile] = queue[tile][queue_read[tile]];
       if (grant[tile]) begin
-        head = queue[tile][queue_read[tile]];
+        head = tile_head[tile];
       end
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write   <= '0;
-      queue_read    <= '0;
-      queue_count   <= '0;
-      pointer       <= '0;
-      credit_return <= '0;
+      queue_write    <= '0;
+      queue_read     <= '0;
+      queue_count    <= '0;
+      queue_nonempty <= '0;
+      grant          <= '0;
+      pointer        <= '0;
+      credit_return  <= '0;
     end else begin
       for (int tile = 0; tile < TILES; tile++) begin
         if (capture_valid[tile]) begin
@@ -140,16 +166,12 @@ module output_merger
         if (pop && grant[tile]) begin
           queue_read[tile] <= queue_read[tile] + 1'b1;
         end
-        if (capture_valid[tile] && !(pop && grant[tile])) begin
-          queue_count[tile] <= queue_count[tile] + 1'b1;
-        end else if (!capture_valid[tile] && pop && grant[tile]) begin
-          queue_count[tile] <= queue_count[tile] - 1'b1;
-        end
-        if (pop && grant[tile]) begin
-          pointer <= TILE_BITS'(tile + 1);
-        end
       end
-      credit_return <= pop ? grant : '0;
+      queue_count    <= count_next;
+      queue_nonempty <= nonempty_next;
+      grant          <= first_from(nonempty_next, pointer_next);
+      pointer        <= pointer_next;
+      credit_return  <= pop ? grant : '0;
     end
   end
 
