@@ -32,6 +32,39 @@ if {[file exists $level_dir/post_tree.tcl]} {
 }
 
 # ----------------------------------------------------------------
+# Clock buffers without loads
+# ----------------------------------------------------------------
+# A level's own taps can take every load off a leaf of the built tree (an
+# SRAM's clock pins moved to an early tap). Such buffers and their nets are
+# removed, up the tree while a parent is left empty.
+set clock_masters [concat $clock_buffers $clock_root_buffer]
+set unloaded_buffers {}
+while {1} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_masters} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} break
+  foreach inst $found {
+    lappend unloaded_buffers [$inst getName]
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "clock tree: removed [llength $unloaded_buffers] buffers without loads: $unloaded_buffers"
+
+# ----------------------------------------------------------------
 # Port budgets from the tree
 # ----------------------------------------------------------------
 # The constraints read again now place each budget at the register nearest
