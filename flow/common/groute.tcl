@@ -15,6 +15,26 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------
+# Double spacing
+# ----------------------------------------------------------------
+# Nets that a level names route at twice the spacing of each layer, so that
+# switching neighbours couple less into them (reset trees, clock trunk).
+if {[info exists spaced_nets]} {
+  create_ndr -name double_spacing -spacing *2
+  set spaced_count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach pattern $spaced_nets {
+      if {[string match $pattern [$net getName]]} {
+        assign_ndr -ndr double_spacing -net [$net getName]
+        incr spaced_count
+        break
+      }
+    }
+  }
+  puts "double spacing: $spaced_count nets"
+}
+
+# ----------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------
 # A route that overflows stops the stage here, before any repair.

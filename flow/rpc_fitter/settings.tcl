@@ -57,6 +57,11 @@ set layer_adjustments {
   TopMetal1 0.15
 }
 
+# Reset trees and the clock trunk route at double spacing. The router's
+# coupling estimate had up to 15 core reset nets near the point where a
+# switching neighbour could flip them (release 1.1).
+set spaced_nets {reset_tree*_net clock_trunk_* clock_tap_* clock_delay_*}
+
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
