@@ -101,6 +101,14 @@ proc read_constraints {} {
   if {[llength $unmatched]} {
     error "constraints match nothing: [join $unmatched {; }]"
   }
+
+  # A level may bound the layout's slews below the library's limit. Repair
+  # otherwise left single-drive cells on long nets with slews up to 2 ns at
+  # the slow corner, which made up half of the top's worst paths.
+  global max_data_slew
+  if {[info exists max_data_slew] && ![info exists ::env(TIMING_VIEW)]} {
+    set_max_transition $max_data_slew [current_design]
+  }
 }
 
 # ----------------------------------------------------------------

@@ -83,6 +83,11 @@ set sram_clock_pins    {A_CLK B_CLK}
 # estimates, which long nets across the L make larger than in the tile
 set repair_setup_margin 0.20
 
+# Slew bound of the top's nets at every corner, against the library's
+# 2.5 ns. Release 1.1's near-critical paths carried 1.2 to 2.0 ns slews on
+# single-drive cells driving 100 to 250 fF across the die.
+set max_data_slew 0.60
+
 # Capacitance and slew headroom in the routed repair, in percent. Sign-off's
 # extraction put a coefficient capture flop at 304 fF against its 300 fF limit
 # after a repair without headroom (run 012).
