@@ -5,7 +5,9 @@
 # Three scripted repairs on the routed database, each from a rule, so that
 # a rebuild gives the same edits:
 #   clock leaves  a clock pin whose slew at the typical corner exceeds
-#                 fix_clock_slew gets a copy of its leaf buffer beside it
+#                 fix_clock_slew gets a copy of its leaf buffer beside it,
+#                 or the leaf buffer becomes the largest where its parent
+#                 net has no room
 #   delay cells   a hold delay cell on a failing setup path becomes a
 #                 buffer where every corner's hold slack through it stays
 #                 at least fix_hold_keep
@@ -118,6 +120,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set index 0
 set done_nets {}
+set resized {}
 foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
   lassign $entry slew pin
   set sink [iterm_of $pin]
@@ -135,8 +138,20 @@ foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
     if {[$it isInputSignal]} { set it } else continue
   }] 0] getNet]
   set input_fanout [llength [lmap it [$input_net getITerms] { if {[$it isInputSignal]} { set it } else continue }]]
+
+  # Where the parent net is full, the leaf buffer itself takes the largest
+  # clock buffer, and keeps all its sinks
   if {$input_fanout >= $clock_fanout} {
-    error "fix: [$input_net getName] has no room for another leaf ($input_fanout loads)"
+    set largest [lindex $clock_buffers end]
+    set master [[$leaf getMaster] getName]
+    if {$master eq $largest} {
+      error "fix: [$input_net getName] has no room for another leaf ($input_fanout loads) and [$leaf getName] is $largest"
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $largest]
+    lappend resized [$leaf getName]
+    note [format "clock leaf: %s %s -> %s, its parent %s full with %d loads, drives %s; slew %.1f ps at typical" \
+      [$leaf getName] $master $largest [$input_net getName] $input_fanout [get_full_name $pin] [expr {$slew * 1000}]]
+    continue
   }
   lassign [pin_xy $sink] sx sy
   set moved {}
@@ -278,6 +293,10 @@ close $fixes
 # Route
 # ----------------------------------------------------------------
 # Only the new and resized cells move into legal sites
+set standing [lmap inst $standing {
+  if {[$inst getName] in $resized} continue
+  set inst
+}]
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }
