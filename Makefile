@@ -37,7 +37,7 @@ help:
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
 	@echo "  make tile-timing     setup and hold of the placed tile in each mode"
 	@echo "  make tile-views      abstract and timing views of the finished tile"
-	@echo "  make tile-image      picture of the placed tile"
+	@echo "  make tile-image      floorplan picture of the last layout"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make top-flat        stall and coefficient bus timed flat with the tile"
 	@echo "  make top-clocks      clock arrivals across both levels, one corner a session"
@@ -66,6 +66,10 @@ endef
 
 # Sources of a design, from its design file where there is one
 design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
+
+# Cell views and caption of the floorplan pictures
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+IMAGE_RUN ?= commit $(shell git rev-parse --short HEAD)
 
 # ----------------------------------------------------------------
 # Levels
@@ -225,11 +229,17 @@ $(1)-timing: $$($(2)_BUILD)/$$($(2)_LAST).odb
 	done
 	cat $$($(2)_BUILD)/reports/$$($(2)_LAST)_timing_*.rpt
 
-# Picture of the last layout, in 32 colours to stay small
-$(1)-image: $$($(2)_BUILD)/$$($(2)_LAST).odb
-	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def IMAGE=$$($(2)_BUILD)/reports/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
-	magick $$($(2)_BUILD)/reports/layout.png -colors 32 PNG8:$$($(2)_BUILD)/reports/$(2)_$$($(2)_LAST).png
+# Floorplan picture of the last layout, or of DESIGN_IMAGE_DEF from another
+# build, into DESIGN_IMAGE in 128 colours to stay small. The caption names
+# the level, the stage and IMAGE_RUN.
+$(2)_IMAGE_STAGE = $$(basename $$(notdir $$(or $$($(2)_IMAGE_DEF),$$($(2)_LAST))))
+$(2)_IMAGE      ?= $$($(2)_BUILD)/reports/$(2)_$$($(2)_IMAGE_STAGE).png
+$(1)-image: $$(or $$($(2)_IMAGE_DEF),$$($(2)_BUILD)/$$($(2)_LAST).odb)
+	@mkdir -p $$($(2)_BUILD)/reports $$(dir $$($(2)_IMAGE))
+	$$(PYTHON_EXE) scripts/layout_image.py $$(or $$($(2)_IMAGE_DEF),$$($(2)_BUILD)/$$($(2)_LAST).def) \
+	  $$($(2)_BUILD)/reports/layout.png "$(2) $$($(2)_IMAGE_STAGE) layout, $$(IMAGE_RUN)" \
+	  $$(IMAGE_LEFS) $$(filter %.lef,$$($(2)_MACRO_LEFS))
+	magick $$($(2)_BUILD)/reports/layout.png -dither None -colors 128 PNG8:$$($(2)_IMAGE)
 endef
 
 # ----------------------------------------------------------------
