@@ -97,26 +97,35 @@ module output_merger
   // Credits bound each queue to CONTEXTS entries, so a push never
   // finds it full.
   //
-  // The non-empty flags and the round-robin grant are registers of their
-  // own, loaded with the values that the counts and the pointer take at
-  // the same edge, so that each always equals what it would be if decoded
-  // from the counts. The output path then starts at the grant and the read
-  // pointers: each tile's head word is selected by its read pointer alone,
-  // in parallel, and the grant only picks one of the four. Run 017's
-  // sign-off timed the decode in line, from queue_count through the flags
-  // and the grant into the 32-to-1 selection, at +0.020 ns (queue_count[1]
-  // to trk_data[48], slow corner), its worst path. No cycle is added.
+  // The non-empty flags, the round-robin grant and a one-hot selection of
+  // the head entry are registers of their own, loaded with the values that
+  // the counts, the pointer and the read pointers take at the same edge, so
+  // that each always equals its decode from those. The selection has one
+  // copy for each quarter of the word to bound its fan-out. The control
+  // registers take the stall as an enable on the free-running clock, since
+  // the merger's gated tree launched them 0.32 ns after the capture clock of
+  // trk_data. Run 017's sign-off timed the decode in line, from queue_count
+  // through the flags and the grant into the 32-to-1 selection, at
+  // +0.020 ns (queue_count[1] to trk_data[48], slow corner), its worst
+  // path. No cycle is added.
+  localparam int ENTRIES       = TILES * CONTEXTS;
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_BITS     = TRACK_BITS / SELECT_COPIES;
+
   logic [TILES-1:0][CONTEXTS-1:0][TRACK_BITS-1:0] queue;
   logic [TILES-1:0][QUEUE_BITS-1:0]               queue_write;
   logic [TILES-1:0][QUEUE_BITS-1:0]               queue_read;
+  logic [TILES-1:0][QUEUE_BITS-1:0]               read_next;
   logic [TILES-1:0][QUEUE_BITS:0]                 queue_count;
   logic [TILES-1:0][QUEUE_BITS:0]                 count_next;
   logic [TILES-1:0]                               queue_nonempty;
   logic [TILES-1:0]                               nonempty_next;
   logic [TILES-1:0]                               grant;
+  logic [TILES-1:0]                               grant_next;
   logic [TILE_BITS-1:0]                           pointer;
   logic [TILE_BITS-1:0]                           pointer_next;
-  logic [TILES-1:0][TRACK_BITS-1:0]               tile_head;
+  logic [ENTRIES-1:0]                             select_next;
+  logic [SELECT_COPIES-1:0][ENTRIES-1:0]          select;
   logic [TRACK_BITS-1:0]                          head;
   logic                                           spare_valid;
   logic                                           pop;
@@ -127,6 +136,7 @@ module output_merger
     pointer_next = pointer;
     for (int tile = 0; tile < TILES; tile++) begin
       count_next[tile] = queue_count[tile];
+      read_next[tile]  = queue_read[tile];
       if (capture_valid[tile] && !(pop && grant[tile])) begin
         count_next[tile] = queue_count[tile] + 1'b1;
       end else if (!capture_valid[tile] && pop && grant[tile]) begin
@@ -134,44 +144,58 @@ module output_merger
       end
       nonempty_next[tile] = count_next[tile] != '0;
       if (pop && grant[tile]) begin
-        pointer_next = TILE_BITS'(tile + 1);
+        read_next[tile] = queue_read[tile] + 1'b1;
+        pointer_next    = TILE_BITS'(tile + 1);
+      end
+    end
+    grant_next = first_from(nonempty_next, pointer_next);
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        select_next[tile * CONTEXTS + slot] = grant_next[tile] && read_next[tile] == QUEUE_BITS'(slot);
       end
     end
   end
 
   always_comb begin
     head = '0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      tile_head[tile] = queue[tile][queue_read[tile]];
-      if (grant[tile]) begin
-        head = tile_head[tile];
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (select[copy][entry]) begin
+          head[copy * COPY_BITS +: COPY_BITS] = queue[entry / CONTEXTS][entry % CONTEXTS][copy * COPY_BITS +: COPY_BITS];
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read     <= '0;
+      queue_count    <= '0;
+      queue_nonempty <= '0;
+      grant          <= '0;
+      select         <= '0;
+      pointer        <= '0;
+      credit_return  <= '0;
+    end else if (!stall) begin
+      queue_read     <= read_next;
+      queue_count    <= count_next;
+      queue_nonempty <= nonempty_next;
+      grant          <= grant_next;
+      select         <= {SELECT_COPIES{select_next}};
+      pointer        <= pointer_next;
+      credit_return  <= pop ? grant : '0;
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write    <= '0;
-      queue_read     <= '0;
-      queue_count    <= '0;
-      queue_nonempty <= '0;
-      grant          <= '0;
-      pointer        <= '0;
-      credit_return  <= '0;
+      queue_write <= '0;
     end else begin
       for (int tile = 0; tile < TILES; tile++) begin
         if (capture_valid[tile]) begin
           queue_write[tile] <= queue_write[tile] + 1'b1;
         end
-        if (pop && grant[tile]) begin
-          queue_read[tile] <= queue_read[tile] + 1'b1;
-        end
       end
-      queue_count    <= count_next;
-      queue_nonempty <= nonempty_next;
-      grant          <= first_from(nonempty_next, pointer_next);
-      pointer        <= pointer_next;
-      credit_return  <= pop ? grant : '0;
     end
   end
 
