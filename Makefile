@@ -157,7 +157,7 @@ $$($(2)_BUILD)/groute.odb: $$($(2)_BUILD)/groute.stamp
 # Detailed route
 $$($(2)_BUILD)/route.stamp: $$($(2)_BUILD)/groute.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/groute.def $$($(2)_COMMON) flow/common/route.tcl \
-	  flow/common/scale_spef.py,$$(PNR))
+	  flow/common/extract.tcl flow/common/scale_spef.py,$$(PNR))
 
 $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/route.tcl 2>&1 | tee $$($(2)_BUILD)/logs/route.log
@@ -165,7 +165,7 @@ $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 # Timing repair on the routed database and its extracted wires
 $$($(2)_BUILD)/eco.stamp: $$($(2)_BUILD)/route.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/eco.tcl \
-	  flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
+	  flow/common/extract.tcl flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
 
 $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/eco.tcl 2>&1 | tee $$($(2)_BUILD)/logs/eco.log
@@ -175,7 +175,7 @@ $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 $(1)-fix: $$($(2)_BUILD)/fix.odb
 $$($(2)_BUILD)/fix.stamp: $$($(2)_BUILD)/eco.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/eco.def $$($(2)_COMMON) flow/common/fix.tcl \
-	  $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
+	  flow/common/extract.tcl flow/common/scale_spef.py $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
 
 $$($(2)_BUILD)/fix.odb: $$($(2)_BUILD)/fix.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/fix.tcl 2>&1 | tee $$($(2)_BUILD)/logs/fix.log
@@ -185,7 +185,7 @@ $$($(2)_BUILD)/fix.odb: $$($(2)_BUILD)/fix.stamp
 $(2)_ROUTED ?= route
 $$($(2)_BUILD)/final.stamp: $$($(2)_BUILD)/$$($(2)_ROUTED).odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_ROUTED).def $$($(2)_COMMON) flow/common/finish.tcl flow/common/fill.tcl \
-	  flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
+	  flow/common/extract.tcl flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
 
 $$($(2)_BUILD)/final.odb: $$($(2)_BUILD)/final.stamp
 	$$($(2)_ENV) ROUTED_STAGE=$$($(2)_ROUTED) $$(PNR) flow/common/finish.tcl 2>&1 \

@@ -18,13 +18,14 @@ set site         CoreSite
 set cell_gds     $platform_dir/gds/sg13g2_stdcell.gds
 set layer_map    $platform_dir/sg13g2.map
 
-# The kit's extraction rules are nominal. The slow and fast wires scale
-# them by the spread of its maximum and minimum rule sets for Magic, as
-# measured on the routed tile: resistance, then capacitance.
+# The kit's extraction rules are nominal. Sign-off scales their
+# capacitance by the spread of the kit's maximum and minimum rule sets for
+# Magic and keeps resistance nominal, and the flow's wires do the same:
+# resistance, then capacitance.
 set rc_rules     $platform_dir/IHP_rcx_patterns.rules
 set rc_scale(typ)  {1.00 1.00}
-set rc_scale(slow) {1.10 1.12}
-set rc_scale(fast) {0.90 0.88}
+set rc_scale(slow) {1.00 1.12}
+set rc_scale(fast) {1.00 0.88}
 
 # ----------------------------------------------------------------
 # Cells

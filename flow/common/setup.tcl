@@ -81,6 +81,7 @@ proc load_stage {stage {corners {slow fast}}} {
     foreach corner $corners {
       read_spef -corner $corner $build_dir/${stage}_$corner.spef
     }
+    read_constraints
   } else {
     estimate_parasitics -placement
   }
@@ -241,19 +242,28 @@ proc report_worst_paths {file count} {
 }
 
 # Extracts the routed wires, writes PREFIX_CORNER.spef for each corner and
-# hands the timer those of the loaded corners. Extraction drops the
-# router's patches, so a stage saves its database first.
+# hands the timer those of the loaded corners. The extraction is sign-off's
+# own: OpenROAD's extractor on a DEF of the stage, with the LEF's via
+# resistance, since the kit's setRC.tcl leaves a tenth of it in the
+# database, and capacitance alone scaled to the corner. The constraints are
+# read again on the extracted wires, as sign-off reads them, because the port
+# budgets take their reference register from the clock arrivals at hand.
 proc extract_corners {prefix {corners {slow typ fast}}} {
-  global rc_rules rc_scale flow_dir loaded_corners
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef ${prefix}_nominal.spef
+  global rc_rules rc_scale flow_dir loaded_corners tech_lef cell_lef macro_lefs
+  write_def ${prefix}_extract.def
+  set ::env(EXTRACT_LEFS)  [concat $tech_lef $cell_lef $macro_lefs]
+  set ::env(EXTRACT_DEF)   ${prefix}_extract.def
+  set ::env(EXTRACT_RULES) $rc_rules
+  set ::env(EXTRACT_SPEF)  ${prefix}_nominal.spef
+  exec openroad -no_splash -no_init -threads 1 -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
   foreach corner $corners {
     exec python3 $flow_dir/scale_spef.py ${prefix}_nominal.spef ${prefix}_$corner.spef {*}$rc_scale($corner)
   }
-  file delete ${prefix}_nominal.spef
+  file delete ${prefix}_extract.def ${prefix}_nominal.spef
   foreach corner $loaded_corners {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+  read_constraints
 }
 
 proc save_stage {name} {
