@@ -42,6 +42,8 @@ help:
 	@echo "  make top-flat        stall and coefficient bus timed flat with the tile"
 	@echo "  make top-clocks      clock arrivals across both levels, one corner a session"
 	@echo "  make top-sram-inputs no SRAM input moves between clock edges"
+	@echo "  make fill-timing     setup and hold of both levels with their metal fill"
+	@echo "  make extraction-compare  the flow's extraction against sign-off's, worst setup ends"
 	@echo "  make check-faults    the layout checks on their planted faults"
 	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
 	@echo "  make density         the kit's density rules on both levels, fill included"
@@ -362,6 +364,100 @@ top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
 	exit $$status
 
 # ----------------------------------------------------------------
+# Timing with the metal fill
+# ----------------------------------------------------------------
+# Sign-off extracts each level without its metal fill, while the finish
+# stage's extraction counts it. Each level's last layout is timed on that
+# extraction in both modes at the slow and fast corners, one session each:
+# every loaded driver must be annotated and no slack may be negative. Only a
+# finished layout (LEVEL_LAST=final) holds fill. FILL_TIMING_DIR takes the
+# reports, and FILL_SPEF_DIR may hold other extractions of the same layouts
+# (LEVEL/STAGE_CORNER.spef).
+.PHONY: fill-timing fill-timing-fault
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
+FILL_SPEF_DIR   ?=
+fill_spef        = $(if $(FILL_SPEF_DIR),$(FILL_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_LAST)_$(2).spef
+# $(call fill_timing_run,LEVEL,MODE,CORNER,REPORT,MORE) gives the command of one session
+fill_timing_run  = $($(1)_ENV) MODE=$(2) CORNER=$(3) LAYOUT=$($(1)_BUILD)/$($(1)_LAST).odb \
+                   SPEF=$(call fill_spef,$(1),$(3)) REPORT=$(4) $(5) $(PNR) scripts/fill_timing.tcl
+
+fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	status=0; \
+	$(foreach level,fit_tile rpc_fitter,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call fill_timing_run,$(level),$(mode),$(corner),$(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).rpt) \
+	    > $(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).log 2>&1 || status=1; \
+	  cat $(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).rpt || status=1;))) \
+	exit $$status
+
+# The tile once more with the parasitics of one loaded net taken out
+# (tests/cases/flat_spef_missing_net.tcl), and with clock uncertainties
+# past its slack (tests/cases/fill_timing_bad.tcl), setup failing at the
+# slow corner and hold at the fast one
+FILL_FAULTS = $(FILL_TIMING_DIR)/faults
+fill-timing-fault:
+	@mkdir -p $(FILL_FAULTS)
+	status=0; \
+	tclsh tests/cases/flat_spef_missing_net.tcl $(call fill_spef,fit_tile,slow) \
+	  $(FILL_FAULTS)/missing_net.spef rst_n || status=1; \
+	scripts/expect_failure.sh $(FILL_FAULTS)/annotation.log \
+	  '^FAIL unannotated driver rst_n \(port, [1-9][0-9]* loads?\)' -- \
+	  env $(call fill_timing_run,fit_tile,func,slow,$(FILL_FAULTS)/annotation.rpt,SPEF=$(FILL_FAULTS)/missing_net.spef) \
+	  || status=1; \
+	rm -f $(FILL_FAULTS)/missing_net.spef; \
+	scripts/expect_failure.sh $(FILL_FAULTS)/setup.log '^FAIL setup: worst slack -[0-9.]+ ns' -- \
+	  env $(call fill_timing_run,fit_tile,func,slow,$(FILL_FAULTS)/setup.rpt,FILL_TIMING_EDIT=tests/cases/fill_timing_bad.tcl) \
+	  || status=1; \
+	scripts/expect_failure.sh $(FILL_FAULTS)/hold.log '^FAIL hold: worst slack -[0-9.]+ ns' -- \
+	  env $(call fill_timing_run,fit_tile,func,fast,$(FILL_FAULTS)/hold.rpt,FILL_TIMING_EDIT=tests/cases/fill_timing_bad.tcl) \
+	  || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------
+# The flow's extraction against sign-off's
+# ----------------------------------------------------------------
+# Each level's routed stage before the fill (LEVEL_ROUTED) is timed at the
+# slow corner in functional mode, once on sign-off's extraction of the
+# finished layout, which reads no fill and so holds the same wires, and once
+# on the flow's: the 200 worst setup ends of the first must agree within
+# 0.02 ns on the second. EXTRACTION_SIGNOFF may point at another build's
+# sign-off folder and EXTRACTION_SPEF_DIR at other extractions of the same
+# layouts (LEVEL/STAGE_slow.spef). EXTRACTION_DIR takes the reports.
+.PHONY: extraction-compare extraction-compare-fault
+EXTRACTION_DIR      ?= $(BUILD)/extraction
+EXTRACTION_SIGNOFF  ?= $(BUILD)/signoff
+EXTRACTION_SPEF_DIR ?=
+extraction_spef      = $(if $(EXTRACTION_SPEF_DIR),$(EXTRACTION_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_ROUTED)_slow.spef
+# $(call extraction_run,LEVEL,SPEF,MORE) gives the command of one session
+extraction_run       = $($(1)_ENV) MODE=func LAYOUT=$($(1)_BUILD)/$($(1)_ROUTED).odb LABEL="$(1) func" \
+                       SPEF=$(2) ENDS=$(EXTRACTION_DIR)/$(1)_ends.tsv $(3) $(PNR) scripts/extraction_compare.tcl
+
+extraction-compare:
+	@mkdir -p $(EXTRACTION_DIR)
+	status=0; \
+	$(foreach level,fit_tile rpc_fitter, \
+	  $(call extraction_run,$(level),$(EXTRACTION_SIGNOFF)/$(level)/$(FLAT_SPEF_SLOW)) \
+	    > $(EXTRACTION_DIR)/$(level)_signoff.log 2>&1 || status=1; \
+	  $(PYTHON_EXE) scripts/spef_totals.py $(call extraction_spef,$(level)) \
+	    $(EXTRACTION_SIGNOFF)/$(level)/$(FLAT_SPEF_SLOW) > $(EXTRACTION_DIR)/$(level)_totals.rpt || status=1; \
+	  $(call extraction_run,$(level),$(call extraction_spef,$(level)),REFERENCE=$(EXTRACTION_DIR)/$(level)_ends.tsv \
+	    REFERENCE_SPEF=$(EXTRACTION_SIGNOFF)/$(level)/$(FLAT_SPEF_SLOW) REPORT=$(EXTRACTION_DIR)/$(level).rpt) \
+	    > $(EXTRACTION_DIR)/$(level).log 2>&1 || status=1; \
+	  cat $(EXTRACTION_DIR)/$(level)_totals.rpt $(EXTRACTION_DIR)/$(level).rpt || status=1;) \
+	exit $$status
+
+# The tile's comparison on a copy of the flow's extraction with 10% more
+# capacitance, from the ends that extraction-compare found
+extraction-compare-fault:
+	@mkdir -p $(EXTRACTION_DIR)/faults
+	$(PYTHON_EXE) flow/common/scale_spef.py $(call extraction_spef,fit_tile) $(EXTRACTION_DIR)/faults/heavy.spef 1.0 1.10
+	scripts/expect_failure.sh $(EXTRACTION_DIR)/faults/heavy.log \
+	  '^FAIL fit_tile func: largest difference 0\.[0-9]+ ns over 0\.020 ns' -- \
+	  env $(call extraction_run,fit_tile,$(EXTRACTION_DIR)/faults/heavy.spef,REFERENCE=$(EXTRACTION_DIR)/fit_tile_ends.tsv \
+	    REFERENCE_SPEF=$(EXTRACTION_SIGNOFF)/fit_tile/$(FLAT_SPEF_SLOW) REPORT=$(EXTRACTION_DIR)/faults/heavy.rpt)
+	rm -f $(EXTRACTION_DIR)/faults/heavy.spef
+
+# ----------------------------------------------------------------
 # Congestion of the top's global route
 # ----------------------------------------------------------------
 # The tree stage's database routed again with the flow's layer adjustments
@@ -632,6 +728,7 @@ signoff: handoff-layout
 	$(MAKE) top-flat fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-flat-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-clocks top-clocks-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
+	$(MAKE) -k fill-timing fill-timing-fault extraction-compare extraction-compare-fault fit_tile_LAST=final rpc_fitter_LAST=final || status=1; \
 	$(MAKE) top-sram-inputs rpc_fitter_LAST=final || status=1; \
 	$(MAKE) check-faults || status=1; \
 	$(MAKE) antenna-strict || status=1; \

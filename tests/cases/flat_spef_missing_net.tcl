@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------
 
 # tclsh flat_spef_missing_net.tcl SOURCE TARGET NET writes SOURCE to TARGET
-# without the parasitics of NET, for the flat timing's annotation check.
+# without the parasitics of NET, for the annotation checks of the flat
+# timing and of the timing with fill.
 # The couplings of other nets to it stay, as they would after an
 # extraction that missed the net.
 lassign $argv source target net
