@@ -8,6 +8,8 @@ load_design $build_dir/route.odb
 foreach corner $loaded_corners {
   read_spef -corner $corner $build_dir/route_$corner.spef
 }
+# The port budgets take their reference register from the extracted wires
+read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
