@@ -109,22 +109,31 @@ proc worst_end {delay} {
   return [list [expr {[$path_end slack] * 1e9}] [get_full_name [$path_end pin]]]
 }
 
+proc failing_ends {delay} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    dict set ends [get_full_name [$path_end pin]] 1
+  }
+  return [dict size $ends]
+}
+
 set out [open $report w]
 puts $out "Timing with fill, $design, mode $mode, $corner corner"
 puts $out "Layout:      $layout ($fills fill shapes)"
 puts $out "Parasitics:  $spef"
 puts $out "Drivers without full parasitics: $listed, of which $unloaded have no load"
 puts $out ""
-puts $out [format "%-6s %9s %11s  %s" check "WNS (ns)" "TNS (ns)" "worst end"]
+puts $out [format "%-6s %9s %11s %8s  %s" check "WNS (ns)" "TNS (ns)" failing "worst end"]
 foreach {check delay} {setup max hold min} {
   lassign [worst_end $delay] worst end
   if {$worst eq ""} {
     lappend failures "no $check path"
-    puts $out [format "%-6s %9s %11s  %s" $check none - -]
+    puts $out [format "%-6s %9s %11s %8s  %s" $check none - - -]
     continue
   }
   set total [total_negative_slack -$delay]
-  puts $out [format "%-6s %9.3f %11.3f  %s" $check $worst $total $end]
+  puts $out [format "%-6s %9.3f %11.3f %8d  %s" $check $worst $total [failing_ends $delay] $end]
   if {$worst < 0} {
     lappend failures [format "%s: worst slack %.3f ns at %s" $check $worst $end]
   }
