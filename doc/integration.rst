@@ -58,10 +58,9 @@ committed.
      - Layout hash, extraction report and the hash of every view
 
 The parasitics are sign-off's extraction, not the layout flow's own
-``final_*.spef``, because the signed-off slack rests on them. Sign-off sets
-the kit's via resistances, so at the slow corner the tile's total wire
-resistance is 4.1 times the flow's and its wire capacitance 2.3% lower
-(run 013). ``make handoff`` takes the extraction of the last sign-off run
+``final_*.spef``, because the signed-off slack rests on them. The flow
+extracts with sign-off's extractor and settings, but counts the metal fill
+(section 10), which sign-off's extraction does not read. ``make handoff`` takes the extraction of the last sign-off run
 where that run read this very layout (its report holds the hash of
 ``final.def``), and otherwise runs sign-off's extraction and timing alone for
 the level. ``make signoff`` writes the views after both sign-off runs for
@@ -462,17 +461,23 @@ density rules (``make density``, run 017).
      - 51.5
 
 Sign-off's extraction does not read the fill, so its slack is that of the
-unfilled wires. The flow's extraction does, and on the tile its wire
-capacitance rises 5.3% and its slow-corner setup slack falls from 0.796 to
-0.656 ns, with hold unchanged. The hand-off timing views are written with the
-fill.
+unfilled wires. The finish stage's extraction puts the fill shapes on the
+ground net, so that the same extractor counts each of them as grounded metal.
+Fill is floating, so this bounds its load from above. ``make fill-timing``
+times each level on that extraction in both modes at the slow and fast
+corners, and fails on a negative slack or a loaded driver without
+parasitics. On the layouts of release 1.1 (run 018) the fill adds 8.6% to the
+tile's wire capacitance, its setup slack at the slow corner falls from 0.763
+to 0.536 ns, and the top's falls from +0.020 to -0.157 ns, on the output
+merger's track word. Hold at the fast corner keeps +0.098 ns in the tile and
++0.083 ns at the top. The hand-off timing views are written with the fill.
 
 11. Known limits of the views
 =============================
 
 The timing models are extracted from each level's final layout with the
-layout flow's own extraction, which differs from sign-off's in its via
-resistance (section 2.1), and they hold only the paths seen at the ports.
+layout flow's own extraction, which counts the fill as grounded metal
+(section 10), and they hold only the paths seen at the ports.
 The top's model is written with the tiles as their own timing models. Timing
 at the chip with ``rpc_fitter_*.lib`` is therefore an estimate. The
 block's own figures in these notes come from sign-off's flat timing of the

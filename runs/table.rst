@@ -283,3 +283,25 @@ kit's deck. Area is the cell area of the layout.
      - 814, none short of tracks
      - 0
      - 5,804,396 with tiles and SRAMs
+   * - 018
+     - ``fit_tile``
+     - 4152a72
+     - Run 017's layout timed with its metal fill, grounded, on sign-off's
+       extractor
+     - +0.536
+     - 0
+     - +0.098
+     - as run 017
+     - as run 017
+     - 544,540
+   * - 018
+     - ``rpc_fitter``
+     - 4152a72
+     - Run 017's layout timed with its metal fill, grounded, on sign-off's
+       extractor; setup fails
+     - -0.157
+     - -0.697
+     - +0.083
+     - as run 017
+     - as run 017
+     - 5,804,396 with tiles and SRAMs
