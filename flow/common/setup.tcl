@@ -103,11 +103,14 @@ proc read_constraints {} {
     error "constraints match nothing: [join $unmatched {; }]"
   }
 
-  # A level may bound the layout's slews below the library's limit. Repair
-  # otherwise left single-drive cells on long nets with slews up to 2 ns at
-  # the slow corner, which made up half of the top's worst paths.
+  # A level may bound the layout's slews below the library's limit once the
+  # clock tree is built. Repair otherwise left single-drive cells on long
+  # nets with slews up to 2 ns at the slow corner, which made up half of the
+  # top's worst paths. Set before the tree, the bound made the tree builder
+  # four levels deeper and its latency 0.9 ns longer.
   global max_data_slew
-  if {[info exists max_data_slew] && ![info exists ::env(TIMING_VIEW)]} {
+  if {[info exists max_data_slew] && [info exists ::clock_tree_built] && $::clock_tree_built
+      && ![info exists ::env(TIMING_VIEW)]} {
     set_max_transition $max_data_slew [current_design]
   }
 }
