@@ -163,7 +163,7 @@ $$($(2)_BUILD)/groute.odb: $$($(2)_BUILD)/groute.stamp
 # Detailed route
 $$($(2)_BUILD)/route.stamp: $$($(2)_BUILD)/groute.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/groute.def $$($(2)_COMMON) flow/common/route.tcl \
-	  flow/common/extract.tcl flow/common/scale_spef.py,$$(PNR))
+	  flow/common/extract.tcl flow/common/fill.tcl flow/common/scale_spef.py,$$(PNR))
 
 $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/route.tcl 2>&1 | tee $$($(2)_BUILD)/logs/route.log
@@ -171,7 +171,7 @@ $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 # Timing repair on the routed database and its extracted wires
 $$($(2)_BUILD)/eco.stamp: $$($(2)_BUILD)/route.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/eco.tcl \
-	  flow/common/extract.tcl flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
+	  flow/common/extract.tcl flow/common/fill.tcl flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
 
 $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/eco.tcl 2>&1 | tee $$($(2)_BUILD)/logs/eco.log
@@ -181,7 +181,7 @@ $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 $(1)-fix: $$($(2)_BUILD)/fix.odb
 $$($(2)_BUILD)/fix.stamp: $$($(2)_BUILD)/eco.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/eco.def $$($(2)_COMMON) flow/common/fix.tcl \
-	  flow/common/extract.tcl flow/common/scale_spef.py $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
+	  flow/common/extract.tcl flow/common/fill.tcl flow/common/scale_spef.py $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
 
 $$($(2)_BUILD)/fix.odb: $$($(2)_BUILD)/fix.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/fix.tcl 2>&1 | tee $$($(2)_BUILD)/logs/fix.log
@@ -432,12 +432,12 @@ fill-timing-fault:
 # on the flow's: the 200 worst setup ends of the first must agree within
 # 0.02 ns on the second. EXTRACTION_SIGNOFF may point at another build's
 # sign-off folder and EXTRACTION_SPEF_DIR at other extractions of the same
-# layouts (LEVEL/STAGE_slow.spef). EXTRACTION_DIR takes the reports.
+# layouts (LEVEL/STAGE_slow_bare.spef). EXTRACTION_DIR takes the reports.
 .PHONY: extraction-compare extraction-compare-fault
 EXTRACTION_DIR      ?= $(BUILD)/extraction
 EXTRACTION_SIGNOFF  ?= $(BUILD)/signoff
 EXTRACTION_SPEF_DIR ?=
-extraction_spef      = $(if $(EXTRACTION_SPEF_DIR),$(EXTRACTION_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_ROUTED)_slow.spef
+extraction_spef      = $(if $(EXTRACTION_SPEF_DIR),$(EXTRACTION_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_ROUTED)_slow_bare.spef
 # $(call extraction_run,LEVEL,SPEF,MORE) gives the command of one session
 extraction_run       = $($(1)_ENV) MODE=func LAYOUT=$($(1)_BUILD)/$($(1)_ROUTED).odb LABEL="$(1) func" \
                        SPEF=$(2) ENDS=$(EXTRACTION_DIR)/$(1)_ends.tsv $(3) $(PNR) scripts/extraction_compare.tcl

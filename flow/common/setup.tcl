@@ -261,16 +261,50 @@ proc report_worst_paths {file count} {
 # budgets take their reference register from the clock arrivals at hand.
 proc extract_corners {prefix {corners {slow typ fast}}} {
   global rc_rules rc_scale flow_dir loaded_corners tech_lef cell_lef macro_lefs
-  write_def ${prefix}_extract.def
   set ::env(EXTRACT_LEFS)  [concat $tech_lef $cell_lef $macro_lefs]
-  set ::env(EXTRACT_DEF)   ${prefix}_extract.def
   set ::env(EXTRACT_RULES) $rc_rules
-  set ::env(EXTRACT_SPEF)  ${prefix}_nominal.spef
+  set block [ord::get_db_block]
+
+  write_def ${prefix}_extract.def
+  set ::env(EXTRACT_DEF)  ${prefix}_extract.def
+  set ::env(EXTRACT_SPEF) ${prefix}_nominal.spef
   exec openroad -no_splash -no_init -threads 1 -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  set sources [list ${prefix}_nominal.spef]
   foreach corner $corners {
-    exec python3 $flow_dir/scale_spef.py ${prefix}_nominal.spef ${prefix}_$corner.spef {*}$rc_scale($corner)
+    set source($corner) ${prefix}_nominal.spef
   }
-  file delete ${prefix}_extract.def ${prefix}_nominal.spef
+
+  # A layout without its fill yet is extracted a second time with the fill
+  # that the finish stage will draw, which is then taken out again. The slow
+  # and typical wires take that extraction, so that repair meets setup and
+  # the slew limits with the fill's load, and the fast wires keep the one
+  # without fill, whose lighter load is the worse case for hold.
+  if {![llength [$block getFills]]} {
+    uplevel #0 [list source $flow_dir/fill.tcl]
+    write_def ${prefix}_extract.def
+    foreach fill [$block getFills] {
+      odb::dbFill_destroy $fill
+    }
+    set ::env(EXTRACT_SPEF) ${prefix}_nominal_fill.spef
+    exec openroad -no_splash -no_init -threads 1 -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+    lappend sources ${prefix}_nominal_fill.spef
+    foreach corner $corners {
+      if {$corner ne "fast"} {
+        set source($corner) ${prefix}_nominal_fill.spef
+      }
+    }
+  }
+
+  foreach corner $corners {
+    exec python3 $flow_dir/scale_spef.py $source($corner) ${prefix}_$corner.spef {*}$rc_scale($corner)
+  }
+
+  # The slow wires without fill stay beside them, for the comparison with
+  # sign-off's extraction, which reads no fill either
+  if {[llength $sources] > 1} {
+    exec python3 $flow_dir/scale_spef.py ${prefix}_nominal.spef ${prefix}_slow_bare.spef {*}$rc_scale(slow)
+  }
+  file delete ${prefix}_extract.def {*}$sources
   foreach corner $loaded_corners {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
