@@ -179,6 +179,14 @@ foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
     $index [[$leaf getMaster] getName] [get_full_name $pin] [$input_net getName] [llength $moved] \
     [expr {[llength $moved] + [llength [$net getITerms]] - 1}] [$leaf getName] [expr {$slew * 1000}]]
   incr index
+
+  # A leaf left without sinks goes, with its net
+  if {[llength [$net getITerms]] == 1} {
+    note "clock leaf: [$leaf getName] removed, its sinks all moved"
+    set standing [lsearch -all -inline -not -exact $standing $leaf]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
 }
 
 # ----------------------------------------------------------------
