@@ -72,9 +72,11 @@ set place_density  0.68
 # ----------------------------------------------------------------
 # SRAMs are clocked this much ahead of their leaf of the tree, through a
 # buffer of their own. Their read data then has 1 ns more, their inputs
-# 1 ns less of over 3 ns of slack, and their hold needs no padding.
+# 1 ns less of over 3 ns of slack, and their hold needs no padding. The
+# buffer drives the long way from the tree to the SRAM, and a buf_8 there
+# left up to five SRAM clock pins over the typical slew bound in rebuilds.
 set sram_clock_advance 1.0
-set sram_clock_buffer  sg13g2_buf_8
+set sram_clock_buffer  sg13g2_buf_16
 
 # The SRAMs' port clocks; their BIST clocks stay tied off
 set sram_clock_pins    {A_CLK B_CLK}
