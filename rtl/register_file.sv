@@ -122,7 +122,8 @@ module register_file
     DECODE = 3'b001,
     TABLE  = 3'b010,
     ANSWER = 3'b011,
-    LOOKUP = 3'b100
+    LOOKUP = 3'b100,
+    SELECT = 3'b101
   } state_t;
 
   state_t      state;
@@ -143,6 +144,14 @@ module register_file
   // Address decode
   // ---------------------------------------------------------------
 
+  // The address is decoded into flags and a one-hot source in LOOKUP, and
+  // the selected register is read in SELECT, since the decode and the
+  // multiplexer over registers spread across the die missed setup in one
+  // cycle after routing (read_value_q at +0.082 ns, and answer_rdata behind
+  // the refusal rules, in the rebuilds of release 1.2).
+  localparam int FIXED   = 10;
+  localparam int SOURCES = FIXED + 5 * LAYERS;
+
   logic                       drained;
   logic [COUNTERS-1:0][15:0]  counter;
   logic                       layer_valid;
@@ -150,6 +159,13 @@ module register_file
   logic                       mapped;
   logic                       read_only;
   logic                       setting;
+  logic                       is_table_q;
+  logic                       mapped_q;
+  logic                       read_only_q;
+  logic                       setting_q;
+  logic [SOURCES-1:0]         source;
+  logic [SOURCES-1:0]         source_q;
+  logic [31:0]                source_value [SOURCES];
   logic [31:0]                read_value;
   logic [31:0]                read_value_q;
   logic [2:0]                 layer;
@@ -163,75 +179,75 @@ module register_file
     mapped     = 1'b1;
     read_only  = 1'b0;
     setting    = 1'b0;
-    read_value = '0;
+    source     = '0;
     case (address)
       ADDR_ID: begin
-        read_only  = 1'b1;
-        read_value = BLOCK_ID;
+        read_only = 1'b1;
+        source[0] = 1'b1;
       end
       ADDR_CONTROL: begin
-        read_value = {31'd0, run};
+        source[1] = 1'b1;
       end
       ADDR_STATUS: begin
-        read_only  = 1'b1;
-        read_value = {30'd0, run, drained};
+        read_only = 1'b1;
+        source[2] = 1'b1;
       end
       ADDR_CLUSTER_WINDOW: begin
-        setting    = 1'b1;
-        read_value = 32'(cluster_window);
+        setting   = 1'b1;
+        source[3] = 1'b1;
       end
       ADDR_ROAD_STRIPS: begin
-        setting    = 1'b1;
-        read_value = 32'(road_strips);
+        setting   = 1'b1;
+        source[4] = 1'b1;
       end
       ADDR_ROAD_POSITION: begin
-        setting    = 1'b1;
-        read_value = 32'(road_position);
+        setting   = 1'b1;
+        source[5] = 1'b1;
       end
       ADDR_RESIDUAL_CUT: begin
-        setting    = 1'b1;
-        read_value = 32'(residual_cut);
+        setting   = 1'b1;
+        source[6] = 1'b1;
       end
       ADDR_SEED_DROPS: begin
-        read_only  = 1'b1;
-        read_value = 32'(counter[2*LAYERS]);
+        read_only = 1'b1;
+        source[7] = 1'b1;
       end
       ADDR_WINDOW_DROPS: begin
-        read_only  = 1'b1;
-        read_value = 32'(counter[2*LAYERS+1]);
+        read_only = 1'b1;
+        source[8] = 1'b1;
       end
       ADDR_TRACKS: begin
-        read_only  = 1'b1;
-        read_value = 32'(counter[TRACKS]);
+        read_only = 1'b1;
+        source[9] = 1'b1;
       end
       default: begin
         mapped = 1'b0;
         if (layer_valid) begin
           case (address[15:3])
             ADDR_VELOCITY: begin
-              mapped     = 1'b1;
-              setting    = 1'b1;
-              read_value = 32'(velocity[layer]);
+              mapped                = 1'b1;
+              setting               = 1'b1;
+              source[FIXED + layer] = 1'b1;
             end
             ADDR_OFFSET: begin
-              mapped     = 1'b1;
-              setting    = 1'b1;
-              read_value = 32'(offset[layer]);
+              mapped                         = 1'b1;
+              setting                        = 1'b1;
+              source[FIXED + LAYERS + layer] = 1'b1;
             end
             ADDR_RADIUS: begin
-              mapped     = 1'b1;
-              setting    = 1'b1;
-              read_value = 32'(radius[layer]);
+              mapped                             = 1'b1;
+              setting                            = 1'b1;
+              source[FIXED + 2 * LAYERS + layer] = 1'b1;
             end
             ADDR_ORDER_DROPS: begin
-              mapped     = 1'b1;
-              read_only  = 1'b1;
-              read_value = 32'(counter[layer]);
+              mapped                             = 1'b1;
+              read_only                          = 1'b1;
+              source[FIXED + 3 * LAYERS + layer] = 1'b1;
             end
             ADDR_CAP_DROPS: begin
-              mapped     = 1'b1;
-              read_only  = 1'b1;
-              read_value = 32'(counter[LAYERS + int'(layer)]);
+              mapped                             = 1'b1;
+              read_only                          = 1'b1;
+              source[FIXED + 4 * LAYERS + layer] = 1'b1;
             end
             default: begin
               mapped = 1'b0;
@@ -240,6 +256,40 @@ module register_file
         end
       end
     endcase
+  end
+
+  always_comb begin
+    source_value[0] = BLOCK_ID;
+    source_value[1] = {31'd0, run};
+    source_value[2] = {30'd0, run, drained};
+    source_value[3] = 32'(cluster_window);
+    source_value[4] = 32'(road_strips);
+    source_value[5] = 32'(road_position);
+    source_value[6] = 32'(residual_cut);
+    source_value[7] = 32'(counter[2*LAYERS]);
+    source_value[8] = 32'(counter[2*LAYERS+1]);
+    source_value[9] = 32'(counter[TRACKS]);
+    for (int index = 0; index < LAYERS; index++) begin
+      source_value[FIXED + index]              = 32'(velocity[index]);
+      source_value[FIXED + LAYERS + index]     = 32'(offset[index]);
+      source_value[FIXED + 2 * LAYERS + index] = 32'(radius[index]);
+      source_value[FIXED + 3 * LAYERS + index] = 32'(counter[index]);
+      source_value[FIXED + 4 * LAYERS + index] = 32'(counter[LAYERS + index]);
+    end
+    read_value = '0;
+    for (int index = 0; index < SOURCES; index++) begin
+      read_value = read_value | (source_value[index] & {32{source_q[index]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LOOKUP) begin
+      is_table_q  <= is_table;
+      mapped_q    <= mapped;
+      read_only_q <= read_only;
+      setting_q   <= setting;
+      source_q    <= source;
+    end
   end
 
   // ---------------------------------------------------------------
@@ -252,19 +302,19 @@ module register_file
 
   always_comb begin
     refused = 1'b0;
-    if (is_table) begin
+    if (is_table_q) begin
       refused = ~drained;
-    end else if (!mapped) begin
+    end else if (!mapped_q) begin
       refused = 1'b1;
-    end else if (write && read_only) begin
+    end else if (write && read_only_q) begin
       refused = 1'b1;
-    end else if (write && setting) begin
+    end else if (write && setting_q) begin
       refused = ~drained;
     end
   end
 
-  assign table_go       = (state == DECODE) & is_table & ~refused;
-  assign register_write = (state == DECODE) & ~is_table & ~refused & write;
+  assign table_go       = (state == DECODE) & is_table_q & ~refused;
+  assign register_write = (state == DECODE) & ~is_table_q & ~refused & write;
 
   assign access_start  = table_go;
   assign access_write  = write;
@@ -286,6 +336,9 @@ module register_file
           end
         end
         LOOKUP: begin
+          state <= SELECT;
+        end
+        SELECT: begin
           state <= DECODE;
         end
         DECODE: begin
@@ -316,10 +369,8 @@ module register_file
     end
   end
 
-  // The read multiplexer gets a cycle of its own, since the address
-  // decode and the refusal rules behind it missed the period after routing.
   always_ff @(posedge clk) begin
-    if (state == LOOKUP) begin
+    if (state == SELECT) begin
       read_value_q <= read_value;
     end
   end
