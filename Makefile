@@ -44,6 +44,7 @@ help:
 	@echo "  make top-sram-inputs no SRAM input moves between clock edges"
 	@echo "  make fill-timing     setup and hold of both levels with their metal fill"
 	@echo "  make extraction-compare  the flow's extraction against sign-off's, worst setup ends"
+	@echo "  make reset-coupling  coupled noise on the top's reset nets, fast corner"
 	@echo "  make check-faults    the layout checks on their planted faults"
 	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
 	@echo "  make density         the kit's density rules on both levels, fill included"
@@ -466,6 +467,37 @@ extraction-compare-fault:
 	  env $(call extraction_run,fit_tile,$(EXTRACTION_DIR)/faults/heavy.spef,REFERENCE=$(EXTRACTION_DIR)/fit_tile_ends.tsv \
 	    REFERENCE_SPEF=$(EXTRACTION_SIGNOFF)/fit_tile/$(FLAT_SPEF_SLOW) REPORT=$(EXTRACTION_DIR)/faults/heavy.rpt)
 	rm -f $(EXTRACTION_DIR)/faults/heavy.spef
+
+# ----------------------------------------------------------------
+# Coupled noise on the top's reset nets
+# ----------------------------------------------------------------
+# Every reset tree net, and every net that reaches a RESET_B or SET_B pin,
+# on sign-off's fast-corner extraction of the finished top: the noise that
+# its aggressors couple in while its driver holds it must stay under half
+# the supply. The fault run scales up the coupling of the most coupled
+# reset tree net (tests/cases/reset_coupling_heavy.py).
+.PHONY: reset-coupling reset-coupling-fault
+RESET_COUPLING_DIR     ?= $(BUILD)/reset_coupling
+RESET_COUPLING_SIGNOFF ?= $(BUILD)/signoff
+RESET_COUPLING_DEF     ?= $(rpc_fitter_BUILD)/final.def
+RESET_COUPLING_SPEF     = $(RESET_COUPLING_SIGNOFF)/rpc_fitter/$(FLAT_SPEF_FAST)
+RESET_COUPLING_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+reset-coupling:
+	@mkdir -p $(RESET_COUPLING_DIR)
+	$(PYTHON_EXE) scripts/reset_coupling.py $(RESET_COUPLING_SPEF) $(RESET_COUPLING_DEF) \
+	  $(RESET_COUPLING_LIB) --report $(RESET_COUPLING_DIR)/rpc_fitter.rpt
+
+reset-coupling-fault:
+	@mkdir -p $(RESET_COUPLING_DIR)/faults
+	net=$$($(PYTHON_EXE) tests/cases/reset_coupling_heavy.py $(RESET_COUPLING_SPEF) \
+	  $(RESET_COUPLING_DIR)/faults/heavy.spef); \
+	status=0; \
+	scripts/expect_failure.sh $(RESET_COUPLING_DIR)/faults/heavy.log "^FAIL coupling $$net: " -- \
+	  $(PYTHON_EXE) scripts/reset_coupling.py $(RESET_COUPLING_DIR)/faults/heavy.spef \
+	    $(RESET_COUPLING_DEF) $(RESET_COUPLING_LIB) || status=1; \
+	rm -f $(RESET_COUPLING_DIR)/faults/heavy.spef; \
+	exit $$status
 
 # ----------------------------------------------------------------
 # Congestion of the top's global route
