@@ -38,11 +38,14 @@ help:
 	@echo "  make tile-early      sign-off's early checks on the placed tile"
 	@echo "  make tile-timing     setup and hold of the placed tile in each mode"
 	@echo "  make tile-views      abstract and timing views of the finished tile"
-	@echo "  make tile-image      picture of the placed tile"
+	@echo "  make tile-image      floorplan picture of the last layout"
 	@echo "The top level has the same stages as top-synth, top-floorplan and so on."
 	@echo "  make top-flat        stall and coefficient bus timed flat with the tile"
 	@echo "  make top-clocks      clock arrivals across both levels, one corner a session"
 	@echo "  make top-sram-inputs no SRAM input moves between clock edges"
+	@echo "  make fill-timing     setup and hold of both levels with their metal fill"
+	@echo "  make extraction-compare  the flow's extraction against sign-off's, worst setup ends"
+	@echo "  make reset-coupling  coupled noise on the top's reset nets, fast corner"
 	@echo "  make check-faults    the layout checks on their planted faults"
 	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
 	@echo "  make density         the kit's density rules on both levels, fill included"
@@ -67,6 +70,10 @@ endef
 
 # Sources of a design, from its design file where there is one
 design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
+
+# Cell views and caption of the floorplan pictures
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+IMAGE_RUN ?= commit $(shell git rev-parse --short HEAD)
 
 # ----------------------------------------------------------------
 # Levels
@@ -158,7 +165,7 @@ $$($(2)_BUILD)/groute.odb: $$($(2)_BUILD)/groute.stamp
 # Detailed route
 $$($(2)_BUILD)/route.stamp: $$($(2)_BUILD)/groute.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/groute.def $$($(2)_COMMON) flow/common/route.tcl \
-	  flow/common/scale_spef.py,$$(PNR))
+	  flow/common/extract.tcl flow/common/fill.tcl flow/common/scale_spef.py,$$(PNR))
 
 $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/route.tcl 2>&1 | tee $$($(2)_BUILD)/logs/route.log
@@ -166,7 +173,7 @@ $$($(2)_BUILD)/route.odb: $$($(2)_BUILD)/route.stamp
 # Timing repair on the routed database and its extracted wires
 $$($(2)_BUILD)/eco.stamp: $$($(2)_BUILD)/route.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/route.def $$($(2)_COMMON) flow/common/eco.tcl \
-	  flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
+	  flow/common/extract.tcl flow/common/fill.tcl flow/common/scale_spef.py $$($(2)_ECO_HOOKS),$$(PNR))
 
 $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/eco.tcl 2>&1 | tee $$($(2)_BUILD)/logs/eco.log
@@ -176,7 +183,7 @@ $$($(2)_BUILD)/eco.odb: $$($(2)_BUILD)/eco.stamp
 $(1)-fix: $$($(2)_BUILD)/fix.odb
 $$($(2)_BUILD)/fix.stamp: $$($(2)_BUILD)/eco.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/eco.def $$($(2)_COMMON) flow/common/fix.tcl \
-	  $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
+	  flow/common/extract.tcl flow/common/fill.tcl flow/common/scale_spef.py $$($(2)_LEVEL)/antenna_fixes.txt,$$(PNR))
 
 $$($(2)_BUILD)/fix.odb: $$($(2)_BUILD)/fix.stamp
 	$$($(2)_ENV) $$(PNR) flow/common/fix.tcl 2>&1 | tee $$($(2)_BUILD)/logs/fix.log
@@ -186,7 +193,7 @@ $$($(2)_BUILD)/fix.odb: $$($(2)_BUILD)/fix.stamp
 $(2)_ROUTED ?= route
 $$($(2)_BUILD)/final.stamp: $$($(2)_BUILD)/$$($(2)_ROUTED).odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/$$($(2)_ROUTED).def $$($(2)_COMMON) flow/common/finish.tcl flow/common/fill.tcl \
-	  flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
+	  flow/common/extract.tcl flow/common/scale_spef.py flow/common/stream_gds.py $$($(2)_MACRO_GDS),$$(PNR))
 
 $$($(2)_BUILD)/final.odb: $$($(2)_BUILD)/final.stamp
 	$$($(2)_ENV) ROUTED_STAGE=$$($(2)_ROUTED) $$(PNR) flow/common/finish.tcl 2>&1 \
@@ -226,11 +233,17 @@ $(1)-timing: $$($(2)_BUILD)/$$($(2)_LAST).odb
 	done
 	cat $$($(2)_BUILD)/reports/$$($(2)_LAST)_timing_*.rpt
 
-# Picture of the last layout, in 32 colours to stay small
-$(1)-image: $$($(2)_BUILD)/$$($(2)_LAST).odb
-	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def IMAGE=$$($(2)_BUILD)/reports/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
-	magick $$($(2)_BUILD)/reports/layout.png -colors 32 PNG8:$$($(2)_BUILD)/reports/$(2)_$$($(2)_LAST).png
+# Floorplan picture of the last layout, or of DESIGN_IMAGE_DEF from another
+# build, into DESIGN_IMAGE in 128 colours to stay small. The caption names
+# the level, the stage and IMAGE_RUN.
+$(2)_IMAGE_STAGE = $$(basename $$(notdir $$(or $$($(2)_IMAGE_DEF),$$($(2)_LAST))))
+$(2)_IMAGE      ?= $$($(2)_BUILD)/reports/$(2)_$$($(2)_IMAGE_STAGE).png
+$(1)-image: $$(or $$($(2)_IMAGE_DEF),$$($(2)_BUILD)/$$($(2)_LAST).odb)
+	@mkdir -p $$($(2)_BUILD)/reports $$(dir $$($(2)_IMAGE))
+	$$(PYTHON_EXE) scripts/layout_image.py $$(or $$($(2)_IMAGE_DEF),$$($(2)_BUILD)/$$($(2)_LAST).def) \
+	  $$($(2)_BUILD)/reports/layout.png "$(2) $$($(2)_IMAGE_STAGE) layout, $$(IMAGE_RUN)" \
+	  $$(IMAGE_LEFS) $$(filter %.lef,$$($(2)_MACRO_LEFS))
+	magick $$($(2)_BUILD)/reports/layout.png -dither None -colors 128 PNG8:$$($(2)_IMAGE)
 endef
 
 # ----------------------------------------------------------------
@@ -360,6 +373,131 @@ top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
 	  env $(FLAT_ENV) TOP_SPEF_SLOW=$(FLAT_FAULTS)/flat_missing_net.spef MODE=func CORNER=slow \
 	    REPORT=$(FLAT_FAULTS)/flat_annotation.rpt $(CHECK_PNR) scripts/flat_timing.tcl || status=1; \
 	rm -f $(FLAT_FAULTS)/flat_missing_net.spef; \
+	exit $$status
+
+# ----------------------------------------------------------------
+# Timing with the metal fill
+# ----------------------------------------------------------------
+# Sign-off extracts each level without its metal fill, while the finish
+# stage's extraction counts it. Each level's last layout is timed on that
+# extraction in both modes at the slow and fast corners, one session each:
+# every loaded driver must be annotated and no slack may be negative. Only a
+# finished layout (LEVEL_LAST=final) holds fill. FILL_TIMING_DIR takes the
+# reports, and FILL_SPEF_DIR may hold other extractions of the same layouts
+# (LEVEL/STAGE_CORNER.spef).
+.PHONY: fill-timing fill-timing-fault
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
+FILL_SPEF_DIR   ?=
+fill_spef        = $(if $(FILL_SPEF_DIR),$(FILL_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_LAST)_$(2).spef
+# $(call fill_timing_run,LEVEL,MODE,CORNER,REPORT,MORE) gives the command of one session
+fill_timing_run  = $($(1)_ENV) MODE=$(2) CORNER=$(3) LAYOUT=$($(1)_BUILD)/$($(1)_LAST).odb \
+                   SPEF=$(call fill_spef,$(1),$(3)) REPORT=$(4) $(5) $(CHECK_PNR) scripts/fill_timing.tcl
+
+fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	status=0; \
+	$(foreach level,fit_tile rpc_fitter,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call fill_timing_run,$(level),$(mode),$(corner),$(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).rpt) \
+	    > $(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).log 2>&1 || status=1; \
+	  cat $(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).rpt || status=1;))) \
+	exit $$status
+
+# The tile once more with the parasitics of one loaded net taken out
+# (tests/cases/flat_spef_missing_net.tcl), and with clock uncertainties
+# past its slack (tests/cases/fill_timing_bad.tcl), setup failing at the
+# slow corner and hold at the fast one
+FILL_FAULTS = $(FILL_TIMING_DIR)/faults
+fill-timing-fault:
+	@mkdir -p $(FILL_FAULTS)
+	status=0; \
+	tclsh tests/cases/flat_spef_missing_net.tcl $(call fill_spef,fit_tile,slow) \
+	  $(FILL_FAULTS)/missing_net.spef rst_n || status=1; \
+	scripts/expect_failure.sh $(FILL_FAULTS)/annotation.log \
+	  '^FAIL unannotated driver rst_n \(port, [1-9][0-9]* loads?\)' -- \
+	  env $(call fill_timing_run,fit_tile,func,slow,$(FILL_FAULTS)/annotation.rpt,SPEF=$(FILL_FAULTS)/missing_net.spef) \
+	  || status=1; \
+	rm -f $(FILL_FAULTS)/missing_net.spef; \
+	scripts/expect_failure.sh $(FILL_FAULTS)/setup.log '^FAIL setup: worst slack -[0-9.]+ ns' -- \
+	  env $(call fill_timing_run,fit_tile,func,slow,$(FILL_FAULTS)/setup.rpt,FILL_TIMING_EDIT=tests/cases/fill_timing_bad.tcl) \
+	  || status=1; \
+	scripts/expect_failure.sh $(FILL_FAULTS)/hold.log '^FAIL hold: worst slack -[0-9.]+ ns' -- \
+	  env $(call fill_timing_run,fit_tile,func,fast,$(FILL_FAULTS)/hold.rpt,FILL_TIMING_EDIT=tests/cases/fill_timing_bad.tcl) \
+	  || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------
+# The flow's extraction against sign-off's
+# ----------------------------------------------------------------
+# Each level's routed stage before the fill (LEVEL_ROUTED) is timed at the
+# slow corner in functional mode, once on sign-off's extraction of the
+# finished layout, which reads no fill and so holds the same wires, and once
+# on the flow's: the 200 worst setup ends of the first must agree within
+# 0.02 ns on the second. EXTRACTION_SIGNOFF may point at another build's
+# sign-off folder and EXTRACTION_SPEF_DIR at other extractions of the same
+# layouts (LEVEL/STAGE_slow_bare.spef). EXTRACTION_DIR takes the reports.
+.PHONY: extraction-compare extraction-compare-fault
+EXTRACTION_DIR      ?= $(BUILD)/extraction
+EXTRACTION_SIGNOFF  ?= $(BUILD)/signoff
+EXTRACTION_SPEF_DIR ?=
+extraction_spef      = $(if $(EXTRACTION_SPEF_DIR),$(EXTRACTION_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_ROUTED)_slow_bare.spef
+# $(call extraction_run,LEVEL,SPEF,MORE) gives the command of one session
+extraction_run       = $($(1)_ENV) MODE=func LAYOUT=$($(1)_BUILD)/$($(1)_ROUTED).odb LABEL="$(1) func" \
+                       SPEF=$(2) ENDS=$(EXTRACTION_DIR)/$(1)_ends.tsv $(3) $(CHECK_PNR) scripts/extraction_compare.tcl
+
+extraction-compare:
+	@mkdir -p $(EXTRACTION_DIR)
+	status=0; \
+	$(foreach level,fit_tile rpc_fitter, \
+	  $(call extraction_run,$(level),$(EXTRACTION_SIGNOFF)/$(level)/$(FLAT_SPEF_SLOW)) \
+	    > $(EXTRACTION_DIR)/$(level)_signoff.log 2>&1 || status=1; \
+	  $(PYTHON_EXE) scripts/spef_totals.py $(call extraction_spef,$(level)) \
+	    $(EXTRACTION_SIGNOFF)/$(level)/$(FLAT_SPEF_SLOW) > $(EXTRACTION_DIR)/$(level)_totals.rpt || status=1; \
+	  $(call extraction_run,$(level),$(call extraction_spef,$(level)),REFERENCE=$(EXTRACTION_DIR)/$(level)_ends.tsv \
+	    REFERENCE_SPEF=$(EXTRACTION_SIGNOFF)/$(level)/$(FLAT_SPEF_SLOW) REPORT=$(EXTRACTION_DIR)/$(level).rpt) \
+	    > $(EXTRACTION_DIR)/$(level).log 2>&1 || status=1; \
+	  cat $(EXTRACTION_DIR)/$(level)_totals.rpt $(EXTRACTION_DIR)/$(level).rpt || status=1;) \
+	exit $$status
+
+# The tile's comparison on a copy of the flow's extraction with 10% more
+# capacitance, from the ends that extraction-compare found
+extraction-compare-fault:
+	@mkdir -p $(EXTRACTION_DIR)/faults
+	$(PYTHON_EXE) flow/common/scale_spef.py $(call extraction_spef,fit_tile) $(EXTRACTION_DIR)/faults/heavy.spef 1.0 1.10
+	scripts/expect_failure.sh $(EXTRACTION_DIR)/faults/heavy.log \
+	  '^FAIL fit_tile func: largest difference 0\.[0-9]+ ns over 0\.020 ns' -- \
+	  env $(call extraction_run,fit_tile,$(EXTRACTION_DIR)/faults/heavy.spef,REFERENCE=$(EXTRACTION_DIR)/fit_tile_ends.tsv \
+	    REFERENCE_SPEF=$(EXTRACTION_SIGNOFF)/fit_tile/$(FLAT_SPEF_SLOW) REPORT=$(EXTRACTION_DIR)/faults/heavy.rpt)
+	rm -f $(EXTRACTION_DIR)/faults/heavy.spef
+
+# ----------------------------------------------------------------
+# Coupled noise on the top's reset nets
+# ----------------------------------------------------------------
+# Every reset tree net, and every net that reaches a RESET_B or SET_B pin,
+# on sign-off's fast-corner extraction of the finished top: the noise that
+# its aggressors couple in while its driver holds it must stay under half
+# the supply. The fault run scales up the coupling of the most coupled
+# reset tree net (tests/cases/reset_coupling_heavy.py).
+.PHONY: reset-coupling reset-coupling-fault
+RESET_COUPLING_DIR     ?= $(BUILD)/reset_coupling
+RESET_COUPLING_SIGNOFF ?= $(BUILD)/signoff
+RESET_COUPLING_DEF     ?= $(rpc_fitter_BUILD)/final.def
+RESET_COUPLING_SPEF     = $(RESET_COUPLING_SIGNOFF)/rpc_fitter/$(FLAT_SPEF_FAST)
+RESET_COUPLING_LIB      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+reset-coupling:
+	@mkdir -p $(RESET_COUPLING_DIR)
+	$(PYTHON_EXE) scripts/reset_coupling.py $(RESET_COUPLING_SPEF) $(RESET_COUPLING_DEF) \
+	  $(RESET_COUPLING_LIB) --report $(RESET_COUPLING_DIR)/rpc_fitter.rpt
+
+reset-coupling-fault:
+	@mkdir -p $(RESET_COUPLING_DIR)/faults
+	net=$$($(PYTHON_EXE) tests/cases/reset_coupling_heavy.py $(RESET_COUPLING_SPEF) \
+	  $(RESET_COUPLING_DIR)/faults/heavy.spef); \
+	status=0; \
+	scripts/expect_failure.sh $(RESET_COUPLING_DIR)/faults/heavy.log "^FAIL coupling $$net: " -- \
+	  $(PYTHON_EXE) scripts/reset_coupling.py $(RESET_COUPLING_DIR)/faults/heavy.spef \
+	    $(RESET_COUPLING_DEF) $(RESET_COUPLING_LIB) || status=1; \
+	rm -f $(RESET_COUPLING_DIR)/faults/heavy.spef; \
 	exit $$status
 
 # ----------------------------------------------------------------
@@ -640,12 +778,13 @@ gds-layers:
 # by side by scripts/run_steps.sh on SIGNOFF_JOBS + CHECK_JOBS cores (15).
 # The tile's sign-off comes before the top's, whose levels check reads its
 # report. The checks of the final layouts and netlists run beside the two
-# sign-off runs, in the CHECK_JOBS cores that these leave. The hand-off and
-# the flat timing read sign-off's extraction and follow the top's run, so
-# that the views take the extraction that was timed. Every step runs, with
-# its log and a summary line (name, verdict, minutes) in build/signoff_steps,
-# and the target fails at the end if any step did. SIGNOFF_FLAGS=--record
-# writes the figures of both runs to runs/signoff.csv.
+# sign-off runs, in the CHECK_JOBS cores that these leave. The hand-off,
+# the flat timing and the comparison of extractions read sign-off's
+# extraction and follow the top's run, so that the views take the
+# extraction that was timed. Every step runs, with its log and a summary
+# line (name, verdict, minutes) in build/signoff_steps, and the target fails
+# at the end if any step did. SIGNOFF_FLAGS=--record writes the figures of
+# both runs to runs/signoff.csv.
 # The steps take the layouts as they stand (make -o), so that no check
 # rebuilds a stage beside a sign-off run. Pass THREADS as the layout was
 # built all the same.
@@ -679,12 +818,14 @@ gate-fsm         $(GATE_THREADS)   -                        gate-fsm GATE_TILE_S
 gate-faults      $(GATE_THREADS)   -                        gate-xreset gate-faults
 bench            $(GATE_THREADS)   -                        reset-start backpressure bench-faults
 gate-scan        $(GATE_THREADS)   -                        gate-scan GATE_TILE_SCAN=$(fit_tile_BUILD)/final.v GATE_TOP_SCAN=$(rpc_fitter_BUILD)/final.v
+fill-timing      $(CHECK_THREADS)  -                        fill-timing fill-timing-fault $(FINAL_LAST)
 handoff-top      $(CHECK_THREADS)  top-signoff              handoff-rpc_fitter
 handoff-tile     $(CHECK_THREADS)  top-signoff              handoff-fit_tile
 handoff-faults   1                 handoff-top,handoff-tile handoff-faults
 top-flat         $(CHECK_THREADS)  top-signoff              top-flat $(FINAL_LAST)
 top-flat-fault   $(CHECK_THREADS)  top-signoff              top-flat-fault $(FINAL_LAST)
 top-clocks       $(CHECK_THREADS)  top-signoff              top-clocks top-clocks-fault $(FINAL_LAST)
+extraction       $(CHECK_THREADS)  top-signoff              extraction-compare extraction-compare-fault $(FINAL_LAST)
 endef
 
 .PHONY: signoff-fit_tile signoff-rpc_fitter

@@ -81,6 +81,7 @@ proc load_stage {stage {corners {slow fast}}} {
     foreach corner $corners {
       read_spef -corner $corner $build_dir/${stage}_$corner.spef
     }
+    read_constraints
   } else {
     estimate_parasitics -placement
   }
@@ -100,6 +101,17 @@ proc read_constraints {} {
   set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
   if {[llength $unmatched]} {
     error "constraints match nothing: [join $unmatched {; }]"
+  }
+
+  # A level may bound the layout's slews below the library's limit once the
+  # clock tree is built. Repair otherwise left single-drive cells on long
+  # nets with slews up to 2 ns at the slow corner, which made up half of the
+  # top's worst paths. Set before the tree, the bound made the tree builder
+  # four levels deeper and its latency 0.9 ns longer.
+  global max_data_slew
+  if {[info exists max_data_slew] && [info exists ::clock_tree_built] && $::clock_tree_built
+      && ![info exists ::env(TIMING_VIEW)]} {
+    set_max_transition $max_data_slew [current_design]
   }
 }
 
@@ -241,19 +253,62 @@ proc report_worst_paths {file count} {
 }
 
 # Extracts the routed wires, writes PREFIX_CORNER.spef for each corner and
-# hands the timer those of the loaded corners. Extraction drops the
-# router's patches, so a stage saves its database first.
+# hands the timer those of the loaded corners. The extraction is sign-off's
+# own: OpenROAD's extractor on a DEF of the stage, with the LEF's via
+# resistance, since the kit's setRC.tcl leaves a tenth of it in the
+# database, and capacitance alone scaled to the corner. The constraints are
+# read again on the extracted wires, as sign-off reads them, because the port
+# budgets take their reference register from the clock arrivals at hand.
 proc extract_corners {prefix {corners {slow typ fast}}} {
-  global rc_rules rc_scale flow_dir loaded_corners
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef ${prefix}_nominal.spef
+  global rc_rules rc_scale flow_dir loaded_corners tech_lef cell_lef macro_lefs
+  set ::env(EXTRACT_LEFS)  [concat $tech_lef $cell_lef $macro_lefs]
+  set ::env(EXTRACT_RULES) $rc_rules
+  set block [ord::get_db_block]
+
+  write_def ${prefix}_extract.def
+  set ::env(EXTRACT_DEF)  ${prefix}_extract.def
+  set ::env(EXTRACT_SPEF) ${prefix}_nominal.spef
+  exec openroad -no_splash -no_init -threads 1 -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  set sources [list ${prefix}_nominal.spef]
   foreach corner $corners {
-    exec python3 $flow_dir/scale_spef.py ${prefix}_nominal.spef ${prefix}_$corner.spef {*}$rc_scale($corner)
+    set source($corner) ${prefix}_nominal.spef
   }
-  file delete ${prefix}_nominal.spef
+
+  # A layout without its fill yet is extracted a second time with the fill
+  # that the finish stage will draw, which is then taken out again. The slow
+  # and typical wires take that extraction, so that repair meets setup and
+  # the slew limits with the fill's load, and the fast wires keep the one
+  # without fill, whose lighter load is the worse case for hold.
+  if {![llength [$block getFills]]} {
+    uplevel #0 [list source $flow_dir/fill.tcl]
+    write_def ${prefix}_extract.def
+    foreach fill [$block getFills] {
+      odb::dbFill_destroy $fill
+    }
+    set ::env(EXTRACT_SPEF) ${prefix}_nominal_fill.spef
+    exec openroad -no_splash -no_init -threads 1 -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+    lappend sources ${prefix}_nominal_fill.spef
+    foreach corner $corners {
+      if {$corner ne "fast"} {
+        set source($corner) ${prefix}_nominal_fill.spef
+      }
+    }
+  }
+
+  foreach corner $corners {
+    exec python3 $flow_dir/scale_spef.py $source($corner) ${prefix}_$corner.spef {*}$rc_scale($corner)
+  }
+
+  # The slow wires without fill stay beside them, for the comparison with
+  # sign-off's extraction, which reads no fill either
+  if {[llength $sources] > 1} {
+    exec python3 $flow_dir/scale_spef.py ${prefix}_nominal.spef ${prefix}_slow_bare.spef {*}$rc_scale(slow)
+  }
+  file delete ${prefix}_extract.def {*}$sources
   foreach corner $loaded_corners {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
+  read_constraints
 }
 
 proc save_stage {name} {

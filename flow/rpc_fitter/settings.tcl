@@ -57,6 +57,11 @@ set layer_adjustments {
   TopMetal1 0.15
 }
 
+# Reset trees and the clock trunk route at double spacing. The router's
+# coupling estimate had up to 15 core reset nets near the point where a
+# switching neighbour could flip them (release 1.1).
+set spaced_nets {reset_tree*_net clock_trunk_* clock_tap_* clock_delay_*}
+
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
@@ -67,9 +72,11 @@ set place_density  0.68
 # ----------------------------------------------------------------
 # SRAMs are clocked this much ahead of their leaf of the tree, through a
 # buffer of their own. Their read data then has 1 ns more, their inputs
-# 1 ns less of over 3 ns of slack, and their hold needs no padding.
+# 1 ns less of over 3 ns of slack, and their hold needs no padding. The
+# buffer drives the long way from the tree to the SRAM, and a buf_8 there
+# left up to five SRAM clock pins over the typical slew bound in rebuilds.
 set sram_clock_advance 1.0
-set sram_clock_buffer  sg13g2_buf_8
+set sram_clock_buffer  sg13g2_buf_16
 
 # The SRAMs' port clocks; their BIST clocks stay tied off
 set sram_clock_pins    {A_CLK B_CLK}
@@ -77,6 +84,11 @@ set sram_clock_pins    {A_CLK B_CLK}
 # Repair keeps setup slack in hand for what routed wires add over the
 # estimates, which long nets across the L make larger than in the tile
 set repair_setup_margin 0.20
+
+# Slew bound of the top's nets at every corner, against the library's
+# 2.5 ns. Release 1.1's near-critical paths carried 1.2 to 2.0 ns slews on
+# single-drive cells driving 100 to 250 fF across the die.
+set max_data_slew 0.60
 
 # Capacitance and slew headroom in the routed repair, in percent. Sign-off's
 # extraction put a coefficient capture flop at 304 fF against its 300 fF limit
