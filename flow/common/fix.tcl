@@ -5,9 +5,7 @@
 # Three scripted repairs on the routed database, each from a rule, so that
 # a rebuild gives the same edits:
 #   clock leaves  a clock pin whose slew at the typical corner exceeds
-#                 fix_clock_slew gets a copy of its leaf buffer beside it,
-#                 or the leaf buffer becomes the largest where its parent
-#                 net has no room
+#                 fix_clock_slew gets a repeater beside it on its leaf net
 #   delay cells   a hold delay cell on a failing setup path becomes a
 #                 buffer where every corner's hold slack through it stays
 #                 at least fix_hold_keep
@@ -86,7 +84,12 @@ global_route -start_incremental
 # A leaf whose wire reaches past a macro to one of its sinks loads its
 # buffer with the detour, so that all its sinks see a slow edge. The sink
 # with the slowest edge, and the sinks within fix_clock_reach of it, move
-# to a copy of the leaf buffer on the same input net, placed beside them.
+# to a repeater of the leaf buffer's size on the leaf net, placed beside
+# them. Those sinks are clocked one buffer later; the parent net and the
+# other branches keep their load. A copy on the parent net instead, or a
+# larger leaf where the parent was full, slowed every sibling branch: on one
+# rebuild's top such edits took setup from +0.196 to -0.269 ns and hold at
+# the slow corner to -0.066 ns in the flow's timing.
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -120,7 +123,6 @@ foreach pin [all_registers -clock_pins] {
 }
 set index 0
 set done_nets {}
-set resized {}
 foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
   lassign $entry slew pin
   set sink [iterm_of $pin]
@@ -134,25 +136,6 @@ foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
     error "fix: clock pin [get_full_name $pin] ($slew ns) is not on a leaf buffer"
   }
   set leaf [$driver getInst]
-  set input_net [[lindex [lmap it [$leaf getITerms] {
-    if {[$it isInputSignal]} { set it } else continue
-  }] 0] getNet]
-  set input_fanout [llength [lmap it [$input_net getITerms] { if {[$it isInputSignal]} { set it } else continue }]]
-
-  # Where the parent net is full, the leaf buffer itself takes the largest
-  # clock buffer, and keeps all its sinks
-  if {$input_fanout >= $clock_fanout} {
-    set largest [lindex $clock_buffers end]
-    set master [[$leaf getMaster] getName]
-    if {$master eq $largest} {
-      error "fix: [$input_net getName] has no room for another leaf ($input_fanout loads) and [$leaf getName] is $largest"
-    }
-    $leaf swapMaster [[ord::get_db] findMaster $largest]
-    lappend resized [$leaf getName]
-    note [format "clock leaf: %s %s -> %s, its parent %s full with %d loads, drives %s; slew %.1f ps at typical" \
-      [$leaf getName] $master $largest [$input_net getName] $input_fanout [get_full_name $pin] [expr {$slew * 1000}]]
-    continue
-  }
   lassign [pin_xy $sink] sx sy
   set moved {}
   foreach it [$net getITerms] {
@@ -164,29 +147,22 @@ foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
       lappend moved $it
     }
   }
-  set copy [odb::dbInst_create $block [$leaf getMaster] "clkbuf_fix_$index"]
-  [$copy findITerm A] connect $input_net
-  set copy_net [odb::dbNet_create $block "clknet_fix_$index"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm X] connect $copy_net
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  set repeater [odb::dbInst_create $block [$leaf getMaster] "clkbuf_fix_$index"]
+  [$repeater findITerm A] connect $net
+  set repeater_net [odb::dbNet_create $block "clknet_fix_$index"]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm X] connect $repeater_net
   foreach it $moved {
     $it disconnect
-    $it connect $copy_net
+    $it connect $repeater_net
   }
-  $copy setLocation $sx $sy
-  $copy setPlacementStatus PLACED
-  note [format "clock leaf: clkbuf_fix_%d (%s) beside %s, on %s, takes %d of %d sinks of %s; slew %.1f ps at typical" \
-    $index [[$leaf getMaster] getName] [get_full_name $pin] [$input_net getName] [llength $moved] \
-    [expr {[llength $moved] + [llength [$net getITerms]] - 1}] [$leaf getName] [expr {$slew * 1000}]]
+  $repeater setLocation $sx $sy
+  $repeater setPlacementStatus PLACED
+  note [format "clock leaf: clkbuf_fix_%d (%s) beside %s, after %s, takes %d of its %d sinks; slew %.1f ps at typical" \
+    $index [[$leaf getMaster] getName] [get_full_name $pin] [$leaf getName] [llength $moved] $sinks \
+    [expr {$slew * 1000}]]
   incr index
-
-  # A leaf left without sinks goes, with its net
-  if {[llength [$net getITerms]] == 1} {
-    note "clock leaf: [$leaf getName] removed, its sinks all moved"
-    set standing [lsearch -all -inline -not -exact $standing $leaf]
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $net
-  }
 }
 
 # ----------------------------------------------------------------
@@ -301,10 +277,6 @@ close $fixes
 # Route
 # ----------------------------------------------------------------
 # Only the new and resized cells move into legal sites
-set standing [lmap inst $standing {
-  if {[$inst getName] in $resized} continue
-  set inst
-}]
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }
