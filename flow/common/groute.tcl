@@ -17,18 +17,48 @@ file mkdir $reports
 # ----------------------------------------------------------------
 # Double spacing
 # ----------------------------------------------------------------
-# Nets that a level names route at twice the spacing of each layer, so that
-# switching neighbours couple less into them (reset trees, clock trunk).
-if {[info exists spaced_nets]} {
+# Nets that a level names, and nets into the pins that it names, route at
+# twice the spacing of each layer, so that switching neighbours couple less
+# into them (reset trees, clock trunk, ties into asynchronous resets).
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+if {[info exists spaced_nets] || [info exists spaced_pins]} {
   create_ndr -name double_spacing -spacing *2
   set spaced_count 0
   foreach net [[ord::get_db_block] getNets] {
-    foreach pattern $spaced_nets {
+    if {[$net isSpecial]} continue
+    set spaced 0
+    foreach pattern [expr {[info exists spaced_nets] ? $spaced_nets : {}}] {
       if {[string match $pattern [$net getName]]} {
-        assign_ndr -ndr double_spacing -net [$net getName]
-        incr spaced_count
+        set spaced 1
         break
       }
+    }
+    if {!$spaced && [info exists spaced_pins] && [net_span $net] > $spaced_pin_span} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $spaced_pins} {
+          set spaced 1
+          break
+        }
+      }
+    }
+    if {$spaced} {
+      assign_ndr -ndr double_spacing -net [$net getName]
+      incr spaced_count
     }
   }
   puts "double spacing: $spaced_count nets"

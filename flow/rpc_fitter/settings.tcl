@@ -62,6 +62,13 @@ set layer_adjustments {
 # switching neighbour could flip them (release 1.1).
 set spaced_nets {reset_tree*_net clock_trunk_* clock_tap_* clock_delay_*}
 
+# So do nets into asynchronous reset pins whose pins span more than
+# spaced_pin_span um, the buffered ties that hold the resets of unreset
+# flops among them, which a coupling estimate on sign-off's fast extraction
+# put at 0.60 of the supply at single spacing.
+set spaced_pins     {RESET_B SET_B}
+set spaced_pin_span 50.0
+
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
