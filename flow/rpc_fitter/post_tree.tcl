@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# post_tree.tcl : early clock taps of the top's SRAMs
+# post_tree.tcl : tile clock pins and early SRAM clock taps
 # ---------------------------------------------------------------
 
 # SRAM read data settles 5.15 to 5.40 ns after the clock at the slow
@@ -36,6 +36,54 @@ proc sink_count {net} {
 proc rise_arrival {iterm} {
   set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   return [get_property $pin arrival_max_rise]
+}
+
+# ----------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------
+# The builder balances a tile's clock pin with the insertion that the
+# tile's timing view gives, which left the tiles' registers up to 0.26 ns
+# ahead of the top's register median in rebuilds; every path into a tile
+# from a port or from the coefficient bus pays that. A tile whose pin
+# arrival plus tile_clock_insertion is early by more than
+# tile_clock_tolerance gets delay buffers in front of its clock pin.
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$::block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set sorted [lsort -real $arrivals]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set median [register_median]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set pin [$inst findITerm clk]
+  set count 0
+  while {$median - ([rise_arrival $pin] + $tile_clock_insertion) > $tile_clock_tolerance} {
+    if {$count >= 20} {
+      error "tile clock: [$inst getName] still early after $count delay buffers"
+    }
+    set name "tile_clock_delay_[$inst getName]_$count"
+    set delay [odb::dbInst_create $block [$db findMaster $tile_clock_delay_buffer] $name]
+    set delayed [odb::dbNet_create $block ${name}_clk]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect [$pin getNet]
+    [$delay findITerm X] connect $delayed
+    $pin disconnect
+    $pin connect $delayed
+    lassign [$pin getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "tile clock: %s pin %.3f ns plus %.3f against the median %.3f, %d delay buffers" \
+    [$inst getName] [rise_arrival $pin] $tile_clock_insertion $median $count]
 }
 
 set taps {}

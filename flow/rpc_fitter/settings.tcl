@@ -85,6 +85,14 @@ set place_density  0.68
 set sram_clock_advance 1.0
 set sram_clock_buffer  sg13g2_buf_16
 
+# Median insertion from a tile's clock pin to its registers at the slow
+# corner, from flat timing of the finished tile (run 013), the tolerance of
+# a tile's registers ahead of the top's median, and the cell that delays a
+# tile's clock pin
+set tile_clock_insertion   1.15
+set tile_clock_tolerance   0.06
+set tile_clock_delay_buffer sg13g2_buf_4
+
 # The SRAMs' port clocks; their BIST clocks stay tied off
 set sram_clock_pins    {A_CLK B_CLK}
 
