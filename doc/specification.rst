@@ -556,10 +556,12 @@ router no legal way in.
      - Metal2
    * - Bottom
      - ``clk``, ``cfg_clk`` and ``rst_n`` in the middle, ``trk_`` on both
-       sides
+       sides, ``scan_in`` and ``scan_out`` bits 8 to 23 under the middle of
+       the tile whose chains they carry
      - Metal2
    * - Left
-     - ``cfg_rst_n`` and ``reg_`` above the stores, test pins beside tile 0
+     - ``cfg_rst_n`` and ``reg_`` above the stores, ``scan_en``,
+       ``test_mode`` and scan bits 0 to 7 beside tile 0
      - Metal3
 
 The tile has ``fit_*``, ``refit_*`` and ``setting_*`` on its top edge, facing

@@ -28,7 +28,8 @@ set targets {
     pin_sides       {
       notch_upright {hit0_* hit1_* hit2_*}
       notch_flat    {hit3_* hit4_* hit5_*}
-      bottom        {clk cfg_clk rst_n trk_*}
+      bottom        {clk cfg_clk rst_n trk_* {scan_in\[[89]\]} {scan_in\[1[0-9]\]} {scan_in\[2[0-3]\]}
+                     {scan_out\[[89]\]} {scan_out\[1[0-9]\]} {scan_out\[2[0-3]\]}}
       left          {cfg_rst_n reg_* scan_* test_mode}
     }
     macro_orients   {u_coefficient_table.g_macro?[01]?.* MX * R0}

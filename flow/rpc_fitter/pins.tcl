@@ -135,5 +135,28 @@ foreach store $stores {
 set register_ports [ports_matching cfg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_err reg_rdata*]
 place_along $register_ports upright 0 1 [expr {$store_top + $store_band}]
 
-set test_ports [ports_matching scan_en test_mode scan_in* scan_out*]
+set test_ports [ports_matching scan_en test_mode {scan_in\[[0-7]\]} {scan_out\[[0-7]\]}]
 place_along $test_ports upright 0 1 [expr {$core_margin + $bottom_strip}]
+
+# Each tile's four chains enter and leave on the bottom edge under the
+# middle of that tile, beside the tile's own scan pins. From the left edge,
+# the chains of the far tiles ran 3.5 mm and missed their budget in the
+# functional mode in five rebuilds.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tiles [$inst getName]
+  }
+}
+foreach tile [lsort -dictionary $tiles] {
+  regexp {([0-9]+)$} $tile -> number
+  set ports {}
+  foreach kind {scan_in scan_out} {
+    for {set bit [expr {8 + 4 * $number}]} {$bit < 12 + 4 * $number} {incr bit} {
+      lappend ports "${kind}\\\[$bit\\\]"
+    }
+  }
+  set box [[$block findInst $tile] getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  place_along [ports_matching {*}$ports] flat 0 1 [expr {$middle - [span $ports flat] / 2}]
+}
