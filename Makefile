@@ -826,6 +826,7 @@ top-flat         $(CHECK_THREADS)  top-signoff              top-flat $(FINAL_LAS
 top-flat-fault   $(CHECK_THREADS)  top-signoff              top-flat-fault $(FINAL_LAST)
 top-clocks       $(CHECK_THREADS)  top-signoff              top-clocks top-clocks-fault $(FINAL_LAST)
 extraction       $(CHECK_THREADS)  top-signoff              extraction-compare extraction-compare-fault $(FINAL_LAST)
+reset-coupling   1                 top-signoff              reset-coupling reset-coupling-fault
 endef
 
 .PHONY: signoff-fit_tile signoff-rpc_fitter
