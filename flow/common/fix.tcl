@@ -24,6 +24,11 @@ foreach {name value} {
   hold_delay_pattern sg13g2_dlygate*
   fix_delay_swaps    {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   test_ports         {scan_en test_mode}
+  fix_net_slew       2.0
+  fix_net_reach      500.0
+  fix_run_length     8
+  fix_heavy_slew     0.60
+  fix_keep_buffers   {input* output* reset_tree* clkbuf* sram_clock_tap* tile_clock_delay*}
 } {
   if {![info exists $name]} {
     set $name $value
@@ -236,6 +241,189 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
     }
   }
 }
+
+# ----------------------------------------------------------------
+# Slow nets
+# ----------------------------------------------------------------
+# A buffer whose net spreads its loads so far that an edge at a load is
+# slower than fix_net_slew at the slow corner, near the library's limit of
+# 2.5 ns, shares the net with a copy of itself: the loads farther from it
+# than the median move to the copy, placed at their centroid and fed from
+# the buffer's own input net. A reset tree's upper level once drove eight
+# buffers across 2 mm at 3.7 ns.
+set split_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads [lmap it [$net getITerms] { if {[$it isInputSignal]} { set it } else continue }]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  lassign [pin_xy $output] dx dy
+  set reach 0
+  foreach it $loads {
+    lassign [pin_xy $it] x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+  }
+  if {$reach < $fix_net_reach * $dbu} {
+    continue
+  }
+  set worst 0.0
+  foreach it $loads {
+    set pin [get_pins [string map {\\ {}} "[[$it getInst] getName]/[[$it getMTerm] getName]"]]
+    set worst [expr {max($worst, [corner_slew $pin slow])}]
+  }
+  if {$worst <= $fix_net_slew} {
+    continue
+  }
+  lassign [pin_xy $output] dx dy
+  set distances [lsort -real [lmap it $loads { lassign [pin_xy $it] x y; expr {abs($x - $dx) + abs($y - $dy)} }]]
+  set median [lindex $distances [expr {[llength $distances] / 2}]]
+  set far [lmap it $loads { lassign [pin_xy $it] x y; if {abs($x - $dx) + abs($y - $dy) < $median} continue; set it }]
+  set sx 0
+  set sy 0
+  foreach it $far {
+    lassign [pin_xy $it] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  # The reset trees are kept from repair; the split keeps the copy and its
+  # net in the same state
+  set name "split_[llength $split_nets]"
+  set input_net [[$inst findITerm A] getNet]
+  set kept [list [$input_net isDoNotTouch] [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $input_net setDoNotTouch 0
+  $net setDoNotTouch 0
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  [$copy findITerm A] connect $input_net
+  set copy_net [odb::dbNet_create $block "${name}_net"]
+  $copy_net setSigType [$net getSigType]
+  [$copy findITerm X] connect $copy_net
+  foreach it $far {
+    set load [$it getInst]
+    set load_kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $it disconnect
+    $it connect $copy_net
+    $load setDoNotTouch $load_kept
+  }
+  $input_net setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 1]
+  $copy_net setDoNotTouch [lindex $kept 1]
+  $copy setDoNotTouch [lindex $kept 2]
+  $copy setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets [$net getName]
+  note [format "slow net: %s of %s, %.3f ns at a load, %d of its %d loads to %s" [$net getName] [$inst getName] \
+    $worst [llength $far] [llength $loads] $name]
+}
+
+# ----------------------------------------------------------------
+# Buffer runs and heavy loads
+# ----------------------------------------------------------------
+# Repair can leave long runs of small buffers on a path, each driving the
+# next (one port reset path had 60 of them, 7.2 ns, and missed recovery),
+# and single-drive cells on heavy loads behind a port. On each path that
+# still fails setup or recovery at the slow corner, a run of more than
+# fix_run_length buffers in a row keeps every other one, and a cell whose
+# output edge is slower than fix_heavy_slew takes a larger size of its kind.
+# Port buffers and the reset trees stay as they are.
+proc larger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    return ""
+  }
+  foreach step {2 4 8} {
+    set name "$stem[expr {$size * $step}]"
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      return $name
+    }
+  }
+  return ""
+}
+proc is_run_buffer {inst} {
+  global fix_keep_buffers
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  foreach pattern $fix_keep_buffers {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set thinned {}
+set upsized {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -slack_max 0 -sort_by_slack] {
+  if {[[$path_end startpoint] is_top_level_port] && [get_full_name [$path_end startpoint]] in $test_ports} {
+    continue
+  }
+  set run {}
+  set runs {}
+  foreach pin [concat [[$path_end path] pins] {{}}] {
+    set inst "NULL"
+    if {$pin ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+    } elseif {$pin ne ""} {
+      continue
+    }
+    if {$inst ne "NULL" && [is_run_buffer $inst] && [$inst getName] ni $thinned} {
+      lappend run [$inst getName]
+    } else {
+      if {[llength $run] > $fix_run_length} {
+        lappend runs $run
+      }
+      set run {}
+    }
+    if {$inst eq "NULL" || [$inst getName] in $upsized} {
+      continue
+    }
+    set slew [corner_slew $pin slow]
+    set master [[$inst getMaster] getName]
+    set larger [larger_master $master]
+    set out_net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$slew > $fix_heavy_slew && $larger ne "" && ![string match reset_tree* [$inst getName]]
+        && $out_net ne "NULL" && [$out_net getSigType] ne "CLOCK"} {
+      replace_cell [$inst getName] $larger
+      lappend upsized [$inst getName]
+      note [format "heavy load: %s %s -> %s, edge %.3f ns at slow, on a path to %s at %.3f ns" [$inst getName] \
+        $master $larger $slew [get_full_name [$path_end endpoint]] [expr {[$path_end slack] * 1e9}]]
+    }
+  }
+  foreach run $runs {
+    set dropped {}
+    foreach name $run index [lsearch -all $run *] {
+      if {$index % 2 == 1 && $name ni $upsized} {
+        lappend dropped $name
+      }
+    }
+    lappend thinned {*}$dropped
+    note [format "buffer run: %d of %d buffers in a row removed, from %s, on a path to %s at %.3f ns" \
+      [llength $dropped] [llength $run] [lindex $run 0] [get_full_name [$path_end endpoint]] \
+      [expr {[$path_end slack] * 1e9}]]
+  }
+}
+if {[llength $thinned]} {
+  set standing [lmap inst $standing {
+    if {[$inst getName] in $thinned} continue
+    set inst
+  }]
+  remove_buffers {*}$thinned
+}
+set standing [lmap inst $standing {
+  if {[$inst getName] in $upsized} continue
+  set inst
+}]
 
 # ----------------------------------------------------------------
 # Diodes
