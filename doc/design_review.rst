@@ -261,11 +261,12 @@ earlier reading had found. The table gives each with its failing case.
        top's registers over 0.51 ns at the slow corner, which the hold repair
        between the levels then had to pay for
      - medium
-     - Open. A placed trunk along the legs of the L with region taps,
-       balanced so that tile and top register medians meet, met the medians
-       and halved the spread but left the output merger 0.22 ns short of
-       setup at sign-off; the stock tree stays (*Specification*, section 11.5)
-     - ``make top-clocks`` and ``make top-flat`` (runs 014 and 015)
+     - The stock tree stays, and the tree stage delays each tile's clock
+       pin until the tile's registers meet the top's median. A placed trunk
+       along the legs of the L, built again on the RTL of release 1.2, was
+       worse at sign-off in setup and hold both times (runs 014 and 019;
+       *Specification*, section 11.5)
+     - ``make top-clocks`` and ``make top-flat`` (runs 014, 015 and 020)
    * - C4
      - The plan drew no metal fill. The kit's density rules on the tile's GDS
        found Metal1 to Metal5 at 11 to 32% against 35%, and its abstract,
@@ -275,3 +276,27 @@ earlier reading had found. The table gives each with its failing case.
        minimums on layers that a level must leave empty, and the top's active
        area, are left to the chip (*Integration Notes*, section 10)
      - ``make density`` in ``make signoff`` (run 014)
+   * - C5
+     - Sign-off's extraction reads no metal fill, so its slack is that of the
+       unfilled wires. Counted as grounded metal, the fill cost every one of
+       the top's 200 worst setup ends of release 1.1 from 0.010 to 0.293 ns,
+       and setup at the top failed by 0.157 ns
+     - high
+     - The routed stages extract each layout again with the fill that the
+       finish stage will draw and repair setup on that load; the finished
+       layout is timed with its fill as an own check (*Integration Notes*,
+       section 10)
+     - ``make fill-timing`` in ``make signoff`` (runs 018 and 020)
+   * - C6
+     - The top closed setup at sign-off with +0.020 ns. Its repair judged a
+       third of sign-off's wire resistance, left single-drive cells on long
+       nets at slews up to 2 ns, and the output merger decoded its grant in
+       line on the way into the track word
+     - high
+     - The flow extracts as sign-off does and bounds slews at 0.6 ns after
+       the tree; the merger, the clusterer's head and the register file's
+       read decode are registered without a cycle more on the track path;
+       the tiles' clock pins meet the top's median and their scan pins sit
+       under them (run 019)
+     - sign-off's slack items; ``make extraction-compare`` (runs 018 and
+       020)

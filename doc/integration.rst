@@ -133,7 +133,7 @@ needs it.
 =======
 
 Every pin is 0.2 um wide and 1 um deep, on a track. The table lists the signal
-pins of run 013 by edge and layer, with the span of their centres along the
+pins of run 020 by edge and layer, with the span of their centres along the
 edge.
 
 .. list-table::
@@ -150,11 +150,18 @@ edge.
      - x 1791.36 to 2027.52
      - ``trk_valid``, ``trk_ready``, ``trk_data[63:0]``, ``clk``,
        ``cfg_clk``, ``rst_n``
+   * - Bottom (y = 0)
+     - Metal2
+     - 32
+     - x 512.64 to 532.80, 1437.12 to 1457.28, 2361.60 to 2381.76 and
+       3286.08 to 3306.24
+     - ``scan_in`` and ``scan_out`` bits 8 to 11, 12 to 15, 16 to 19 and 20
+       to 23, under tiles 0 to 3
    * - Left (x = 0)
      - Metal3
-     - 50
-     - y 120.96 to 244.44
-     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - 18
+     - y 120.96 to 163.80
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
    * - Left (x = 0)
      - Metal3
      - 85
@@ -243,10 +250,10 @@ ns at the fast corner. The top's registers spread over 0.468 ns at the slow
 corner and 0.228 ns at the fast corner.
 
 After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
-130 ps at the typical corner a copy of its leaf buffer beside it, fed from the
-same parent net. In run 017 it moved one capture register of the coefficient
-bus, whose leaf wire had detoured round the lower table SRAM row (177.8 ps);
-the worst register clock pin then reads 71.1 ps at sign-off.
+130 ps at the typical corner a repeater of its leaf buffer's size beside it,
+on the leaf net, so that the parent net and the other branches keep their
+load. In run 020 it put repeaters at two SRAM clock taps and one capture
+register of the coefficient bus.
 
 7. Port budgets
 ===============
@@ -376,6 +383,17 @@ from four registered copies beside them. ``hitN_ready`` and ``trk_valid`` clear 
 as ``rst_n`` falls, and no hit is accepted after a reset until ``RUN`` is set.
 The TDC block need not be reset with the block, since each layer realigns on
 the window numbers of the end markers after ``rst_n``.
+
+The reset trees, and every net into an asynchronous reset pin whose pins
+span over 50 um, are routed at twice each layer's spacing. The noise that
+switching neighbours couple into a reset net is estimated on sign-off's
+fast-corner extraction as Rd·Cc/tr·(1 − exp(−tr/(Rd·Ctot))), at most
+Cc/Ctot, with Rd the slope of the driver's delay over load and tr the
+fastest edge of an aggressor's driver into its own wire. The Liberty gives
+no noise immunity for ``RESET_B``, so the limit is half the supply. ``make
+reset-coupling`` runs the estimate, and ``make reset-coupling-fault`` shows
+it failing on a copy of the extraction with one reset tree net's coupling
+raised. Run 020 gives the figures of the finished top in the run record.
 
 9. Test
 =======

@@ -341,7 +341,11 @@ Settings come from ``register_file`` as registered signals: ``run``,
 --------
 
 The planned size of the top's own logic is 67,000 cells, buffers and tie cells
-aside. The synthesis of the frozen RTL gives 66,373 (run 013). The first
+aside. The synthesis of the RTL frozen for release 1.1 gives 66,373 (run
+013). Release 1.2 moves the freeze to commit fd803b9, whose registered
+selection in the output merger, head registers in the clusterers and
+address decode in the register file add about 1,200 cells (67,579 in run
+019, build H, before the decode). The first
 estimate of 15,000 took the candidate builder for one search engine and the
 clusterers for plain comparators. The builder instead runs one road search per
 non-seed layer in parallel, each over eight cluster records with their window
@@ -573,7 +577,10 @@ the table, and every other pin on its bottom edge.
 The top's clock tree is the tree builder's, from the clock port on the bottom
 edge, with at most eight sinks a leaf buffer (the kit's fan-out limit). The
 tiles enter it as sinks at their clock pins, with the insertion delay of their
-timing views.
+timing views. After the tree is built, each tile's clock pin takes buf_4 delay
+cells until its arrival plus the tile's own median insertion (1.15 ns at the
+slow corner) is within 0.06 ns of the top's register median, since the
+builder left the tiles' registers up to 0.26 ns ahead of the top's.
 
 The SRAMs give read data 5.15 to 5.40 ns after their clock at the slow corner,
 so their port clocks (``A_CLK``, ``B_CLK``) are tapped 1.0 ns ahead of the
@@ -586,9 +593,12 @@ eight sinks a leaf buffer. The bound steers the tree builder. Sign-off judges
 skew between the registers that face each other, and ``make top-clocks`` gives
 the arrivals at every register of both levels. A trunk placed along the legs
 of the L, with region taps balanced so that the tiles' and the top's register
-medians meet, was built and measured (run 014). It met the medians and halved
-the top's spread, but it left the output merger short of setup at sign-off,
-so the stock tree stays.
+medians meet, was built and measured (run 014), and built again on the RTL of
+release 1.2 (run 019). It met the medians and halved the top's spread, but
+sign-off found it worse in setup and hold each time, so the stock tree stays.
+The reset trees, the trunk nets that a level builds and every net into an
+asynchronous reset pin whose pins span over 50 um are routed at twice each
+layer's spacing.
 
 11.6 Power grid
 ---------------

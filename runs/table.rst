@@ -305,3 +305,14 @@ kit's deck. Area is the cell area of the layout.
      - as run 017
      - as run 017
      - 5,804,396 with tiles and SRAMs
+   * - 019
+     - ``rpc_fitter``
+     - 239588a
+     - Twelve rebuilds toward release 1.2 (builds A to L), each judged by
+       sign-off's timing items; build L passes them
+     - +0.104
+     - 0
+     - +0.097
+     - not measured
+     - not measured
+     - 5,917,491 with tiles and SRAMs (build L)
