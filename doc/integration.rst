@@ -217,8 +217,8 @@ share.
 ``clk`` (137 MHz, 7.30 ns) and ``cfg_clk`` (40 MHz, 25.0 ns) are asynchronous
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
 own tree inside the block. The table gives sign-off's mean clock arrival at
-the registers, counted from the clock port, for run 017. The tile's figure is
-from its own port (run 017).
+the registers, counted from the clock port, for run 020. The tile's figure is
+from its own port (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -228,26 +228,27 @@ from its own port (run 017).
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` at the top
-     - 3.562
-     - 2.282
-     - 1.545
+     - 3.066
+     - 1.922
+     - 1.274
    * - ``cfg_clk`` at the top
-     - 1.546
-     - 1.022
-     - 0.723
+     - 1.452
+     - 0.970
+     - 0.689
    * - ``clk`` in the tile
      - 1.244
      - 0.790
      - 0.524
 
-Inside the top the tiles' register medians arrive 0.024 to 0.073 ns ahead of
-the top's median at the slow corner, and within 0.03 ns of it at the fast
-corner (``make top-clocks``, run 017). The SRAMs give read data 5.15 to 5.40
-ns after their clock at the slow corner, so their port clocks are tapped ahead
-of the registers' leaves: the 16 SRAM port clocks lead the top's median
-register arrival by 0.888 to 1.092 ns at the slow corner and by 0.386 to 0.475
-ns at the fast corner. The top's registers spread over 0.468 ns at the slow
-corner and 0.228 ns at the fast corner.
+Inside the top the tiles' register medians arrive 0.130 to 0.175 ns after
+the top's median at the slow corner and 0.021 to 0.064 ns after it at the
+fast corner (``make top-clocks``, run 020), since each tile's clock pin is
+delayed towards the top's median on the tree stage's estimates. The SRAMs
+give read data 5.15 to 5.40 ns after their clock at the slow corner, so their
+port clocks are tapped ahead of the registers' leaves: the 16 SRAM port
+clocks lead the top's median register arrival by 0.890 to 1.136 ns at the
+slow corner and by 0.360 to 0.483 ns at the fast corner. The top's registers
+spread over 0.743 ns at the slow corner.
 
 After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
 130 ps at the typical corner a repeater of its leaf buffer's size beside it,

@@ -41,7 +41,7 @@ parasitics were complete; the second run extracts the same layout again.
 
    SIGNOFF PASS fit_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    SIGNOFF PASS fit_tile (--release): 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   rpc_fitter: the second run had not ended at this commit
+   SIGNOFF PASS rpc_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The check lines and the main slack and clock items are in
 runs/reports/signoff_020.txt, and ``--record`` wrote runs/signoff.csv.
@@ -53,7 +53,33 @@ Every step of ``make signoff`` and its time, from build/signoff_steps:
 
 .. code-block:: text
 
-   (see build/signoff_steps/summary.txt of the run; copied when the run ends)
+   tile-signoff         PASS   11.2 min  build/signoff_steps/tile-signoff.log
+   antenna-top          PASS   30.7 min  build/signoff_steps/antenna-top.log
+   antenna-tile         PASS    4.2 min  build/signoff_steps/antenna-tile.log
+   floorplan            PASS    1.6 min  build/signoff_steps/floorplan.log
+   sram-inputs          PASS    0.1 min  build/signoff_steps/sram-inputs.log
+   gds-layers           PASS    0.2 min  build/signoff_steps/gds-layers.log
+   check-faults         PASS    0.8 min  build/signoff_steps/check-faults.log
+   density              PASS   46.8 min  build/signoff_steps/density.log
+   gate-fsm             PASS    0.1 min  build/signoff_steps/gate-fsm.log
+   gate-faults          PASS    0.1 min  build/signoff_steps/gate-faults.log
+   bench                PASS    5.3 min  build/signoff_steps/bench.log
+   gate-scan            PASS    0.2 min  build/signoff_steps/gate-scan.log
+   fill-timing          FAIL    0.5 min  build/signoff_steps/fill-timing.log
+   top-signoff          FAIL   57.3 min  build/signoff_steps/top-signoff.log
+   reset-coupling       PASS    0.6 min  build/signoff_steps/reset-coupling.log
+   extraction           PASS    0.6 min  build/signoff_steps/extraction.log
+   top-clocks           PASS    0.8 min  build/signoff_steps/top-clocks.log
+   top-flat             PASS    1.1 min  build/signoff_steps/top-flat.log
+   top-flat-fault       PASS    1.2 min  build/signoff_steps/top-flat-fault.log
+   handoff-tile         PASS    2.6 min  build/signoff_steps/handoff-tile.log
+   handoff-top          PASS   18.9 min  build/signoff_steps/handoff-top.log
+   handoff-faults       PASS    0.2 min  build/signoff_steps/handoff-faults.log
+   top-signoff again    PASS   85.4 min  (alone, by hand, 21:12 to 22:37)
+
+``make signoff`` itself took 88 minutes and ended with status 2, from
+``fill-timing`` and from the top's first sign-off run. The top's second run
+took 85 minutes; its DRC ended 82 minutes after its start.
 
 ``fill-timing`` fails at the top, in the functional mode at the slow corner,
 with the fill counted as grounded metal:
@@ -101,12 +127,17 @@ unless named.
    * - Clock latency and skew, slow (ns)
      - 1.244, 0.138
      - 1.244, 0.138
-     - pending
+     - 3.066, 0.707
      - 3.562, 0.446
+   * - Top setup slack, shift mode, slow (ns)
+     - 
+     - 
+     - +5.143
+     - +4.452
    * - Clock slew, typical (ps)
      - 53.4
      - 53.4
-     - pending
+     - 73.0
      - 71.1
    * - Top register median and spread, slow (ns, ``make top-clocks``)
      - 
@@ -141,17 +172,17 @@ unless named.
    * - Logic cells, buffers and ties aside
      - 20,443
      - 20,443
-     - pending
+     - 67,732
      - 66,491
    * - Static IR drop
      - 0.050%
      - 0.050%
-     - pending
+     - 0.087%
      - 0.140%
    * - Power, workload run (mW)
      - 17.6
      - 17.6
-     - pending
+     - 198.3
      - 191.1
 
 5. Targets of release 1.2
@@ -175,7 +206,7 @@ release 1.1 is still met (section 4 and the README's table).
   the top's first sign-off run, which the memory limit ended; the top's
   verdict above is that of its second run, started by hand with the same
   command as the step's.
-* The top's ``signoff run --release`` had not been run at this commit.
+* The top's ``signoff run --release`` was not run, for lack of time after the second sign-off run of the top; the tile's passed (29 checks).
 * ``make top-congestion`` (global-route overflow) was not run for this
   release.
 

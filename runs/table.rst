@@ -316,3 +316,24 @@ kit's deck. Area is the cell area of the layout.
      - not measured
      - not measured
      - 5,917,491 with tiles and SRAMs (build L)
+   * - 020
+     - ``fit_tile``
+     - 239588a
+     - ``make signoff``; SIGNOFF PASS, and ``--release`` passes
+     - +0.763
+     - 0
+     - +0.123
+     - as run 019
+     - 0
+     - 544,721
+   * - 020
+     - ``rpc_fitter``
+     - 239588a
+     - ``make signoff`` on run 019's build K; the top's run again alone;
+       SIGNOFF PASS
+     - +0.104
+     - 0
+     - +0.097
+     - not measured
+     - 0
+     - 1,818,947 (cells), 5,917,491 with tiles and SRAMs
