@@ -42,9 +42,16 @@ parasitics were complete; the second run extracts the same layout again.
    SIGNOFF PASS fit_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    SIGNOFF PASS fit_tile (--release): 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS rpc_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rpc_fitter (--release): 31 passed; not applicable: frozen, rebuilt, faults
 
 The check lines and the main slack and clock items are in
 runs/reports/signoff_020.txt, and ``--record`` wrote runs/signoff.csv.
+
+The top's ``--release`` run came later, alone on the machine, on the same
+build, in a clone of commit 1ef4732 (later than 239588a by documents and
+signoff/pending only): 31 checks passed, ``record`` among them against the
+committed runs/signoff.csv. It took 23 minutes, its DRC ending at 1,381 s,
+against 4,913 s in the ``--record`` run; its largest process held 14.7 GB.
 
 3. Own checks
 =============
@@ -206,7 +213,6 @@ release 1.1 is still met (section 4 and the README's table).
   the top's first sign-off run, which the memory limit ended; the top's
   verdict above is that of its second run, started by hand with the same
   command as the step's.
-* The top's ``signoff run --release`` was not run, for lack of time after the second sign-off run of the top; the tile's passed (29 checks).
 * ``make top-congestion`` (global-route overflow) was not run for this
   release.
 

@@ -330,7 +330,7 @@ kit's deck. Area is the cell area of the layout.
      - ``rpc_fitter``
      - 239588a
      - ``make signoff`` on run 019's build K; the top's run again alone;
-       SIGNOFF PASS
+       SIGNOFF PASS, and ``--release`` passes
      - +0.104
      - 0
      - +0.097
