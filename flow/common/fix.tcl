@@ -2,13 +2,24 @@
 # fix.tcl : last repairs on the routed, repaired level
 # ---------------------------------------------------------------
 
-# Three scripted repairs on the routed database, each from a rule, so that
-# a rebuild gives the same edits:
+# Scripted repairs on the routed database, each from a rule, so that a
+# rebuild gives the same edits:
 #   clock leaves  a clock pin whose slew at the typical corner exceeds
 #                 fix_clock_slew gets a repeater beside it on its leaf net
 #   delay cells   a hold delay cell on a failing setup path becomes a
 #                 buffer where every corner's hold slack through it stays
 #                 at least fix_hold_keep
+#   slow nets     a buffer whose edge at a far load is slower than
+#                 fix_net_slew shares its net with a copy of itself
+#   buffer runs   a run of more than fix_run_length buffers on a failing
+#                 path keeps every other one
+#   heavy loads   a cell on a failing path whose edge is slower than
+#                 fix_heavy_slew takes a larger size
+#   detours       on a path under fix_setup_target, a repeater run far
+#                 longer than the straight line loses its last load to a
+#                 repeater of its own
+#   margin        on such a path, a repeater whose edge is slower than
+#                 fix_margin_slew takes a larger size
 #   diodes        a diode at each pin that antenna_fixes.txt lists
 # Only the new and resized cells move, and only their nets are routed again.
 source [file join [file dirname [info script]] setup.tcl]
@@ -422,6 +433,226 @@ if {[llength $thinned]} {
 }
 set standing [lmap inst $standing {
   if {[$inst getName] in $upsized} continue
+  set inst
+}]
+
+# ----------------------------------------------------------------
+# Detours and margin
+# ----------------------------------------------------------------
+# The rules above mend paths that fail. The two below act on every path
+# whose slack at the slow corner, with the fill's load, stays under
+# fix_setup_target, the specification's setup margin at sign-off.
+#
+# A detour: a run of buffers and inverters between two cells of a path that
+# wanders far from the straight line, because its tree was built for the
+# other loads of its driver. Release 1.2's stall register drove its clock
+# gate 600 um away through 20 repeaters that ran 3 mm across the bottom leg
+# and back (4.3 ns). Where a run's wire exceeds fix_detour_ratio times the
+# straight distance and that distance by fix_detour_excess, its last load
+# leaves the run for a repeater of its own on the driver's net, with one more
+# for each fix_detour_reach of distance, along the straight line, and an
+# inverter first where the run inverts. The driver's other loads keep the run,
+# and the repeaters that drove only that load are removed.
+#
+# Margin: on the same paths, a buffer or inverter whose output edge is
+# slower than fix_margin_slew takes a larger size of its kind.
+foreach {name value} {
+  fix_setup_target   0.15
+  fix_detour_ratio   2.0
+  fix_detour_excess  400.0
+  fix_detour_reach   800.0
+  fix_detour_buffer  sg13g2_buf_8
+  fix_detour_inverter sg13g2_inv_8
+  fix_margin_slew    0.30
+} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+proc is_repeater {inst} {
+  global fix_keep_buffers
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+    return 0
+  }
+  foreach pattern $fix_keep_buffers {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} {
+      return 0
+    }
+  }
+  return [expr {![$inst isDoNotTouch]}]
+}
+proc manhattan {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc margin_paths {} {
+  global fix_setup_target test_ports
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                      -slack_max $fix_setup_target -sort_by_slack] {
+    if {[[$path_end startpoint] is_top_level_port] && [get_full_name [$path_end startpoint]] in $test_ports} {
+      continue
+    }
+    lappend ends $path_end
+  }
+  return $ends
+}
+
+set bypassed {}
+set bypass_index 0
+foreach path_end [margin_paths] {
+  # The path's cells as driver and load pins from its start: an output pin,
+  # then the input pin that it drives (the timer lists them from the end)
+  set hops {}
+  set from ""
+  set pins [[$path_end path] pins]
+  if {[get_full_name [lindex $pins 0]] eq [get_full_name [$path_end endpoint]]} {
+    set pins [lreverse $pins]
+  }
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      set from ""
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set from $pin
+    } elseif {$from ne ""} {
+      lappend hops [list $from $pin]
+      set from ""
+    }
+  }
+  # Runs of repeaters: from the output of a cell other than a repeater to
+  # the input of the next such cell
+  set run {}
+  foreach hop $hops {
+    lassign $hop out in
+    set out_inst [$block findInst [get_full_name [$out instance]]]
+    set in_inst  [$block findInst [get_full_name [$in instance]]]
+    if {![llength $run]} {
+      if {[is_repeater $out_inst]} {
+        continue
+      }
+      if {[is_repeater $in_inst]} {
+        set run [list $hop]
+      }
+      continue
+    }
+    lappend run $hop
+    if {[is_repeater $in_inst]} {
+      continue
+    }
+    # The run ends at a load that is no repeater
+    set driver [iterm_of [lindex $run 0 0]]
+    set load   [iterm_of $in]
+    set length 0
+    set inverting 0
+    foreach step $run {
+      set length [expr {$length + [manhattan [pin_xy [iterm_of [lindex $step 0]]] [pin_xy [iterm_of [lindex $step 1]]]]}]
+    }
+    foreach step [lrange $run 1 end] {
+      set inst [$block findInst [get_full_name [[lindex $step 0] instance]]]
+      if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set inverting [expr {!$inverting}]
+      }
+    }
+    set straight [manhattan [pin_xy $driver] [pin_xy $load]]
+    set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {$length > $fix_detour_ratio * $straight && $length - $straight > $fix_detour_excess * $dbu
+        && $key ni $bypassed} {
+      lappend bypassed $key
+      set count [expr {max(1, int(ceil(double($straight) / ($fix_detour_reach * $dbu))))}]
+      lassign [pin_xy $driver] dx dy
+      lassign [pin_xy $load] lx ly
+      set net [$driver getNet]
+      set names {}
+      for {set k 0} {$k < $count} {incr k} {
+        set name "detour_${bypass_index}_$k"
+        set master [expr {$k == 0 && $inverting ? $fix_detour_inverter : $fix_detour_buffer}]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] connect $net
+        $repeater setLocation [expr {round($dx + ($lx - $dx) * double($k) / $count)}] \
+                              [expr {round($dy + ($ly - $dy) * double($k) / $count)}]
+        $repeater setPlacementStatus PLACED
+        lappend names "$name ($master)"
+      }
+      set load_inst [$load getInst]
+      set load_kept [$load_inst isDoNotTouch]
+      set old_net [$load getNet]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      $load connect $net
+      $load_inst setDoNotTouch $load_kept
+      # Repeaters of the run that drove only this load now drive nothing
+      set dead {}
+      while {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
+        set loads [lmap it [$old_net getITerms] { if {[$it isInputSignal]} { set it } else continue }]
+        set source [$old_net getFirstOutput]
+        if {[llength $loads] || $source eq "NULL" || ![is_repeater [$source getInst]]} {
+          break
+        }
+        set inst [$source getInst]
+        set old_net [[$inst findITerm A] getNet]
+        lappend dead [$inst getName]
+        set standing [lmap kept $standing { if {$kept eq $inst} continue; set kept }]
+        set out_net [$source getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+      }
+      note [format "detour: %s leaves a run of %d repeaters from %s, %.0f um of wire for %.0f um straight, to %s; path to %s at %.3f ns; %d repeaters left without loads removed%s" \
+        $key [expr {[llength $run] - 1}] [get_full_name [lindex $run 0 0]] [expr {double($length) / $dbu}] \
+        [expr {double($straight) / $dbu}] [join $names ", "] [get_full_name [$path_end endpoint]] \
+        [expr {[$path_end slack] * 1e9}] [llength $dead] [expr {[llength $dead] ? " ([join $dead {, }])" : ""}]]
+      incr bypass_index
+    }
+    set run {}
+  }
+}
+
+set margin_sized {}
+foreach path_end [margin_paths] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [$inst getName] in $upsized || [$inst getName] in $margin_sized} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      # An inverter counts as a repeater here whatever drives it
+    } elseif {![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    if {[string match reset_tree* [$inst getName]] || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set out_net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set slew [corner_slew $pin slow]
+    set larger [larger_master $master]
+    if {$slew > $fix_margin_slew && $larger ne ""} {
+      replace_cell [$inst getName] $larger
+      lappend margin_sized [$inst getName]
+      note [format "margin: %s %s -> %s, edge %.3f ns at slow, on a path to %s at %.3f ns" [$inst getName] \
+        $master $larger $slew [get_full_name [$path_end endpoint]] [expr {[$path_end slack] * 1e9}]]
+    }
+  }
+}
+set standing [lmap inst $standing {
+  if {[$inst getName] in $margin_sized} continue
   set inst
 }]
 
