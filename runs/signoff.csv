@@ -20,16 +20,16 @@ rpc_fitter,bench_lanes,3
 rpc_fitter,bench_latency_cycles,56
 rpc_fitter,bench_refit_permille,250
 rpc_fitter,candidates_per_kcycle_at_six_lanes,840
-rpc_fitter,cell_area_um2,1.81895e+06
+rpc_fitter,cell_area_um2,1.81891e+06
 rpc_fitter,core_area_um2,1.42884e+07
 rpc_fitter,die_area_um2,1.46077e+07
 rpc_fitter,excepted_endpoints,362
 rpc_fitter,exceptions,11
-rpc_fitter,hold_slack_ns,0.096794
+rpc_fitter,hold_slack_ns,0.096795
 rpc_fitter,max_delays_ns,7.3
 rpc_fitter,period_ns,7.3
-rpc_fitter,power_mw,198.308
-rpc_fitter,setup_slack_ns,0.104428
+rpc_fitter,power_mw,198.298
+rpc_fitter,setup_slack_ns,0.285477
 rpc_fitter,synth_cells,70804
 rpc_fitter,timed_endpoints,71519
-rpc_fitter,wire_length_um,8.89328e+06
+rpc_fitter,wire_length_um,8.88958e+06
