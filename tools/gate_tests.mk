@@ -93,13 +93,14 @@ gate-scan-top: $(GATE_TOP_SCAN) $(GATE_TOP_CHAINS) $(GATE_TILE_SCAN) $(GATE_TILE
 # Deliberate faults
 # ----------------------------------------------------------------
 # Each check runs once on a broken input from tests/cases and must fail
-# with its own FAIL lines. The state fault is synthesized as the tile is.
+# with its own FAIL lines; a run that gave no verdict (a simulator that did
+# not start, say) is no catch. The state fault is synthesized as the tile is.
 FAULT_BUILD = $(GATE_BUILD)/faults
 fault_rtl   = rm -rf $(FAULT_BUILD)/$(1) && mkdir -p $(FAULT_BUILD)/$(1) && cp -r rtl $(FAULT_BUILD)/$(1)/ && \
               patch -s -d $(FAULT_BUILD)/$(1) -p1 < tests/cases/$(2)
 must_fail   = if $(MAKE) -s $(1) > $(FAULT_BUILD)/$(2).log 2>&1; then \
                 echo "$(2): the check passed on a deliberate fault"; false; \
-              elif grep -q '^$(3): FAIL' $(FAULT_BUILD)/$(2).log; then \
+              elif grep '^$(3): FAIL' $(FAULT_BUILD)/$(2).log | grep -qv '(no verdict)$$'; then \
                 echo "$(2): failed as it must"; grep -m 3 '^$(3): FAIL' $(FAULT_BUILD)/$(2).log; \
               else \
                 echo "$(2): the check did not run"; tail -n 20 $(FAULT_BUILD)/$(2).log; false; \
