@@ -286,7 +286,7 @@ earlier reading had found. The table gives each with its failing case.
        finish stage will draw and repair setup on that load; the finished
        layout is timed with its fill as an own check (*Integration Notes*,
        section 10)
-     - ``make fill-timing`` in ``make signoff`` (runs 018 and 020)
+     - ``make fill-timing`` in ``make signoff`` (runs 018, 020 and 021)
    * - C6
      - The top closed setup at sign-off with +0.020 ns. Its repair judged a
        third of sign-off's wire resistance, left single-drive cells on long
@@ -297,6 +297,10 @@ earlier reading had found. The table gives each with its failing case.
        the tree; the merger, the clusterer's head and the register file's
        read decode are registered without a cycle more on the track path;
        the tiles' clock pins meet the top's median and their scan pins sit
-       under them (run 019)
-     - sign-off's slack items; ``make extraction-compare`` (runs 018 and
-       020)
+       under them (run 019). The fix stage gives a load at the end of a
+       repeater run that wanders far from the straight line a repeater of
+       its own, and upsizes slow repeaters on paths under the margin; the
+       stall into the output merger's clock gate had crossed the bottom
+       strip and back (run 021)
+     - sign-off's slack items; ``make extraction-compare`` and ``make
+       fill-timing`` (runs 018, 020 and 021)

@@ -133,7 +133,7 @@ needs it.
 =======
 
 Every pin is 0.2 um wide and 1 um deep, on a track. The table lists the signal
-pins of run 020 by edge and layer, with the span of their centres along the
+pins of runs 020 and 021 by edge and layer, with the span of their centres along the
 edge.
 
 .. list-table::
@@ -217,8 +217,8 @@ share.
 ``clk`` (137 MHz, 7.30 ns) and ``cfg_clk`` (40 MHz, 25.0 ns) are asynchronous
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
 own tree inside the block. The table gives sign-off's mean clock arrival at
-the registers, counted from the clock port, for run 020. The tile's figure is
-from its own port (run 020).
+the registers, counted from the clock port, for run 021 (the same as run
+020's). The tile's figure is from its own port.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ from its own port (run 020).
 
 Inside the top the tiles' register medians arrive 0.130 to 0.175 ns after
 the top's median at the slow corner and 0.021 to 0.064 ns after it at the
-fast corner (``make top-clocks``, run 020), since each tile's clock pin is
+fast corner (``make top-clocks``, runs 020 and 021), since each tile's clock pin is
 delayed towards the top's median on the tree stage's estimates. The SRAMs
 give read data 5.15 to 5.40 ns after their clock at the slow corner, so their
 port clocks are tapped ahead of the registers' leaves: the 16 SRAM port
@@ -253,8 +253,15 @@ spread over 0.743 ns at the slow corner.
 After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
 130 ps at the typical corner a repeater of its leaf buffer's size beside it,
 on the leaf net, so that the parent net and the other branches keep their
-load. In run 020 it put repeaters at two SRAM clock taps and one capture
-register of the coefficient bus.
+load. In run 021 it put repeaters at two SRAM clock taps and one capture
+register of the coefficient bus. The same stage acts on data paths by rule
+and logs each edit: on paths under 0.15 ns of setup slack at the slow
+corner with the fill's load, a load at the end of a repeater run far longer
+than the straight line gets a repeater of its own, and slow repeaters take a
+larger size. In run 021 the output merger's clock gate enable, which the
+stall register reached through 23 repeaters and 5.7 mm of wire, took one
+inverter beside the register, and four buffers behind ``hit5_data[18]``
+took larger sizes.
 
 7. Port budgets
 ===============
@@ -440,13 +447,13 @@ Three minimums are left to the chip. TopMetal2 belongs to the chip's grid at
 both levels, and TopMetal1 to the top's straps over the tile. The tile's
 global minimum on Metal2 and Metal3 (35%) cannot be reached at the kit's fill
 spacing, and it is met by the top that contains the tile. The top's active
-area is 31.6% against the kit's global minimum of 35%, and 17 of its 800 um
-windows are under 25%. Its rows are full of filler cells, over which no device
+area is 31.8% against the kit's global minimum of 35% (run 021; 17 of its
+800 um windows were under 25% in run 017). Its rows are full of filler cells, over which no device
 layer may be drawn, so the active and poly fill is the chip's front-end fill
 step. That step was not run on the block's GDS here.
 
 The table gives each layer's density in percent after fill, from the kit's
-density rules (``make density``, run 017).
+density rules (``make density``, run 021).
 
 .. list-table::
    :header-rows: 1
@@ -470,14 +477,14 @@ density rules (``make density``, run 017).
      - 43.0
      - 0
    * - ``rpc_fitter``
-     - 31.6
-     - 23.8
-     - 46.3
-     - 39.9
-     - 38.5
-     - 47.4
-     - 44.9
-     - 51.5
+     - 31.8
+     - 23.7
+     - 46.0
+     - 39.5
+     - 38.4
+     - 46.8
+     - 44.4
+     - 51.9
 
 Sign-off's extraction does not read the fill, so its slack is that of the
 unfilled wires. The finish stage's extraction puts the fill shapes on the
@@ -488,8 +495,11 @@ corners, and fails on a negative slack or a loaded driver without
 parasitics. On the layouts of release 1.1 (run 018) the fill adds 8.6% to the
 tile's wire capacitance, its setup slack at the slow corner falls from 0.763
 to 0.536 ns, and the top's falls from +0.020 to -0.157 ns, on the output
-merger's track word. Hold at the fast corner keeps +0.098 ns in the tile and
-+0.083 ns at the top. The hand-off timing views are written with the fill.
+merger's track word. The routed stages of release 1.2 repair setup on the
+fill's load, and on its layouts (run 021) the fill takes the tile from +0.763
+to +0.536 ns and the top from +0.285 to +0.212 ns at the slow corner; hold at
+the fast corner keeps +0.118 ns in the tile and +0.100 ns at the top. The
+hand-off timing views are written with the fill.
 
 11. Known limits of the views
 =============================

@@ -10,6 +10,10 @@ Run 020: Sign-off for Release 1.2
 1. Run
 ======
 
+Run 020 is the first cut of release 1.2. Its two open margin targets at the
+top were closed by the fix stage's detour and margin rules, and release 1.2
+is run 021 at commit f51c3ed (runs/021_release_signoff.rst).
+
 Run 020 is ``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` in a fresh clone
 of commit 239588a. Its build folder held the layout of both levels: every
 stage up to the top's ``eco`` from a fresh clone of commit 5a0c021 with an

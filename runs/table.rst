@@ -337,3 +337,36 @@ kit's deck. Area is the cell area of the layout.
      - not measured
      - 0
      - 1,818,947 (cells), 5,917,491 with tiles and SRAMs
+   * - 021
+     - ``rpc_fitter``
+     - f51c3ed
+     - Fix stage's detour and margin rules tried on run 020's build (build
+       M), sign-off's timing items
+     - +0.285
+     - 0
+     - +0.097
+     - as run 020
+     - not run
+     - 1,818,911 (cells)
+   * - 021
+     - ``fit_tile``
+     - f51c3ed
+     - ``make signoff`` from an empty build; SIGNOFF PASS, and ``--release``
+       passes
+     - +0.763
+     - 0
+     - +0.123
+     - as run 019
+     - 0
+     - 544,721
+   * - 021
+     - ``rpc_fitter``
+     - f51c3ed
+     - ``make signoff`` from an empty build; SIGNOFF PASS, and ``--release``
+       passes
+     - +0.285
+     - 0
+     - +0.097
+     - 846 tracks on 677 edges against the adjusted capacity, 0 at full
+     - 0
+     - 1,818,911 (cells), 5,917,454 with tiles and SRAMs
