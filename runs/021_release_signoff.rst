@@ -281,6 +281,12 @@ TopMetal1 51.9; the tile as in run 020. The congestion figure is from
 its map is runs/rpc_fitter_congestion_021.png (runs/rpc_fitter_congestion.png
 is run 016's).
 
+The tile's timing views, which the top's sign-off reads, are written one
+corner a session (flow/common/views.tcl); in run 021 their first
+clock-to-output arc (``refit_valid``, smallest load and slew) reads 2.350 ns
+in the slow view, 1.450 ns in the typical and 0.937 ns in the fast, so the
+fast view does not carry the slow corner's delays.
+
 The flat timing and clock reports (runs/reports/flat_timing.txt and
 flat_clocks.txt), the fill timing (runs/reports/fill_timing_021.txt), the fix
 stage's edits (runs/reports/fix_edits_021.txt) and the layout pictures in
