@@ -22,7 +22,7 @@ SYNTH_SCRIPTS = tools/synth.tcl flow/common/kit.tcl
 # ----------------------------------------------------------------
 # Each stage is one session on a stage script of flow/common, and each own
 # check of a layout one session on its script of scripts/
-PNR       = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+PNR       = $(PNR_TOOL) -no_splash -threads $(LAYOUT_THREADS) -exit
 CHECK_PNR = $(PNR_TOOL) -no_splash -threads $(CHECK_THREADS) -exit
 
 # The top's routed repair takes laypnr settings of its own
