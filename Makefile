@@ -7,13 +7,16 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS       ?= 8
-CHECK_THREADS ?= 2
+# The layout stages repeat exactly only at one thread count, so they keep
+# the release's; THREADS serves the sign-off command and CI
+LAYOUT_THREADS ?= 6
+THREADS        ?= 8
+CHECK_THREADS  ?= 2
 BUILD         ?= build
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SIGNOFF_DIR   ?= /opt/signoff
 PYTHON_EXE    ?= /opt/eda/bin/python3
-export THREADS PLATFORM_DIR
+export LAYOUT_THREADS THREADS PLATFORM_DIR
 
 # The layout stages run in the flow's own mode; only the timing reports
 # choose a sign-off mode
@@ -786,8 +789,7 @@ gds-layers:
 # at the end if any step did. SIGNOFF_FLAGS=--record writes the figures of
 # both runs to runs/signoff.csv.
 # The steps take the layouts as they stand (make -o), so that no check
-# rebuilds a stage beside a sign-off run. Pass THREADS as the layout was
-# built all the same.
+# rebuilds a stage beside a sign-off run.
 # The top's sign-off run sets the length of the whole (71 minutes in run
 # 017). The checks beside it take about 45 minutes, the density rules of the
 # top being the longest, and the hand-off of the top adds 8 after it. The
@@ -829,9 +831,27 @@ extraction       $(CHECK_THREADS)  top-signoff              extraction-compare e
 reset-coupling   1                 top-signoff              reset-coupling reset-coupling-fault
 endef
 
+# Commit, layout thread count, tool versions and the hash of each level's
+# final DEF and GDS, for the run record and for an ECO, which starts only
+# from a rebuild with the same hashes
+RELEASE_RECORD ?= $(BUILD)/release.txt
+.PHONY: release-record
+release-record:
+	{ echo "# Layout record, written by make release-record"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' (with local changes)')"; \
+	  echo "layout_threads $(LAYOUT_THREADS)"; \
+	  { $(TOOL_VERSIONS); } 2>&1 | sed 's/^/tool /'; \
+	  for level in fit_tile rpc_fitter; do \
+	    for view in def gds; do \
+	      echo "$${level}_$${view}_sha256 $$(sha256sum $(BUILD)/$$level/final.$$view | cut -d' ' -f1)"; \
+	    done; \
+	  done; } > $(RELEASE_RECORD)
+	cat $(RELEASE_RECORD)
+
 .PHONY: signoff-fit_tile signoff-rpc_fitter
 signoff: export SIGNOFF_STEPS = $(SIGNOFF_TABLE)
 signoff: handoff-layout
+	$(MAKE) --no-print-directory release-record
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	printf '%s\n' "$$SIGNOFF_STEPS" > $(SIGNOFF_LOGS)/steps.txt
