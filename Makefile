@@ -143,7 +143,7 @@ $$($(2)_BUILD)/pdn.odb: $$($(2)_BUILD)/pdn.stamp
 # Placement
 $$($(2)_BUILD)/place.stamp: $$($(2)_BUILD)/pdn.odb FORCE
 	$$(call stamp,$$@,$$($(2)_BUILD)/pdn.def $$($(2)_COMMON) flow/common/place.tcl \
-	  flow/common/scan_stitch.tcl $$($(2)_LEVEL)/pins.tcl \
+	  flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spare_sites.py $$($(2)_LEVEL)/pins.tcl \
 	  $$(wildcard $$($(2)_LEVEL)/post_place.tcl $$($(2)_LEVEL)/reset_tree.tcl),$$(PNR))
 
 $$($(2)_BUILD)/place.odb: $$($(2)_BUILD)/place.stamp

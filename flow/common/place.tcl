@@ -29,6 +29,10 @@ global_placement -timing_driven -density $place_density
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Spare groups go in once the port buffers stand, and the timing repair
+# below must leave them as placed
+source $flow_dir/spares.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal

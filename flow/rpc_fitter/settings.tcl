@@ -74,6 +74,18 @@ set spaced_pin_span 50.0
 # ----------------------------------------------------------------
 set place_density  0.68
 
+# Spare groups: every standard cell within spare_radius (um, Manhattan) of
+# a whole group, and spare_share of the final standard-cell area, which the
+# tree and repair raise by about spare_growth after placement. The margin
+# allows for the spread of a group and for legalization; cells are counted
+# in bins of spare_bin um.
+set spare_radius     200
+set spare_margin     35
+set spare_bin        20
+set spare_share      0.022
+set spare_share_max  0.030
+set spare_growth     1.15
+
 # ----------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------
