@@ -46,6 +46,8 @@ help:
 	@echo "  make fill-timing     setup and hold of both levels with their metal fill"
 	@echo "  make extraction-compare  the flow's extraction against sign-off's, worst setup ends"
 	@echo "  make reset-coupling  coupled noise on the top's reset nets, fast corner"
+	@echo "  make spares          spare groups, their share and reach on both levels"
+	@echo "  make spares-fault    the spare check on a copy of the tile with broken groups"
 	@echo "  make check-faults    the layout checks on their planted faults"
 	@echo "  make antenna-strict  antenna rules without credit for late diodes, both GDS"
 	@echo "  make density         the kit's density rules on both levels, fill included"
@@ -522,6 +524,33 @@ top-congestion: $(rpc_fitter_BUILD)/cts.odb
 	done
 
 # ----------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------
+# Each level's last layout: every spare group complete, the spares' share
+# of the standard-cell area, and the distance from every standard cell to
+# the nearest spare of each kind (scripts/check_spares.tcl). The list of
+# spares with their places goes to LEVEL_spares.txt in the level's reports.
+# The fault run removes one group's flop and moves every spare xnor gate
+# into one corner of the tile (tests/cases/spares_bad.tcl).
+.PHONY: spares spares-fault
+# $(call spares_run,LEVEL,REPORT,MORE) gives the command of one session
+spares_run = $($(1)_ENV) LAYOUT=$($(1)_BUILD)/$($(1)_LAST).odb SPARES_REPORT=$(2) $(3) \
+             $(CHECK_PNR) scripts/check_spares.tcl
+
+spares: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
+	@mkdir -p $(fit_tile_BUILD)/logs $(rpc_fitter_BUILD)/logs
+	status=0; \
+	$(foreach level,fit_tile rpc_fitter, \
+	  $(call spares_run,$(level),$($(level)_BUILD)/reports/$(level)_spares.txt) 2>&1 \
+	    | tee $($(level)_BUILD)/logs/spares.log || status=1;) \
+	exit $$status
+
+spares-fault: $(fit_tile_BUILD)/$(fit_tile_LAST).odb
+	scripts/expect_failure.sh $(BUILD)/faults/spares_tile.log \
+	  '^FAIL groups: .*spare_[0-9]+ lacks dff' '^FAIL distance_xnor: worst [0-9.]+ um' -- \
+	  env $(call spares_run,fit_tile,$(BUILD)/faults/spares_tile.txt,LAYOUT_EDIT=tests/cases/spares_bad.tcl)
+
+# ----------------------------------------------------------------
 # SRAM inputs and the own layout checks' planted faults
 # ----------------------------------------------------------------
 # No SRAM input may move between clock edges: pin registers unreset, the
@@ -536,7 +565,7 @@ top-sram-inputs: $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
 
 # Each own layout check on its planted faults (tests/cases), on the last
 # layout of each level: every fault must fail its own item.
-check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
+check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb spares-fault
 	scripts/expect_failure.sh $(BUILD)/faults/floorplan_tile.log \
 	  '^FAIL pin_sides: .*res_valid' '^FAIL chain_count' '^FAIL chain_membership: .*chain 2 breaks' \
 	  '^FAIL layers: .*scan_en' -- \
@@ -811,6 +840,7 @@ density          $(CHECK_THREADS)  -                        density density-faul
 antenna-top      2                 -                        antenna-strict-rpc_fitter
 antenna-tile     2                 -                        antenna-strict-fault antenna-strict-fit_tile
 floorplan        $(CHECK_THREADS)  -                        tile-check top-check $(FINAL_LAST)
+spares           $(CHECK_THREADS)  -                        spares $(FINAL_LAST)
 sram-inputs      $(CHECK_THREADS)  -                        top-sram-inputs rpc_fitter_LAST=final
 check-faults     $(CHECK_THREADS)  -                        check-faults
 gds-layers       1                 -                        gds-layers
