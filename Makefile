@@ -564,7 +564,8 @@ top-sram-inputs: $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
 	  $(CHECK_PNR) scripts/check_sram_inputs.tcl 2>&1 | tee $(rpc_fitter_BUILD)/logs/sram_inputs.log
 
 # Each own layout check on its planted faults (tests/cases), on the last
-# layout of each level: every fault must fail its own item.
+# layout of each level: every fault must fail its own item. A spare flop
+# put to use off the chains must fail the chain membership.
 check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb spares-fault
 	scripts/expect_failure.sh $(BUILD)/faults/floorplan_tile.log \
 	  '^FAIL pin_sides: .*res_valid' '^FAIL chain_count' '^FAIL chain_membership: .*chain 2 breaks' \
@@ -578,6 +579,11 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 	  '^FAIL tile_channels: .*u_tile2 to u_tile3' -- \
 	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
 	    LAYOUT_EDIT=tests/cases/check_floorplan_bad_top.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	scripts/expect_failure.sh $(BUILD)/faults/floorplan_spare.log \
+	  '^FAIL chain_membership: [0-9]+ scan flops, 1 on no chain, [0-9]+ unused spare flops,.*spare_[0-9]+_dff on no chain' -- \
+	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
+	    LAYOUT_EDIT=tests/cases/check_floorplan_spare_used.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	scripts/expect_failure.sh $(BUILD)/faults/outline_tile.log '^FAIL outline: die 885.12 x 937.44 um, settings die 885.12 x 941.22 um' -- \
 	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \

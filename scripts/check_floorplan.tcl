@@ -489,9 +489,53 @@ proc clock_port {net} {
   return ""
 }
 
+# An unused spare flop is known by its connections, not by its name: D, SCE
+# and SCD each driven by a tie cell, and Q open or without a load. Such a
+# flop stays off the chains. A spare that a change has put to use is a
+# scan flop like any other.
+proc tie_driven {iterm} {
+  global tie_cells
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $tie_cells} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spare_flop {inst} {
+  foreach pin {D SCE SCD} {
+    if {![tie_driven [$inst findITerm $pin]]} {
+      return 0
+    }
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[unused_spare_flop $inst]} {
+    incr spare_flops
+  } else {
     dict set scan_flops $inst 0
   }
 }
@@ -560,13 +604,17 @@ foreach bterm [$block getBTerms] {
   dict set chain_clock $bit [dict keys $clocks]
 }
 
-set unchained [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]]
+set unchained [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]
+foreach inst [lrange $unchained 0 4] {
+  lappend faults "[$inst getName] on no chain"
+}
 set expected [dict get $target chains]
 set configured [llength [concat {*}[dict values $scan_chains]]]
 judge chain_count [expr {[llength $lengths] == $expected && $configured == $expected}] \
   "[llength $lengths] chains in the layout, $configured in the settings, target $expected"
-judge chain_membership [expr {$unchained == 0 && ![llength $faults]}] \
-  "[dict size $scan_flops] scan flops, $unchained on no chain, $inverted links inverted [lrange $faults 0 4]"
+judge chain_membership [expr {![llength $unchained] && ![llength $faults]}] \
+  "[dict size $scan_flops] scan flops, [llength $unchained] on no chain, $spare_flops unused spare flops,\
+ $inverted links inverted [lrange $faults 0 4]"
 # Each chain on the clock that the plan gives it
 set misclocked {}
 dict for {clock bits} [dict get $target chain_clocks] {
