@@ -5,9 +5,9 @@
 # One session a corner (CORNER), so that no latency mixes two corners. The
 # top's netlist is linked with the tile's in all four tile instances, with
 # both levels' parasitics, as in flat_timing.tcl. The late arrival of the
-# rising edge at every register clock pin (clock gates aside) is grouped by
-# where the register
-# sits, and two rules of the specification's clock tree are judged:
+# rising edge at every register clock pin (clock gates and unused spare
+# flops aside) is grouped by where the register sits, and two rules of the
+# specification's clock tree are judged:
 #
 #   sram_lead    at the slow corner every SRAM port clock arrives 1.0 ns
 #                (+/- 0.25) ahead of the median register of the top, at the
@@ -64,7 +64,47 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# An unused spare flop is known by its connections: D, SCE and SCD each
+# driven by a tie cell, Q open or without a load. It is counted apart and
+# left out of the groups.
+proc tie_driven {net} {
+  global tie_cells
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"
+        && [get_property [get_property $pin instance] ref_name] in $tie_cells} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spare_flop {instance} {
+  if {![string match sg13g2_sdf* [get_property $instance ref_name]]} {
+    return 0
+  }
+  set tied 0
+  foreach pin [get_pins -of_objects $instance] {
+    set net [get_nets -quiet -of_objects $pin]
+    set open [expr {$net eq "" || $net eq "NULL"}]
+    switch [get_property $pin lib_pin_name] {
+      D - SCE - SCD {
+        if {$open || ![tie_driven $net]} {
+          return 0
+        }
+        incr tied
+      }
+      Q {
+        if {!$open && [llength [get_pins -of_objects $net]] > 1} {
+          return 0
+        }
+      }
+    }
+  }
+  return [expr {$tied == 3}]
+}
+
 set arrivals [dict create]
+set spare_flops [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set name [get_full_name $pin]
   set group top
@@ -74,6 +114,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
   }
   if {[string match *lgcp* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  if {[unused_spare_flop [get_property $pin instance]]} {
+    dict incr spare_flops $group
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
@@ -96,7 +140,7 @@ foreach pin [get_pins -hierarchical {*/A_CLK *u_macro/B_CLK}] {
 set out [open $report w]
 puts $out "Clock arrivals on clk at the $corner corner, rising edge, late: top [file tail $::env(TOP_NETLIST)], tile [file tail $::env(TILE_NETLIST)]"
 puts $out ""
-puts $out [format "%-10s %7s %8s %8s %8s %8s" group pins min median max spread]
+puts $out [format "%-10s %7s %8s %8s %8s %8s %7s" group pins min median max spread spares]
 set failures {}
 foreach group [concat top $tiles] {
   if {![dict exists $arrivals $group]} {
@@ -110,7 +154,9 @@ foreach group [concat top $tiles] {
   set low  [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   set middle($group) [median $values]
-  puts $out [format "%-10s %7d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] $low $middle($group) $high [expr {$high - $low}]]
+  set spares [expr {[dict exists $spare_flops $group] ? [dict get $spare_flops $group] : 0}]
+  puts $out [format "%-10s %7d %8.3f %8.3f %8.3f %8.3f %7d" $group [llength $values] $low $middle($group) $high \
+    [expr {$high - $low}] $spares]
 }
 
 set leads {}
