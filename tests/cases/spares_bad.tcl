@@ -18,10 +18,17 @@ if {[llength $groups] < 2} {
   error "spares_bad: [llength $groups] spare groups, at least two needed"
 }
 
-# The flop of the second group removed
+# The flop of the second group removed. Its clock and reset nets may be
+# dont_touch, which forbids the removal.
 set flop [$block findInst spare_[lindex $groups 1]_dff]
 if {$flop eq "NULL"} {
   error "spares_bad: spare_[lindex $groups 1] has no flop to remove"
+}
+$flop setDoNotTouch 0
+foreach iterm [$flop getITerms] {
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
 }
 odb::dbInst_destroy $flop
 
@@ -29,6 +36,7 @@ odb::dbInst_destroy $flop
 foreach group $groups {
   set gate [$block findInst spare_${group}_xnor]
   if {$gate ne "NULL"} {
+    $gate setDoNotTouch 0
     $gate setLocation [$core xMin] [$core yMin]
   }
 }
