@@ -222,8 +222,11 @@ foreach kind $kinds {
     set found {}
     for {set ring 0} {![llength $found] && $ring <= $die_span} {incr ring} {
       set reach [expr {$ring * $grid_size}]
-      set found [grid_spares $grid [expr {max(0, $x0 - $reach)}] [expr {max(0, $y0 - $reach)}] \
+      set found [grid_spares $grid [expr {$x0 - $reach}] [expr {$y0 - $reach}] \
         [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    }
+    if {![llength $found]} {
+      error "check_spares: no $kind spare within the die's span of the cells at $x0 $y0"
     }
     set bound Inf
     foreach place $found {
@@ -232,7 +235,7 @@ foreach kind $kinds {
     }
 
     set candidates {}
-    foreach place [grid_spares $grid [expr {max(0, $x0 - $bound)}] [expr {max(0, $y0 - $bound)}] \
+    foreach place [grid_spares $grid [expr {$x0 - $bound}] [expr {$y0 - $bound}] \
                      [expr {$x1 + $bound}] [expr {$y1 + $bound}]] {
       lassign $place x y
       if {[near_distance $x $y $x0 $y0 $x1 $y1] <= $bound} {
