@@ -89,6 +89,7 @@ set bin_size   [expr {round(25.0 * $units)}]
 set bins       [dict create]
 set groups     [dict create]
 set spares     [dict create]
+set cell_count 0
 set unknown    {}
 set cell_area  0.0
 set spare_area 0.0
@@ -119,6 +120,7 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  incr cell_count
   set key [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]]
   if {[dict exists $bins $key]} {
     lassign [dict get $bins $key] x0 y0 x1 y1 cells
@@ -215,6 +217,8 @@ foreach kind $kinds {
   set worst -1
   set worst_cell ""
   set worst_spare ""
+  set beyond 0
+  set limit [expr {$distance_max * $units}]
   dict for {key bin} $bins {
     lassign $bin x0 y0 x1 y1 cells
 
@@ -254,6 +258,9 @@ foreach kind $kinds {
           set spare [lindex $place 2]
         }
       }
+      if {$nearest > $limit} {
+        incr beyond
+      }
       if {$nearest > $worst} {
         set worst $nearest
         set worst_cell [lindex $cell 2]
@@ -268,8 +275,9 @@ foreach kind $kinds {
   }
   set worst_um [expr {$worst / $units}]
   judge distance_$kind [expr {$worst_um <= $distance_max}] \
-    [format "worst %.1f um from %s to %s, %d spares, at most %.0f um" $worst_um \
-      [string map {\\ {}} [$worst_cell getName]] [$worst_spare getName] [llength [dict get $spares $kind]] $distance_max]
+    [format "worst %.1f um from %s to %s, %d of %d cells farther, %d spares, at most %.0f um" $worst_um \
+      [string map {\\ {}} [$worst_cell getName]] [$worst_spare getName] $beyond $cell_count \
+      [llength [dict get $spares $kind]] $distance_max]
 }
 
 # ----------------------------------------------------------------
