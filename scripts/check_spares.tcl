@@ -5,10 +5,9 @@
 # Spare groups are found by their names, spare_<group>_<member>, with the
 # group a three-digit index. Every group holds the same 19 cells. The
 # distance of a standard cell to a spare is taken between cell centres, in
-# x plus y, since a patch is routed along both axes. Macros, fill, antenna
-# diodes and the spares themselves need no spare: a diode holds no logic to
-# patch, and the router places many of them at the pins, away from the
-# cells. The share counts every standard cell but fill, spares included.
+# x plus y, since a patch is routed along both axes. Macros, fill and the
+# spares themselves need no spare. The share counts every standard cell but
+# fill, spares included.
 #
 # LAYOUT is the level's finished database and DESIGN its name. LAYOUT_EDIT,
 # where given, is read after the layout to plant a fault. SPARES_REPORT
@@ -114,9 +113,6 @@ foreach inst [$block getInsts] {
     set spare_area [expr {$spare_area + $area}]
     dict set groups $group $member $inst
     dict lappend spares [regsub {_[0-9]+$} $member {}] [list $x $y $inst]
-    continue
-  }
-  if {[$master getType] eq "CORE_ANTENNACELL"} {
     continue
   }
 
