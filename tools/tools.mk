@@ -25,6 +25,11 @@ SYNTH_SCRIPTS = tools/synth.tcl flow/common/kit.tcl
 PNR       = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 CHECK_PNR = $(PNR_TOOL) -no_splash -threads $(CHECK_THREADS) -exit
 
+# The patch stage runs at PATCH_THREADS, with laypnr's router options in
+# its hook
+PATCH_PNR = $(PNR_TOOL) -no_splash -threads $(PATCH_THREADS) -exit
+PATCH_ENV = PATCH_HOOK=tools/patch_hook.tcl
+
 # The top's routed repair takes laypnr settings of its own
 rpc_fitter_PNR_ENV   = ECO_HOOK=tools/eco_hook.tcl
 rpc_fitter_ECO_HOOKS = tools/eco_hook.tcl
