@@ -384,10 +384,11 @@ top-flat-fault: $(FLAT_TOP).odb $(FLAT_TILE).odb $(FLAT_SPEFS)
 # every loaded driver must be annotated and no slack may be negative. Only a
 # finished layout (LEVEL_LAST=final) holds fill. FILL_TIMING_DIR takes the
 # reports, and FILL_SPEF_DIR may hold other extractions of the same layouts
-# (LEVEL/STAGE_CORNER.spef).
+# (LEVEL/STAGE_CORNER.spef). FILL_TIMING_LEVELS may leave a level out.
 .PHONY: fill-timing fill-timing-fault
-FILL_TIMING_DIR ?= $(BUILD)/fill_timing
-FILL_SPEF_DIR   ?=
+FILL_TIMING_DIR    ?= $(BUILD)/fill_timing
+FILL_SPEF_DIR      ?=
+FILL_TIMING_LEVELS ?= fit_tile rpc_fitter
 fill_spef        = $(if $(FILL_SPEF_DIR),$(FILL_SPEF_DIR)/$(1),$($(1)_BUILD))/$($(1)_LAST)_$(2).spef
 # $(call fill_timing_run,LEVEL,MODE,CORNER,REPORT,MORE) gives the command of one session
 fill_timing_run  = $($(1)_ENV) MODE=$(2) CORNER=$(3) LAYOUT=$($(1)_BUILD)/$($(1)_LAST).odb \
@@ -396,7 +397,7 @@ fill_timing_run  = $($(1)_ENV) MODE=$(2) CORNER=$(3) LAYOUT=$($(1)_BUILD)/$($(1)
 fill-timing:
 	@mkdir -p $(FILL_TIMING_DIR)
 	status=0; \
-	$(foreach level,fit_tile rpc_fitter,$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(foreach level,$(FILL_TIMING_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  $(call fill_timing_run,$(level),$(mode),$(corner),$(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).rpt) \
 	    > $(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).log 2>&1 || status=1; \
 	  cat $(FILL_TIMING_DIR)/$(level)_$(mode)_$(corner).rpt || status=1;))) \
@@ -630,7 +631,7 @@ $(PYTHON_EXE) $(KIT_DRC) --path=$(DENSITY_DIR)/$(4).gds --topcell=$(3) --run_dir
   --density_only --density_thr=$(CHECK_THREADS) > $(DENSITY_DIR)/$(4).log 2>&1 || true; \
 grep -h "Density % =" $(DENSITY_DIR)/$(4)/*.log | sed 's/.*: /$(4): /' || true
 endef
-.PHONY: density density-fault
+.PHONY: density density-top density-fault
 density:
 	rm -rf $(DENSITY_DIR)/fit_tile $(DENSITY_DIR)/rpc_fitter
 	mkdir -p $(DENSITY_DIR)
@@ -642,6 +643,14 @@ density:
 	$(PYTHON_EXE) scripts/density_rules.py judge $(DENSITY_DIR)/rpc_fitter/*_density.lyrdb \
 	  $(DENSITY_DIR)/rpc_fitter.gds rpc_fitter $(rpc_fitter_DENSITY_LEFT) || status=1; \
 	exit $$status
+
+# The top alone, as for a patched top
+density-top:
+	rm -rf $(DENSITY_DIR)/rpc_fitter
+	mkdir -p $(DENSITY_DIR)
+	$(call density_run,$(rpc_fitter_BUILD)/final.gds,$(rpc_fitter_BUILD)/final.def,rpc_fitter,rpc_fitter)
+	$(PYTHON_EXE) scripts/density_rules.py judge $(DENSITY_DIR)/rpc_fitter/*_density.lyrdb \
+	  $(DENSITY_DIR)/rpc_fitter.gds rpc_fitter $(rpc_fitter_DENSITY_LEFT)
 
 density-fault:
 	rm -rf $(DENSITY_DIR)/fit_tile_unfilled*
@@ -839,6 +848,109 @@ signoff: handoff-layout
 
 signoff-fit_tile signoff-rpc_fitter: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------
+# Metal-only patches
+# ----------------------------------------------------------------
+# A patch (eco/*.patch) is applied to a level's released layout, whose
+# final.def must have the SHA-256 that ECO_RECORD holds for the level. The
+# patch stage makes the edits, routes the changed nets alone on the masks
+# from the first to the second layer of ECO_LAYERS and holds every other
+# wire, mends antennas with spare diodes, clears the fill off the new wires
+# and writes the level's final views into a folder of its own. Its report,
+# reports/eco_patch.rpt, lists the edits, the nets routed, the masks whose
+# shapes changed and the cells moved; the stage fails on a moved cell or a
+# changed mask outside ECO_LAYERS. ECO_KEEP names databases that make takes
+# as they stand (make -o), such as a copied release.
+ECO_RECORD    ?= eco/release.txt
+ECO_LAYERS    ?= Metal1 Metal3
+ECO_PATCH     ?= eco/trial.patch
+ECO_DIR       ?= $(BUILD)/eco_trial
+ECO_TOP        = $(ECO_DIR)/rpc_fitter
+ECO_KEEP      ?=
+ECO_SIGNOFF   ?= build/signoff/rpc_fitter_eco_trial
+PATCH_THREADS ?= 4
+eco_make       = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_KEEP))
+
+# $(call patch_stage,LEVEL,PATCH,FOLDER) applies PATCH to LEVEL's final
+# layout, with the result in FOLDER
+define patch_stage
+rm -rf $(3)
+mkdir -p $(3)/logs $(3)/reports
+start=$$(date +%s); \
+$($(1)_ENV) BUILD_DIR=$(3) PATCH_START=$($(1)_BUILD) PATCH_FILE=$(2) PATCH_LAYERS="$(ECO_LAYERS)" $(PATCH_ENV) \
+  $(PATCH_PNR) flow/common/patch_route.tcl 2>&1 | tee $(3)/logs/patch_route.log; \
+python3 flow/common/patch_splice.py $($(1)_BUILD)/final.def $(3)/patch_routed.def $(3)/patch_nets.txt \
+  $(3)/patch.def; \
+$($(1)_ENV) BUILD_DIR=$(3) $(PATCH_PNR) flow/common/patch_finish.tcl 2>&1 | tee $(3)/logs/patch_finish.log; \
+$(PYTHON_EXE) scripts/patch_compare.py $($(1)_BUILD) $(3) $(layer_map) $$start
+endef
+layer_map = $(PLATFORM_DIR)/sg13g2.map
+
+.PHONY: top-eco-release top-eco-release-fault top-eco-trial top-eco-trial-layout top-eco-trial-timing
+.PHONY: top-eco-trial-views top-eco-trial-checks top-eco-faults
+top-eco-release:
+	scripts/check_release.sh $(ECO_RECORD) rpc_fitter $(rpc_fitter_BUILD)/final.def
+
+# The trial: eco/trial.patch on the top's release, then sign-off on
+# signoff/rpc_fitter_eco_trial.toml, whose [frozen] table compares the
+# result with the release
+top-eco-trial: top-eco-trial-layout
+	signoff run signoff/rpc_fitter_eco_trial.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+top-eco-trial-layout:
+	$(eco_make) tile-finish
+	$(eco_make) tile-views
+	$(eco_make) top-finish
+	$(eco_make) top-eco-release
+	$(call patch_stage,rpc_fitter,$(ECO_PATCH),$(ECO_TOP))
+	$(eco_make) top-eco-trial-timing
+
+# Setup and hold of the release and of the trial in both modes, on the
+# flow's extraction with the fill
+top-eco-trial-timing:
+	for folder in $(rpc_fitter_BUILD) $(ECO_TOP); do \
+	  mkdir -p $$folder/logs $$folder/reports; \
+	  for mode in func shift; do \
+	    $(rpc_fitter_ENV) BUILD_DIR=$$folder STAGE=final MODE=$$mode $(CHECK_PNR) flow/common/timing.tcl \
+	      > $$folder/logs/timing_final_$$mode.log 2>&1; \
+	    echo "$$folder $$mode"; \
+	    cat $$folder/reports/final_timing_$$mode.rpt; \
+	  done; \
+	done | tee $(ECO_TOP)/reports/eco_timing.rpt
+
+# Abstract and timing views of the trial, one session a corner
+top-eco-trial-views:
+	for corner in slow typ fast; do \
+	  $(rpc_fitter_ENV) BUILD_DIR=$(ECO_TOP) STAGE=final VIEW_CORNER=$$corner $(CHECK_PNR) flow/common/views.tcl \
+	    2>&1 | tee $(ECO_TOP)/logs/views_$$corner.log; \
+	done
+
+# The own checks of the finished top on the trial: stricter antennas,
+# density, timing with the fill and, once sign-off has extracted the trial,
+# the reset nets' coupled noise
+ECO_CHECK_MAKE = $(eco_make) BUILD=$(ECO_DIR) fit_tile_BUILD=$(fit_tile_BUILD) rpc_fitter_LAST=final
+top-eco-trial-checks:
+	status=0; \
+	$(ECO_CHECK_MAKE) antenna-strict-rpc_fitter || status=1; \
+	$(ECO_CHECK_MAKE) density-top || status=1; \
+	$(ECO_CHECK_MAKE) fill-timing FILL_TIMING_LEVELS=rpc_fitter || status=1; \
+	$(ECO_CHECK_MAKE) reset-coupling RESET_COUPLING_SPEF=$(ECO_SIGNOFF)/$(FLAT_SPEF_FAST) || status=1; \
+	exit $$status
+
+# The release check on a wrong record, and the patch stage on a patch that
+# would reroute a net with wire on Metal4 and Metal5
+top-eco-faults: top-eco-release-fault
+	scripts/expect_failure.sh $(BUILD)/faults/eco_frozen_net.log \
+	  '^patch: FAIL net _000001_ has wire on .*Metal4.*, which the patch may not change' -- \
+	  env $(rpc_fitter_ENV) BUILD_DIR=$(BUILD)/faults/eco_frozen_net PATCH_START=$(rpc_fitter_BUILD) \
+	    PATCH_FILE=tests/cases/eco_frozen_net.patch PATCH_LAYERS="$(ECO_LAYERS)" $(PATCH_ENV) \
+	    $(PATCH_PNR) flow/common/patch_route.tcl
+
+top-eco-release-fault:
+	scripts/expect_failure.sh $(BUILD)/faults/eco_release.log \
+	  '^release: FAIL .* records 0+ for rpc_fitter; the patch was written for another layout' -- \
+	  $(MAKE) --no-print-directory top-eco-release ECO_RECORD=tests/cases/eco_release_bad.txt
 
 # ----------------------------------------------------------------
 # Continuous integration
