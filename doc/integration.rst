@@ -521,3 +521,119 @@ corner. The SRAMs' fast views are characterized at -55 C and the cells' at
 The abstract obstructs the whole L on every layer up to TopMetal1, so the chip
 can route over the block only on TopMetal2. Its pins carry antenna areas, but
 its obstructions hold no detail of the block's wiring.
+
+12. Metal-only patches
+======================
+
+A release is changed after sign-off by a patch that touches metal and via
+masks only. The patch joins and cuts pins of cells that are already placed,
+the spare cells among them, and no cell is added, removed or moved. The
+frozen design's RTL and scripts stay as they are, so that ``make`` rebuilds
+the release, and the patch stage works on that release's ``final.def``.
+
+12.1 Masks
+----------
+
+A patch may change Metal1, Via1, Metal2, Via2 and Metal3, five of the 13
+metal and via masks. A net that crosses the die needs one horizontal and
+one vertical layer, which Metal3 and Metal2 give. The cells' pins lie on
+Metal1, so the way into a pin may change Metal1 and Via1. Any higher layer
+for the long runs would add its own mask and every cut below it. Via3 to
+TopMetal2 therefore stay exactly as released, and the trial's sign-off
+configuration holds them in its ``[frozen]`` table.
+
+The tile's abstract obstructs Metal1 to Metal5, so a patch wire passes the
+tile row only in the 40 um channels between tiles, the bottom strip and the
+band over the tiles. A net whose released wire uses Via3 or a layer above
+can't be routed again within these masks, and the stage stops on it.
+
+12.2 Patch file
+---------------
+
+A patch is a text file in ``eco/`` with one edit a line. Lines that begin
+with ``#`` are comments, and any other line that the stage can't read stops
+it. Names are written as in the netlist or as the DEF escapes them. The
+table gives the edits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edit
+     - Meaning
+   * - ``cut INST/PIN``
+     - The pin leaves its net and is left open.
+   * - ``join INST/PIN NET``
+     - The pin joins ``NET``. A spare's input that is on a tie net leaves it
+       first. A ``NET`` that does not exist is created, as a new net
+       between spares. A pin on any other net must be cut first.
+
+After the edits, every changed net with a load must have exactly one
+driver, and no input that a ``cut`` opened may be left open. A buffer is
+inserted by cutting the loads from their net, joining a spare buffer's
+input to that net, and joining the loads to a new net on the buffer's
+output.
+
+12.3 Patch stage
+----------------
+
+The stage runs in four steps, each with its log in the result's ``logs/``
+folder.
+
+1. ``flow/common/patch_route.tcl`` reads the release's DEF and makes the
+   edits on the database. Every net that no edit touches is then turned
+   into a special net that holds its own shapes, so that the router can
+   neither move nor rip it. The changed nets lose their wires and are
+   routed again from Metal1 to Metal3, with antenna violations cured by
+   metal alone. A changed net that still breaks the antenna rules takes
+   the nearest free spare diode (``spare_G_diode_K``) and is routed again,
+   for up to three rounds, and the stage fails if one is left. It also
+   fails if the router added or moved a cell or drew outside the masks.
+2. ``flow/common/patch_splice.py`` puts the routed changed nets into a copy
+   of the release's DEF. Every other line of that DEF is kept as it stands.
+3. ``flow/common/patch_finish.tcl`` removes each fill shape that a new wire
+   or via comes closer to than the fill's spacing from drawn metal. No
+   window is filled again, and fill on the masks above stays. It then
+   checks the supplies, placement and constraints, counts the router's
+   markers and the antenna violations of the changed nets (either must be
+   0), and writes ``final.odb``, ``final.def``, ``final.v`` without fill
+   cells, ``final.sdc``, the extraction at each corner and ``final.gds`` as
+   the finish stage does.
+4. ``scripts/patch_compare.py`` compares the result with the release. It
+   compares the shapes of the top cell and its vias on every GDS layer and
+   datatype, polygon for polygon, and the placement of every cell in the
+   DEF. It writes ``reports/eco_patch.rpt`` with the edits, the nets
+   routed, the fill removed, the masks that changed, the cells moved and
+   the wall time. It fails on a moved, added or removed cell and on a
+   changed mask outside Metal1 to Metal3.
+
+The table lists the make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Action
+   * - ``top-eco-trial``
+     - The layout below, then sign-off of the trial with
+       signoff/rpc_fitter_eco_trial.toml
+   * - ``top-eco-trial-layout``
+     - Rebuilds or reuses the release, checks its DEF against
+       eco/release.txt, applies eco/trial.patch into build/eco_trial/, and
+       times the release and the trial in both modes
+   * - ``top-eco-trial-checks``
+     - Stricter antennas, density, timing with the fill and, after the
+       trial's sign-off, coupled noise on the reset nets, on the trial
+   * - ``top-eco-trial-views``
+     - Abstract and timing views of the trial
+   * - ``top-eco-release``
+     - The release check alone
+   * - ``top-eco-faults``
+     - The release check on a wrong record, and the stage on a patch whose
+       net has wire on Metal4 and Metal5; both must fail
+
+The release check reads the line ``rpc_fitter_def_sha256 HEX`` of
+eco/release.txt and stops the trial before the patch if the rebuilt
+``final.def`` has another SHA-256, because a patch names cells and nets of
+one layout. The value is recorded from the release run.
