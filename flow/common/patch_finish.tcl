@@ -88,7 +88,7 @@ foreach net $changed {
       lassign [$shape getViaXY] x y
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
-        set via [[$shape getVia] getTechVia]
+        set via [$shape getVia]
       }
       foreach box [$via getBoxes] {
         set layer [$box getTechLayer]

@@ -118,7 +118,7 @@ proc shape_layers {net} {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
-        set via [[$shape getVia] getTechVia]
+        set via [$shape getVia]
       }
       foreach box [$via getBoxes] {
         dict set layers [[$box getTechLayer] getName] 1
@@ -357,7 +357,9 @@ for {set round 1} {$round <= $patch_rounds} {incr round} {
     }
     [$best findITerm A] connect $net
     set diodes [lmap diode $diodes { if {$diode eq $best} continue; set diode }]
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     note [format "antenna round %d: %s joins [$net getName], %.1f um from its nearest gate" $round \
       [$best getName] [expr {double($best_distance) / $dbu}]]
   }
