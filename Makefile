@@ -938,9 +938,16 @@ top-eco-trial-checks:
 	$(ECO_CHECK_MAKE) reset-coupling RESET_COUPLING_SPEF=$(ECO_SIGNOFF)/$(FLAT_SPEF_FAST) || status=1; \
 	exit $$status
 
-# The release check on a wrong record, and the patch stage on a patch that
-# would reroute a net with wire on Metal4 and Metal5
+# The release check on a wrong record, the patch stage on a patch that
+# would reroute a net with wire on Metal4 and Metal5, and the comparison on
+# the tile's layout with a cell moved and a Metal5 box added
+# (tests/cases/patch_compare_bad.py)
 top-eco-faults: top-eco-release-fault
+	$(PYTHON_EXE) tests/cases/patch_compare_bad.py $(fit_tile_BUILD) $(BUILD)/faults/patch_compare
+	scripts/expect_failure.sh $(BUILD)/faults/patch_compare.log \
+	  '^FAIL 1 cells moved, 0 added, 0 removed; masks outside Metal1 Via1 Metal2 Via2 Metal3 changed: Metal5 net' -- \
+	  $(PYTHON_EXE) scripts/patch_compare.py $(BUILD)/faults/patch_compare/start $(BUILD)/faults/patch_compare/result \
+	    $(layer_map) 0
 	scripts/expect_failure.sh $(BUILD)/faults/eco_frozen_net.log \
 	  '^patch: FAIL net _000001_ has wire on .*Metal4.*, which the patch may not change' -- \
 	  env $(rpc_fitter_ENV) BUILD_DIR=$(BUILD)/faults/eco_frozen_net PATCH_START=$(rpc_fitter_BUILD) \
