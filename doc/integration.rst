@@ -630,8 +630,9 @@ The table lists the make targets.
    * - ``top-eco-release``
      - The release check alone
    * - ``top-eco-faults``
-     - The release check on a wrong record, and the stage on a patch whose
-       net has wire on Metal4 and Metal5; both must fail
+     - The release check on a wrong record, the stage on a patch whose net
+       has wire on Metal4 and Metal5, and the comparison on a result with a
+       moved cell and a Metal5 box; each must fail
 
 The release check reads the line ``rpc_fitter_def_sha256 HEX`` of
 eco/release.txt and stops the trial before the patch if the rebuilt
