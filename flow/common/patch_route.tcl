@@ -285,6 +285,12 @@ dict for {name net} $changed {
 }
 note "held $held nets"
 
+# The router takes fill for metal that it must keep clear of, and the fill
+# leaves this session anyway: the finish step clears it off the new wires.
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 # ----------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------
@@ -380,8 +386,18 @@ if {$left} {
 # ----------------------------------------------------------------
 # Route checks
 # ----------------------------------------------------------------
-# The router may add, move or resize no cell, and the new wires stay on the
-# patch's masks
+# The router leaves no marker, may add, move or resize no cell, and keeps
+# the new wires on the patch's masks. A marker at a spare's pin most often
+# means that held wires hem the pin in, and another group may serve.
+set channel [open $reports/patch_drc.rpt]
+set markers [regexp -all -inline -line {^\s*bbox = .*$} [read $channel]]
+close $channel
+foreach marker $markers {
+  note "router marker: [string trim $marker]"
+}
+if {[llength $markers]} {
+  fail "[llength $markers] router markers left on the changed nets ($reports/patch_drc.rpt)"
+}
 set moved 0
 foreach inst [$block getInsts] {
   set now [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
