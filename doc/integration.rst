@@ -583,12 +583,16 @@ folder.
 1. ``flow/common/patch_route.tcl`` reads the release's DEF and makes the
    edits on the database. Every net that no edit touches is then turned
    into a special net that holds its own shapes, so that the router can
-   neither move nor rip it. The changed nets lose their wires and are
-   routed again from Metal1 to Metal3, with antenna violations cured by
-   metal alone. A changed net that still breaks the antenna rules takes
+   neither move nor rip it. The fill is taken out of this session, since
+   the router would keep clear of it as of drawn metal. The changed nets
+   lose their wires and are routed again from Metal1 to Metal3, with
+   antenna violations cured by metal alone. A changed net that still breaks the antenna rules takes
    the nearest free spare diode (``spare_G_diode_K``) and is routed again,
    for up to three rounds, and the stage fails if one is left. It also
-   fails if the router added or moved a cell or drew outside the masks.
+   fails on a marker that the router leaves, and if the router added or
+   moved a cell or drew outside the masks. A marker at a spare's pin most
+   often means that held wires hem the pin in, and a spare of another group
+   may serve.
 2. ``flow/common/patch_splice.py`` puts the routed changed nets into a copy
    of the release's DEF. Every other line of that DEF is kept as it stands.
 3. ``flow/common/patch_finish.tcl`` removes each fill shape that a new wire
