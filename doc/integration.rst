@@ -586,9 +586,10 @@ folder.
    neither move nor rip it. The fill is taken out of this session, since
    the router would keep clear of it as of drawn metal. The changed nets
    lose their wires and are routed again from Metal1 to Metal3, with
-   antenna violations cured by metal alone. A changed net that still breaks the antenna rules takes
-   the nearest free spare diode (``spare_G_diode_K``) and is routed again,
-   for up to three rounds, and the stage fails if one is left. It also
+   antenna violations cured by metal alone. A changed net that still
+   breaks the antenna rules takes the nearest free spare diode
+   (``spare_G_diode_K``) and is routed again, for up to three rounds, and
+   the stage fails if one is left. It also
    fails on a marker that the router leaves, and if the router added or
    moved a cell or drew outside the masks. A marker at a spare's pin most
    often means that held wires hem the pin in, and a spare of another group
@@ -599,8 +600,9 @@ folder.
    or via comes closer to than the fill's spacing from drawn metal. No
    window is filled again, and fill on the masks above stays. It then
    checks the supplies, placement and constraints, counts the router's
-   markers and the antenna violations of the changed nets (either must be
-   0), and writes ``final.odb``, ``final.def``, ``final.v`` without fill
+   markers, the antenna violations of the changed nets and the library's
+   slew, load and fanout limits that their pins break (each must be 0), logs
+   the slack through each changed net and its slowest edge, and writes ``final.odb``, ``final.def``, ``final.v`` without fill
    cells, ``final.sdc``, the extraction at each corner and ``final.gds`` as
    the finish stage does.
 4. ``scripts/patch_compare.py`` compares the result with the release. It
@@ -642,3 +644,57 @@ The release check reads the line ``rpc_fitter_def_sha256 HEX`` of
 eco/release.txt and stops the trial before the patch if the rebuilt
 ``final.def`` has another SHA-256, because a patch names cells and nets of
 one layout. The value is recorded from the release run.
+
+12.4 Trial
+----------
+
+The trial patch (eco/trial.patch) puts a spare buffer onto three nets in
+different units and a spare inverter pair onto a fourth, each from a spare
+group about 1 mm away, so that the new wires cross a good part of the die.
+One of them crosses the tile row through a channel into the output
+merger's strip. Each net is driven by a register with over 5 ns of setup
+slack. The table gives the nets, their spares and their slack through the
+net before and after, on the flow's extraction with the fill (run 022).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 12 12 12
+
+   * - Net
+     - Spares
+     - Setup before (ns)
+     - Setup after (ns)
+     - Hold before (ns)
+     - Hold after (ns)
+   * - ``g_layer[3].u_clusterer.write_data[13]``
+     - ``spare_060_buf``
+     - 6.106
+     - 3.808
+     - 0.147
+     - 0.798
+   * - ``u_coefficient_bus.g_tile[1].radii[0]``
+     - ``spare_140_buf``
+     - 5.276
+     - 3.196
+     - 0.183
+     - 0.742
+   * - ``u_candidate_builder.g_layer[2].g_seed.u_seed.address_sequence[3]``
+     - ``spare_150_buf``
+     - 6.384
+     - 4.460
+     - 0.175
+     - 0.705
+   * - ``u_dispatcher.slot_cand_hits[110]``
+     - ``spare_142_inv_0``, ``spare_142_inv_1``
+     - 6.192
+     - 3.738
+     - 0.132
+     - 0.793
+
+The patch routes 13 nets, the four tie nets that the spares' inputs left
+among them, with 9.5 mm of wire on Metal2 and Metal3, and removes 623 fill
+shapes on Metal2 and 304 on Metal3. Only Metal1 to Metal3 and their vias
+and fill change, and no cell moves. The slowest edge on a patch net is
+1.67 ns at the slow corner, on a register's output that now drives about
+1.1 mm of wire; the library allows 2.5 ns, while the flow keeps its own
+nets to 0.6 ns. The whole design's slack is unchanged in both modes.

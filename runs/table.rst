@@ -370,3 +370,14 @@ kit's deck. Area is the cell area of the layout.
      - 846 tracks on 677 edges against the adjusted capacity, 0 at full
      - 0
      - 1,818,911 (cells), 5,917,454 with tiles and SRAMs
+   * - 022
+     - ``rpc_fitter``
+     - 0dc29b4
+     - Trial patch on the release with spares: 13 nets routed on Metal1 to
+       Metal3, no cell moved, stage PASS; sign-off not run
+     - +0.330 (flow)
+     - 0
+     - +0.078 (flow)
+     - not run
+     - 0 (router)
+     - as the release with spares
