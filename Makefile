@@ -53,6 +53,10 @@ help:
 	@echo "  make handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "  make handoff-faults  the view check and the SDC comparison on their planted faults"
 	@echo "  make signoff         both levels to GDS, the sign-off command and own checks"
+	@echo "  make top-eco-trial   eco/trial.patch on the top's release, then its sign-off"
+	@echo "  make top-eco-trial-layout  the trial's patch stage and timing, without sign-off"
+	@echo "  make top-eco-trial-checks  stricter antennas, density, fill timing, reset coupling on the trial"
+	@echo "  make top-eco-faults  the release check and the patch stage on their planted faults"
 	@echo "  make ci              the flow that CI runs"
 
 FORCE:
