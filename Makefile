@@ -909,6 +909,7 @@ top-eco-trial-layout:
 	$(eco_make) top-eco-release
 	$(call patch_stage,rpc_fitter,$(ECO_PATCH),$(ECO_TOP))
 	$(eco_make) top-eco-trial-timing
+	$(eco_make) top-eco-trial-views
 
 # Setup and hold of the release and of the trial in both modes, on the
 # flow's extraction with the fill
@@ -923,7 +924,7 @@ top-eco-trial-timing:
 	  done; \
 	done | tee $(ECO_TOP)/reports/eco_timing.rpt
 
-# Abstract and timing views of the trial, one session a corner
+# Abstract and timing views of the trial, one session a corner (36 s)
 top-eco-trial-views:
 	for corner in slow typ fast; do \
 	  $(rpc_fitter_ENV) BUILD_DIR=$(ECO_TOP) STAGE=final VIEW_CORNER=$$corner $(CHECK_PNR) flow/common/views.tcl \

@@ -626,8 +626,9 @@ The table lists the make targets.
        signoff/rpc_fitter_eco_trial.toml
    * - ``top-eco-trial-layout``
      - Rebuilds or reuses the release, checks its DEF against
-       eco/release.txt, applies eco/trial.patch into build/eco_trial/, and
-       times the release and the trial in both modes
+       eco/release.txt, applies eco/trial.patch into build/eco_trial/,
+       times the release and the trial in both modes, and writes the
+       trial's abstract and timing views
    * - ``top-eco-trial-checks``
      - Stricter antennas, density, timing with the fill and, after the
        trial's sign-off, coupled noise on the reset nets, on the trial
