@@ -944,7 +944,8 @@ top-eco-trial-checks:
 	exit $$status
 
 # The release check on a wrong record, the patch stage on a patch that
-# would reroute a net with wire on Metal4 and Metal5, and the comparison on
+# would reroute a net with wire on Metal4 (tests/cases/eco_frozen_net.py
+# writes it for the release at hand), and the comparison on
 # the tile's layout with a cell moved and a Metal5 box added
 # (tests/cases/patch_compare_bad.py)
 top-eco-faults: top-eco-release-fault
@@ -953,10 +954,12 @@ top-eco-faults: top-eco-release-fault
 	  '^FAIL 1 cells moved, 0 added, 0 removed; masks outside Metal1 Via1 Metal2 Via2 Metal3 changed: Metal5 net' -- \
 	  $(PYTHON_EXE) scripts/patch_compare.py $(BUILD)/faults/patch_compare/start $(BUILD)/faults/patch_compare/result \
 	    $(layer_map) 0
+	mkdir -p $(BUILD)/faults
+	net=$$(python3 tests/cases/eco_frozen_net.py $(rpc_fitter_BUILD)/final.def $(BUILD)/faults/eco_frozen_net.patch); \
 	scripts/expect_failure.sh $(BUILD)/faults/eco_frozen_net.log \
-	  '^patch: FAIL net _000001_ has wire on .*Metal4.*, which the patch may not change' -- \
+	  "^patch: FAIL net $$net has wire on .*Metal4.*, which the patch may not change" -- \
 	  env $(rpc_fitter_ENV) BUILD_DIR=$(BUILD)/faults/eco_frozen_net PATCH_START=$(rpc_fitter_BUILD) \
-	    PATCH_FILE=tests/cases/eco_frozen_net.patch PATCH_LAYERS="$(ECO_LAYERS)" $(PATCH_ENV) \
+	    PATCH_FILE=$(BUILD)/faults/eco_frozen_net.patch PATCH_LAYERS="$(ECO_LAYERS)" $(PATCH_ENV) \
 	    $(PATCH_PNR) flow/common/patch_route.tcl
 
 top-eco-release-fault:

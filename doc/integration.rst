@@ -638,7 +638,7 @@ The table lists the make targets.
      - The release check alone
    * - ``top-eco-faults``
      - The release check on a wrong record, the stage on a patch whose net
-       has wire on Metal4 and Metal5, and the comparison on a result with a
+       has wire on Metal4, and the comparison on a result with a
        moved cell and a Metal5 box; each must fail
 
 The release check reads the line ``rpc_fitter_def_sha256 HEX`` of
