@@ -55,8 +55,9 @@ marker and 9.5 mm of wire instead of 10.1 mm.
 3. Trial
 ========
 
-The stage's report (build/eco_trial/rpc_fitter/reports/eco_patch.rpt) gives
-the routes, the fill, the checks and the comparison with the release:
+The stage's report, kept in runs/reports/eco_patch_022.txt with the timing
+of release and trial, gives the routes, the fill, the checks and the
+comparison with the release:
 
 .. code-block:: text
 

@@ -16,8 +16,8 @@ lassign [expr {[info exists ::env(PATCH_LAYERS)] ? $::env(PATCH_LAYERS) : {Metal
   patch_bottom_layer patch_top_layer
 set patch_rounds 3
 
-# The database is read from the DEF: the router does not hold wires that it
-# reads from a saved database, and the shapes of held nets are built below.
+# The release is read from its DEF, the file that the routed nets go back
+# into
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
