@@ -70,10 +70,13 @@ comparison with the release:
    electrical violations on changed nets 0
    cells moved 0, added 0, removed 0
    masks changed: Metal1 net (8/0), Metal2 net (10/0), Metal2 fill (10/22), Via1 pin (19/0), Via2 pin (29/0), Metal3 net (30/0), Metal3 fill (30/22)
-   wall time 538 s
+   wall time 500 s
    PASS
 
-Of the 538 s, the routing step took 19 s. The rest went to the finish
+The stage ran twice on the trial, at commits 0dc29b4 (with the finish
+step's limit check not yet committed) and bef9602, and wrote the same
+``final.def`` both times; the figures here are the second run's. Of its
+500 s, the routing step took 19 s. The rest went to the finish
 step, whose extraction takes 3 minutes, and to the comparison of both GDS
 files, which took 4.5 minutes on release 1.2. The table gives the shapes
 that changed, per GDS layer.

@@ -372,7 +372,7 @@ kit's deck. Area is the cell area of the layout.
      - 1,818,911 (cells), 5,917,454 with tiles and SRAMs
    * - 022
      - ``rpc_fitter``
-     - 0dc29b4
+     - bef9602
      - Trial patch on the release with spares: 13 nets routed on Metal1 to
        Metal3, no cell moved, stage PASS; sign-off not run
      - +0.330 (flow)
