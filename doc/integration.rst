@@ -698,4 +698,6 @@ shapes on Metal2 and 304 on Metal3. Only Metal1 to Metal3 and their vias
 and fill change, and no cell moves. The slowest edge on a patch net is
 1.67 ns at the slow corner, on a register's output that now drives about
 1.1 mm of wire; the library allows 2.5 ns, while the flow keeps its own
-nets to 0.6 ns. The whole design's slack is unchanged in both modes.
+nets to 0.6 ns. The whole design's slack is unchanged in both modes. The
+stricter antenna rules, the density rules and the timing with the fill pass
+on the trial.

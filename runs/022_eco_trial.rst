@@ -141,15 +141,22 @@ output now drives about 1.1 mm of wire to its spare, with edges of 1.3 to
 1.7 ns at the slow corner, under the library's 2.5 ns and over the 0.6 ns
 that the flow keeps its own nets to.
 
-``make fill-timing`` on the trial (``FILL_TIMING_LEVELS=rpc_fitter``)
-passes in both modes and corners, with +0.329 ns of setup at the slow
-corner. The abstract and the three timing views of the trial were written
+The own checks of the finished top ran on the trial, as
+``top-eco-trial-checks`` runs them. The stricter antenna rules find no
+marker in 31 rules (26 minutes). The density rules pass on the level's own
+layers, with Metal2 at 39.35% and Metal3 at 37.69% after the cleared fill;
+the kit's Metal3 window rule marks 9 windows that cross the die outline,
+against 8 on release 1.2, and each meets the limit inside the die (32
+minutes). ``make fill-timing`` (``FILL_TIMING_LEVELS=rpc_fitter``) passes in
+both modes and corners, with +0.329 ns of setup at the slow corner. The abstract and the three timing views of the trial were written
 in 36 s. The planted faults of ``make top-eco-faults`` failed as planted.
 
 4. Unchecked
 ============
 
-The sign-off run of the trial, with its ``[frozen]`` table, was not run, so
+The density rules were not run on the release with spares itself, so the
+trial's densities are compared with release 1.2's only. The sign-off run of
+the trial, with its ``[frozen]`` table, was not run, so
 the frozen check, DRC and LVS of the trial are not known, nor whether
 sign-off's logic check accepts the spare buffers and the inverter pair as
 buffers. The reset coupling check needs sign-off's extraction of the trial
