@@ -69,6 +69,17 @@ foreach corner {slow typ fast} {
   file delete $build_dir/fix_before_$corner.spef
 }
 
+# Routed length of each signal net, to find the neighbours that the router
+# leads round a detour
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set lengths [$net getName] [[$net getWire] getLength]
+  }
+  return $lengths
+}
+
 # Each net's pins and their places, to find the nets that the edits touch
 proc net_pins {} {
   set pins [dict create]
@@ -86,6 +97,7 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+set lengths_before [wire_lengths]
 set standing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -618,43 +630,85 @@ foreach path_end [margin_paths] {
   }
 }
 
-set margin_sized {}
-foreach path_end [margin_paths] {
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [$inst getName] in $upsized || [$inst getName] in $margin_sized} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_inv_* $master]} {
-      # An inverter counts as a repeater here whatever drives it
-    } elseif {![string match sg13g2_buf_* $master]} {
-      continue
-    }
-    if {[string match reset_tree* [$inst getName]] || [string match clkbuf* [$inst getName]]} {
-      continue
-    }
-    set out_net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-    if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
-      continue
-    }
-    set slew [corner_slew $pin slow]
-    set larger [larger_master $master]
-    if {$slew > $fix_margin_slew && $larger ne ""} {
-      replace_cell [$inst getName] $larger
-      lappend margin_sized [$inst getName]
-      note [format "margin: %s %s -> %s, edge %.3f ns at slow, on a path to %s at %.3f ns" [$inst getName] \
-        $master $larger $slew [get_full_name [$path_end endpoint]] [expr {[$path_end slack] * 1e9}]]
+proc margin_rule {} {
+  global block upsized margin_sized fix_margin_slew standing
+  foreach path_end [margin_paths] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [$inst getName] in $upsized || [$inst getName] in $margin_sized} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        # An inverter counts as a repeater here whatever drives it
+      } elseif {![string match sg13g2_buf_* $master]} {
+        continue
+      }
+      if {[string match reset_tree* [$inst getName]] || [string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set out_net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$out_net eq "NULL" || [$out_net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set slew [corner_slew $pin slow]
+      set larger [larger_master $master]
+      if {$slew > $fix_margin_slew && $larger ne ""} {
+        replace_cell [$inst getName] $larger
+        lappend margin_sized [$inst getName]
+        note [format "margin: %s %s -> %s, edge %.3f ns at slow, on a path to %s at %.3f ns" [$inst getName] \
+          $master $larger $slew [get_full_name [$path_end endpoint]] [expr {[$path_end slack] * 1e9}]]
+      }
     }
   }
+  set standing [lmap inst $standing {
+    if {[$inst getName] in $margin_sized} continue
+    set inst
+  }]
 }
-set standing [lmap inst $standing {
-  if {[$inst getName] in $margin_sized} continue
-  set inst
-}]
+set margin_sized {}
+margin_rule
+
+# Macro pins: a repeater whose edge at an SRAM or tile input is slower than
+# fix_macro_slew at the slow corner takes a larger size. The SRAMs' views
+# bound their inputs at 0.595 ns, under the flow's 0.6 ns, and a routed
+# detour had left an SRAM data pin at 0.67 ns.
+if {![info exists fix_macro_slew]} {
+  set fix_macro_slew 0.50
+}
+proc macro_slew_rule {} {
+  global block upsized margin_sized fix_macro_slew standing
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {(![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master])
+          || [$source isDoNotTouch] || [string match reset_tree* [$source getName]]
+          || [$source getName] in $upsized || [$source getName] in $margin_sized} continue
+      set slew [corner_slew [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slow]
+      set larger [larger_master $master]
+      if {$slew > $fix_macro_slew && $larger ne ""} {
+        replace_cell [$source getName] $larger
+        lappend margin_sized [$source getName]
+        note [format "macro pin: %s %s -> %s, edge %.3f ns at slow at %s/%s" [$source getName] $master $larger \
+          $slew [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set standing [lmap kept $standing {
+    if {[$kept getName] in $margin_sized} continue
+    set kept
+  }]
+}
+macro_slew_rule
 
 # ----------------------------------------------------------------
 # Diodes
@@ -695,32 +749,142 @@ close $fixes
 # ----------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------
-# Only the new and resized cells move into legal sites
-foreach inst $standing {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $standing {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+# Only the new and resized cells move into legal sites, and only the nets
+# whose pins changed are routed again
+proc route_changes {} {
+  global block standing before lengths_before route_bottom_layer top_layer reports
+  foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
 
-set touched 0
-dict for {name ends} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $ends} {
-    continue
+  set touched 0
+  set touched_nets [dict create]
+  dict for {name ends} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $ends} {
+      continue
+    }
+    dict set touched_nets $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  note "$touched nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/fix_drc.rpt -verbose 1
+
+  # The router also rips up neighbours of the changed nets, and may lead one
+  # far round (a 246 um net came back at 1,918 um, with a 2.8 ns edge). A
+  # neighbour that came back over twice as long and 100 um longer is routed
+  # once more on its own, twice at most; the third count is only logged.
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= 3} {incr round} {
+    set detoured {}
+    dict for {name length} [wire_lengths] {
+      if {![dict exists $lengths_before $name] || [dict exists $touched_nets $name]} continue
+      set old [dict get $lengths_before $name]
+      if {$length > 2 * $old && $length - $old > 100 * $dbu} {
+        lappend detoured $name
+        note [format "detour of a neighbour, round %d: %s came back at %.0f um from %.0f um" \
+          $round $name [expr {double($length) / $dbu}] [expr {double($old) / $dbu}]]
+      }
+    }
+    if {![llength $detoured] || $round == 3} break
+    global_route -start_incremental
+    foreach name $detoured {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
+      -output_drc $reports/fix_drc.rpt -verbose 1
   }
-  incr touched
 }
-note "$touched nets routed again"
+route_changes
+
+# ----------------------------------------------------------------
+# Second pass of the margin rule
+# ----------------------------------------------------------------
+# The rule sees the worst path to each end, so a second path to the same
+# end keeps its slow repeaters, and the routes of the changed nets and of
+# the neighbours that the router rips up with them move other paths. In the
+# first layout with spares a hit input register went from +0.013 to +0.065
+# ns, held there by another input's path. The margin rule runs once more on
+# the routed and extracted result, and its edits are routed as before.
+extract_corners $build_dir/fix_pass {slow typ fast}
+foreach corner {slow typ fast} {
+  file delete $build_dir/fix_pass_$corner.spef
+}
+set before [net_pins]
+set lengths_before [wire_lengths]
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+  }
+}
+set upsized {}
+set margin_sized {}
+global_route -start_incremental
+margin_rule
+macro_slew_rule
+route_changes
+
+
+# ----------------------------------------------------------------
+# Nets in pieces
+# ----------------------------------------------------------------
+# The extractor read the tie net of a spare group in two pieces, its driver
+# cut off from its loads, after the route stage of the second layout with
+# spares, and sign-off's parasitics item failed on it. A net whose driver
+# the extraction does not join to every load is routed again.
+proc partial_nets {} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+  set nets {}
+  set listing 0
+  foreach line [split $report "\n"] {
+    if {[string match "Found * partially unannotated drivers.*" $line]} {
+      set listing 1
+      continue
+    }
+    if {[string match "Found *" $line]} {
+      set listing 0
+    }
+    set pin [string trim $line]
+    if {$listing && $pin ne ""} {
+      set driver [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+      lappend nets [get_full_name [get_nets -of_objects $driver]]
+    }
+  }
+  return $nets
+}
+extract_corners $build_dir/fix_pieces {slow typ fast}
+foreach corner {slow typ fast} {
+  file delete $build_dir/fix_pieces_$corner.spef
+}
+set pieces [partial_nets]
+if {[llength $pieces]} {
+  global_route -start_incremental
+  foreach name $pieces {
+    note "net in pieces: $name routed again"
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/fix_drc.rpt -verbose 1
+}
 close $log
-global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/fix_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------
 # Checks and reports
@@ -733,6 +897,10 @@ check_antennas -report_file $reports/fix_antennas.rpt
 save_stage fix
 
 extract_corners $build_dir/fix {slow typ fast}
+set pieces [partial_nets]
+if {[llength $pieces]} {
+  puts "fix: nets still in pieces: $pieces"
+}
 report_timing_summary $reports/fix_summary.rpt
 report_design_area >> $reports/fix_summary.rpt
 report_worst_paths $reports/fix_paths.rpt 20
