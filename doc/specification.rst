@@ -673,6 +673,136 @@ activity, gave a worst drop of 0.89% on VDD and 0.97% on VSS, both at clock
 gates not yet buffered by the clock tree. These figures are estimates until
 the power of the sign-off workload is known.
 
+11.8 Spare cells
+----------------
+
+Both levels carry groups of spare cells, so that a fix found after the base
+masks are made can be built by a change of metal and via masks alone. Every
+group is the same at both levels. It holds the cells below, 19 in all and
+219.5 um2, which together build a small change: a decode (NAND, NOR, the
+AND-OR-invert and OR-AND-invert), a sticky status bit (the flip-flop and a
+gate before it), a gated enable, a mux on a read path, an inverter pair or a
+buffer on a long net. The tie cells hold the inputs of the unused cells and
+give a patch its constants. The two antenna diodes mend an antenna violation
+on a patched net, since a metal-only change can add no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Count
+     - Area (um2)
+   * - ``nand2_0``, ``nand2_1``
+     - sg13g2_nand2_1
+     - 2
+     - 14.5
+   * - ``nor2_0``, ``nor2_1``
+     - sg13g2_nor2_1
+     - 2
+     - 14.5
+   * - ``inv_0``, ``inv_1``
+     - sg13g2_inv_2
+     - 2
+     - 14.5
+   * - ``buf``
+     - sg13g2_buf_4
+     - 1
+     - 14.5
+   * - ``aoi``
+     - sg13g2_a21oi_1
+     - 1
+     - 9.1
+   * - ``oai``
+     - sg13g2_o21ai_1
+     - 1
+     - 9.1
+   * - ``mux``
+     - sg13g2_mux2_1
+     - 1
+     - 18.1
+   * - ``xnor``
+     - sg13g2_xnor2_1
+     - 1
+     - 14.5
+   * - ``dff``
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 63.5
+   * - ``tiehi``
+     - sg13g2_tiehi
+     - 1
+     - 7.3
+   * - ``tielo_0`` to ``tielo_3``
+     - sg13g2_tielo
+     - 4
+     - 29.0
+   * - ``diode_0``, ``diode_1``
+     - sg13g2_antennanp
+     - 2
+     - 10.9
+
+A cell is named ``spare_<group>_<instance>``, with the group as three digits
+(``spare_012_buf``). Every input of the unused gates, and the flip-flop's D,
+SCE and SCD, is tied low by the group's tie-low cells, at most eight inputs to
+a cell (Liberty's fanout limit). Outputs, the tie-high output and the diodes'
+pins are left open. The flip-flop's clock pin is a sink of the clock tree of
+``clk`` and its reset pin a sink of the core reset tree, both built with the
+spares in place, so that a patch can use the flip-flop by metal alone. Every
+spare but the flip-flop is marked so that repair leaves it as placed. An
+unused spare flip-flop is known by its connections (D, SCE and SCD tied, Q
+open), and a spare that a patch puts to use must join a scan chain.
+
+The groups are placed in the placement stage, after the port buffers and
+before timing repair. A group is set down wherever the standard cells are,
+so that every free row site lies within the level's bound of a whole group
+(Manhattan distance, 120 um in the tile and 200 um at the top), less a
+margin for the spread of a group and for legalization, since the clock tree,
+repair and the antenna diodes later put cells into channels that hold none
+at placement. Sites are chosen as a cover of the binned row sites, by a
+shifted diagonal lattice and a greedy pass, and the rest of the level's
+share goes where the placed cells are densest. The table below gives
+the amount at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Groups
+     - 68
+     - 228
+   * - Cells
+     - 1,292
+     - 4,332
+   * - Area (um2)
+     - 14,929
+     - 50,056
+   * - Share of the standard-cell area, placed
+     - 2.91%
+     - 3.09%
+   * - Share of the standard-cell area, finished
+     - 2.66%
+     - 2.63%
+   * - Bound on the distance to a whole group (um)
+     - 120
+     - 200
+   * - Margin left for spread and legalization (um)
+     - 20
+     - 35
+
+The share is judged on the finished layout, where the clock tree and repair
+have added 10 to 18% of cell area. It lies a little above 2.5% because the
+cover takes in every free row site. The first layout with spares covered only
+the placed cells (187 groups at the top, 2.2%), and there the antenna diodes
+at the tiles' pins and the repair and clock buffers in the channels lay up to
+361 um from a group.
+
+Each spare flip-flop adds 2.94 fF to a leaf of the clock tree (Liberty's
+typical corner) and about 3.6 uW at 137 MHz from its clock pin. That is
+0.20 pF and 0.24 mW in each tile and 0.67 pF and 0.82 mW at the top.
+
 12. Clocks and modes
 ====================
 
