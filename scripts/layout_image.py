@@ -61,6 +61,7 @@ TILE_COLOUR   = "#d3dde8"
 SRAM_COLOUR   = "#5f6f80"
 CLOCK_COLOURS = ["#e00000", "#7a00d0", "#0050e0"]
 GATE_COLOUR   = "#ffe000"
+SPARE_GROUP_COLOUR = "#00897b"
 
 # Kinds that repeat get short labels, and the SRAMs take their unit's name
 SHORT_NAMES = {"hit input": "hit", "conditioner": "cond", "clusterer": "clus"}
@@ -246,6 +247,9 @@ for index, name in enumerate(names):
     master = masters[index]
     width, height, lef_class = macros[master][:3]
     centre[index] = (box_of(index).center().x, box_of(index).center().y)
+    if name.startswith("spare_"):
+        role[index] = "spare"
+        continue
     if lef_class in ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP"):
         role[index] = "filler"
         continue
@@ -463,6 +467,19 @@ for index in sorted(clock_cells):
     shapes(layer).insert(kdb.Box(x - size, y - size, x + size, y + size))
 
 # ----------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------
+# One mark a group, at the centre of its cells
+groups = {}
+for index in range(count):
+    if role[index] == "spare":
+        groups.setdefault(names[index].split("_")[1], []).append(centre[index])
+for members in groups.values():
+    x, y = np.mean(members, axis=0)
+    size = round(7 * pixel)
+    shapes("spare").insert(kdb.Box(round(x) - size, round(y) - size, round(x) + size, round(y) + size))
+
+# ----------------------------------------------------------------
 # Labels
 # ----------------------------------------------------------------
 generator = kdb.TextGenerator.default_generator()
@@ -577,6 +594,8 @@ for number, root in enumerate(roots):
     entries.append((f"{root} tree", CLOCK_COLOURS[number % len(CLOCK_COLOURS)], "line"))
 if any(role[index] == "gate" for index in clock_cells):
     entries.append(("clock gate", GATE_COLOUR, "gate"))
+if groups:
+    entries.append((f"spare group ({len(groups)})", SPARE_GROUP_COLOUR, "spare"))
 line_pitch = 1.6 * legend_height
 legend_width = 2.6 * legend_height + max(text_region(name, legend_height).bbox().width() for name, *rest in entries)
 legend_length = (len(entries) + 1) * line_pitch
@@ -603,9 +622,9 @@ for row, (name, fill, style) in enumerate(entries):
         shapes(f"legend {fill}").insert(kdb.Box(round(legend_left), round(y - 1.5 * pixel),
                                                 round(legend_left + 1.6 * legend_height), round(y + 1.5 * pixel)))
         shapes(f"legend {fill}").insert(kdb.Box(middle - mark, round(y) - mark, middle + mark, round(y) + mark))
-    elif style == "gate":
+    elif style in ("gate", "spare"):
         mark = round(6 * pixel)
-        shapes("gate").insert(kdb.Box(middle - mark, round(y) - mark, middle + mark, round(y) + mark))
+        shapes(style).insert(kdb.Box(middle - mark, round(y) - mark, middle + mark, round(y) + mark))
     else:
         swatch = kdb.Box(round(legend_left), round(y - 0.45 * legend_height),
                          round(legend_left + 1.6 * legend_height), round(y + 0.45 * legend_height))
@@ -656,6 +675,7 @@ for tree in range(len(roots)):
 for tree in range(len(roots)):
     style(f"clock {tree}", CLOCK_COLOURS[tree % len(CLOCK_COLOURS)])
 style("gate", GATE_COLOUR, "#000000", width=2)
+style("spare", SPARE_GROUP_COLOUR, "#000000", width=1)
 for name in list(layers):
     if name.startswith("legend #"):
         style(name, name.split()[1])
