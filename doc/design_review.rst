@@ -304,3 +304,63 @@ earlier reading had found. The table gives each with its failing case.
        strip and back (run 021)
      - sign-off's slack items; ``make extraction-compare`` and ``make
        fill-timing`` (runs 018, 020 and 021)
+
+6. Spare cells and metal-only changes
+=====================================
+
+A reading of the plan for spare cells and a metal-only ECO stage found the
+faults below before the work began. The table gives each with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ``[frozen]`` table whose ``layers`` named the masks that a patch
+       changes would fail by construction, and would leave unchecked the
+       masks where the router moves neighbours
+     - high
+     - The trial's configuration freezes the masks that a patch must leave
+       unchanged (Via3 to TopMetal2) with the base layers, the logic, the
+       clock tree, the pins and the outline (*Integration Notes*, section 12)
+     - the trial's sign-off run (run 024)
+   * - S2
+     - A patched net across the die that ends on a small gate can break the
+       antenna rules, and a metal-only change can add no cell to mend it
+     - high
+     - Every spare group holds two antenna diodes that a patch joins by
+       metal; the patch stage joins the nearest free one where its antenna
+       check fails, and stops where it cannot
+     - ``make antenna-strict`` on the trial (run 024); the diode step itself
+       has not been needed by a patch yet
+   * - S3
+     - A rebuild at another thread count is another layout than the
+       released masks, so an ECO on it would not match the silicon's base
+     - high
+     - The layout stages run at ``LAYOUT_THREADS`` (6, the release's) apart
+       from the checks' threads; ``make signoff`` records the commit, the
+       thread count, the tool versions and each level's DEF and GDS hash,
+       and the ECO stage stops unless the rebuilt DEF's hash matches
+       ``eco/release.txt``
+     - ``make top-eco-faults`` (a wrong hash must stop the stage)
+   * - S4
+     - A spare flip-flop with its clock and reset tied cannot be used by
+       metal alone, since the tree's leaves and the reset buffers are full
+     - medium
+     - The spare flip-flops are sinks of the ``clk`` tree and of the core
+       reset tree, built with them in place, within the trees' fanout limits
+     - sign-off's electrical items (fanout) and clock items (run 023)
+   * - S5
+     - A spare flip-flop put to use under its spare name would pass the scan
+       checks while no chain reaches it
+     - medium
+     - The scan checks know an unused spare flip-flop by its connections (D,
+       SCE and SCD tied, Q open), not by its name; any other flop must be on
+       a chain
+     - ``make check-faults``: a spare flop joined to a functional net off the
+       chains fails chain membership
