@@ -708,11 +708,14 @@ density-fault:
 # Hand-off views and sign-off
 # ----------------------------------------------------------------
 # Both levels from their finished layouts, gathered in build/handoff/LEVEL:
-# GDS, netlist, LEF, Liberty and extraction at each corner, and constraints
-# for each mode and corner with the port budgets resolved. The extraction is
-# sign-off's, since its slack is the one signed off: from its last run where
-# that run read this layout, else from a run of its extraction and timing
-# alone (3 minutes for the tile at CHECK_THREADS=2).
+# GDS, netlist, LEF, Liberty and extraction at each corner, constraints
+# for each mode and corner with the port budgets resolved, and the list of
+# spare cells with their places (LEVEL_spares.txt) for later patches. The
+# extraction is sign-off's, since its slack is the one signed off: from its
+# last run where that run read this layout, else from a run of its
+# extraction and timing alone (3 minutes for the tile at CHECK_THREADS=2).
+# The spare list is written even where the spare check fails, since that
+# check is a step of its own in make signoff.
 # HANDOFF_KEEP names databases that make takes as they stand (make -o),
 # such as the final layouts of a copied build.
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -767,6 +770,9 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	      > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1; \
 	  done; \
 	done
+	$(call spares_run,$*,$(HANDOFF_DIR)/$*/$*_spares.txt,LAYOUT=$(BUILD)/$*/final.odb) \
+	  > $(HANDOFF_DIR)/logs/$*/spares.log 2>&1 \
+	  || grep '^check_spares: [0-9]* spares listed' $(HANDOFF_DIR)/logs/$*/spares.log
 	extraction=$$(dirname $$(sed -n 's/^extraction //p' $(HANDOFF_DIR)/$*/build.txt)); \
 	status=0; \
 	for mode in func shift; do \
@@ -797,6 +803,7 @@ handoff-faults:
 	  '^views: FAIL rpc_fitter presence: rpc_fitter_typ.lib is empty' \
 	  '^views: FAIL rpc_fitter build: rpc_fitter.v has changed since' \
 	  '^views: FAIL rpc_fitter design: rpc_fitter_fast.spef does not name' \
+	  '^views: FAIL rpc_fitter spares: rpc_fitter_spares.txt is not the list of the finished layout' \
 	  '^views: FAIL rpc_fitter sdc: rpc_fitter_func_slow.sdc still calls the sign-off helper' \
 	  '^views: FAIL rpc_fitter notch: [0-9]+ obstructions on Metal3 reach into the notch' \
 	  '^views: FAIL rpc_fitter notch: TopMetal2 is obstructed' \

@@ -53,6 +53,10 @@ committed.
    * - Constraints
      - ``LEVEL_MODE_CORNER.sdc`` for ``func`` and ``shift``
      - Written back by the timer, port budgets resolved (section 7)
+   * - Spare cells
+     - ``LEVEL_spares.txt``
+     - Every spare cell of the final layout with its master, placed origin
+       and group
    * - Build stamp
      - ``build.txt``
      - Layout hash, extraction report and the hash of every view
@@ -73,7 +77,8 @@ At the end of ``make handoff`` each folder is checked by
 ``scripts/check_views.py``. Every view must be present and non-empty, name its
 level, carry the same signal ports bit by bit in the netlist, abstract, timing
 models and extractions, and match its hash in ``build.txt``. The extraction's
-sign-off report must name the same layout. The top's GDS must hold the tile
+sign-off report must name the same layout, and the spare list must be read
+from the final layout. The top's GDS must hold the tile
 four times, the 256x32 SRAM six times and the 64x64 SRAM four times, each
 with its drawn layers, and no shape may lie in the notch. A planted copy of
 the top's folder (``tests/cases/handoff_views_bad.py``) must fail each of

@@ -54,6 +54,7 @@ views = [f"{design}.gds", f"{design}.v", f"{design}.lef"]
 views += [f"{design}_{corner}.lib" for corner in CORNERS]
 views += [f"{design}_{corner}.spef" for corner in CORNERS]
 views += [f"{design}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+views += [f"{design}_spares.txt"]
 
 present = []
 for name in views:
@@ -110,6 +111,11 @@ for corner in CORNERS:
 for name, pattern in names.items():
     if name in present and not re.search(pattern, head(name), re.M):
         fail("design", f"{name} does not name {design}")
+
+# Spare list of the finished layout
+spares = f"{design}_spares.txt"
+if spares in present and not re.search(rf"^# Spare cells of {re.escape(design)}, .* from final\.odb$", head(spares), re.M):
+    fail("spares", f"{spares} is not the list of the finished layout")
 
 # Constraints stand alone
 for name in present:

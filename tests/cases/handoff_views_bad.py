@@ -4,10 +4,10 @@
 # ---------------------------------------------------------------
 # Writes a copy of a level's hand-off folder with one fault of each kind
 # that the view check looks for: an empty Liberty view, a netlist changed
-# after gathering, an extraction of another design, constraints that call
-# the sign-off helper, an abstract that closes the notch and obstructs
-# TopMetal2 with a pin inside it, and a GDS without its macros and with a
-# shape in the notch.
+# after gathering, an extraction of another design, a spare list of the
+# placed layout, constraints that call the sign-off helper, an abstract
+# that closes the notch and obstructs TopMetal2 with a pin inside it, and a
+# GDS without its macros and with a shape in the notch.
 import os
 import re
 import shutil
@@ -34,6 +34,10 @@ for corner in ("slow", "typ", "fast"):
             if line.startswith("*D_NET"):
                 break
             spef.write(line.replace(f'*DESIGN "{design}"', '*DESIGN "another_design"'))
+
+spares = os.path.join(target, f"{design}_spares.txt")
+text = open(spares).read()
+open(spares, "w").write(text.replace(" from final.odb", " from place.odb", 1))
 
 constraints = os.path.join(target, f"{design}_func_slow.sdc")
 text = open(constraints).read()
