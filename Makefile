@@ -961,8 +961,12 @@ top-eco-release:
 
 # The trial: eco/trial.patch on the top's release, then sign-off on
 # signoff/rpc_fitter_eco_trial.toml, whose [frozen] table compares the
-# result with the release
-top-eco-trial: top-eco-trial-layout
+# result with the release. That file names build/eco_trial/rpc_fitter, so
+# the target stops before the patch when ECO_TOP is another folder.
+top-eco-trial:
+	@test "$$(realpath -m $(ECO_TOP))" = "$$(realpath -m build/eco_trial/rpc_fitter)" \
+	  || { echo "top-eco-trial: FAIL the sign-off reads build/eco_trial/rpc_fitter, not $(ECO_TOP)"; exit 1; }
+	$(eco_make) top-eco-trial-layout
 	signoff run signoff/rpc_fitter_eco_trial.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 top-eco-trial-layout:
@@ -1025,10 +1029,19 @@ top-eco-faults: top-eco-release-fault
 	    PATCH_FILE=$(BUILD)/faults/eco_frozen_net.patch PATCH_LAYERS="$(ECO_LAYERS)" $(PATCH_ENV) \
 	    $(PATCH_PNR) flow/common/patch_route.tcl
 
+# The release check on a wrong record, and on the recorded release's DEF
+# with one comment line added
 top-eco-release-fault:
 	scripts/expect_failure.sh $(BUILD)/faults/eco_release.log \
 	  '^release: FAIL .* records 0+ for rpc_fitter; the patch was written for another layout' -- \
 	  $(MAKE) --no-print-directory top-eco-release ECO_RECORD=tests/cases/eco_release_bad.txt
+	mkdir -p $(BUILD)/faults/eco_release_changed
+	{ cat $(rpc_fitter_BUILD)/final.def; echo "# changed after the release"; } \
+	  > $(BUILD)/faults/eco_release_changed/final.def
+	scripts/expect_failure.sh $(BUILD)/faults/eco_release_changed.log \
+	  "^release: FAIL .* records $$(awk '$$1 == "rpc_fitter_def_sha256" { print $$2 }' $(ECO_RECORD)) for rpc_fitter" -- \
+	  scripts/check_release.sh $(ECO_RECORD) rpc_fitter $(BUILD)/faults/eco_release_changed/final.def
+	rm -f $(BUILD)/faults/eco_release_changed/final.def
 
 # ----------------------------------------------------------------
 # Continuous integration

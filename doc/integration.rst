@@ -628,7 +628,9 @@ The table lists the make targets.
      - Action
    * - ``top-eco-trial``
      - The layout below, then sign-off of the trial with
-       signoff/rpc_fitter_eco_trial.toml
+       signoff/rpc_fitter_eco_trial.toml. It stops at once when the result
+       folder is not build/eco_trial/rpc_fitter, which that configuration
+       reads
    * - ``top-eco-trial-layout``
      - Rebuilds or reuses the release, checks its DEF against
        eco/release.txt, applies eco/trial.patch into build/eco_trial/,
@@ -642,9 +644,10 @@ The table lists the make targets.
    * - ``top-eco-release``
      - The release check alone
    * - ``top-eco-faults``
-     - The release check on a wrong record, the stage on a patch whose net
-       has wire on Metal4, and the comparison on a result with a
-       moved cell and a Metal5 box; each must fail
+     - The release check on a wrong record and on the release's DEF with
+       one line added, the stage on a patch whose net has wire on Metal4,
+       and the comparison on a result with a moved cell and a Metal5 box;
+       each must fail
 
 The release check reads the line ``rpc_fitter_def_sha256 HEX`` of
 eco/release.txt and stops the trial before the patch if the rebuilt
