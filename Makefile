@@ -1000,13 +1000,18 @@ top-eco-trial-views:
 
 # The own checks of the finished top on the trial: stricter antennas,
 # density, timing with the fill and, once sign-off has extracted the trial,
-# the reset nets' coupled noise
+# the reset nets' coupled noise. The antenna rules (two sessions of one
+# thread, 26 minutes) run beside the density rules and the timing, which
+# take CHECK_THREADS.
 ECO_CHECK_MAKE = $(eco_make) BUILD=$(ECO_DIR) fit_tile_BUILD=$(fit_tile_BUILD) rpc_fitter_LAST=final
 top-eco-trial-checks:
+	mkdir -p $(ECO_DIR)/logs
 	status=0; \
-	$(ECO_CHECK_MAKE) antenna-strict-rpc_fitter || status=1; \
+	$(ECO_CHECK_MAKE) antenna-strict-rpc_fitter > $(ECO_DIR)/logs/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(ECO_CHECK_MAKE) density-top || status=1; \
 	$(ECO_CHECK_MAKE) fill-timing FILL_TIMING_LEVELS=rpc_fitter || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ECO_DIR)/logs/antenna_strict.log; \
 	$(ECO_CHECK_MAKE) reset-coupling RESET_COUPLING_SPEF=$(ECO_SIGNOFF)/$(FLAT_SPEF_FAST) || status=1; \
 	exit $$status
 
