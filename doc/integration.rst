@@ -536,6 +536,12 @@ the spare cells among them, and no cell is added, removed or moved. The
 frozen design's RTL and scripts stay as they are, so that ``make`` rebuilds
 the release, and the patch stage works on that release's ``final.def``.
 
+The top carries 228 spare groups and the tile 68, set down so that every
+free row site lies within 200 um of a whole group at the top and 120 um in
+the tile (Specification, section 11.8). The hand-off folder of each level
+lists every spare with its master, placed origin and group
+(``LEVEL_spares.txt``, section 2.1), from which a patch takes its spares.
+
 12.1 Masks
 ----------
 
@@ -598,7 +604,12 @@ folder.
    fails on a marker that the router leaves, and if the router added or
    moved a cell or drew outside the masks. A marker at a spare's pin most
    often means that held wires hem the pin in, and a spare of another group
-   may serve.
+   may serve. Note that a diode helps only where the router joins it to the
+   gate's wire on the failing layer or below. A spare gate at the foot of a
+   long Metal2 run down a channel kept its violation on Metal2 with three
+   diodes joined through Metal3 (run 024), and a spare set off the
+   channel's line, whose wire turns onto Metal3 before the gate, serves
+   there.
 2. ``flow/common/patch_splice.py`` puts the routed changed nets into a copy
    of the release's DEF. Every other line of that DEF is kept as it stands.
 3. ``flow/common/patch_finish.tcl`` removes each fill shape that a new wire
@@ -657,55 +668,61 @@ one layout. The value is recorded from the release run.
 12.4 Trial
 ----------
 
-The trial patch (eco/trial.patch) puts a spare buffer onto three nets in
-different units and a spare inverter pair onto a fourth, each from a spare
-group about 1 mm away, so that the new wires cross a good part of the die.
-One of them crosses the tile row through a channel into the output
-merger's strip. Each net is driven by a register with over 5 ns of setup
-slack. The table gives the nets, their spares and their slack through the
-net before and after, on the flow's extraction with the fill (run 022).
+The trial patch (eco/trial.patch) is written for release 1.3. It puts a
+spare buffer onto three nets in different units and a spare inverter pair
+onto a fourth, each from a spare group about 1 mm away, so that the new
+wires cross a good part of the die. One of them crosses the tile row
+through the channel between tiles 1 and 2 to a group in the output
+merger's strip under tile 2. Each net is driven by a register with over
+6 ns of setup slack. The table gives the nets, their spares with the
+place of the spare (from ``rpc_fitter_spares.txt``) and the slack through
+the net before and after, on the flow's extraction with the fill (run 024).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 12 12 12 12
+   :widths: 30 20 14 9 9 9 9
 
    * - Net
      - Spares
+     - Spare at x, y (um)
      - Setup before (ns)
      - Setup after (ns)
      - Hold before (ns)
      - Hold after (ns)
-   * - ``g_layer[3].u_clusterer.write_data[13]``
-     - ``spare_060_buf``
-     - 6.106
-     - 3.808
-     - 0.147
-     - 0.798
-   * - ``u_coefficient_bus.g_tile[1].radii[0]``
-     - ``spare_140_buf``
-     - 5.276
-     - 3.196
-     - 0.183
-     - 0.742
-   * - ``u_candidate_builder.g_layer[2].g_seed.u_seed.address_sequence[3]``
-     - ``spare_150_buf``
-     - 6.384
-     - 4.460
+   * - ``g_layer[4].u_clusterer.write_data[9]``
+     - ``spare_078_buf``
+     - 1150.08, 1685.88
+     - 6.104
+     - 4.081
      - 0.175
-     - 0.705
-   * - ``u_dispatcher.slot_cand_hits[110]``
-     - ``spare_142_inv_0``, ``spare_142_inv_1``
-     - 6.192
-     - 3.738
-     - 0.132
-     - 0.793
+     - 0.748
+   * - ``u_coefficient_bus.slot_capture[77]``
+     - ``spare_123_buf``
+     - 1970.40, 86.94
+     - 6.291
+     - 4.686
+     - 0.172
+     - 0.592
+   * - ``u_candidate_builder.g_layer[2].g_seed.u_seed.address_sequence[2]``
+     - ``spare_199_buf``
+     - 1229.76, 1617.84
+     - 6.387
+     - 4.246
+     - 0.175
+     - 0.797
+   * - ``u_dispatcher.slot_cand_hits[118]``
+     - ``spare_115_inv_0``, ``spare_115_inv_1``
+     - 1803.84, 1391.04 and 1807.68, 1391.04
+     - 6.176
+     - 4.049
+     - 0.167
+     - 0.735
 
 The patch routes 13 nets, the four tie nets that the spares' inputs left
-among them, with 9.5 mm of wire on Metal2 and Metal3, and removes 623 fill
-shapes on Metal2 and 304 on Metal3. Only Metal1 to Metal3 and their vias
+among them, with 8.8 mm of wire on Metal2 and Metal3, and removes 439 fill
+shapes on Metal2 and 291 on Metal3. Only Metal1 to Metal3 and their vias
 and fill change, and no cell moves. The slowest edge on a patch net is
-1.67 ns at the slow corner, on a register's output that now drives about
-1.1 mm of wire; the library allows 2.5 ns, while the flow keeps its own
+1.42 ns at the slow corner, on a register's output that now drives about
+1 mm of wire. The library allows 2.5 ns, while the flow keeps its own
 nets to 0.6 ns. The whole design's slack is unchanged in both modes. The
-stricter antenna rules, the density rules and the timing with the fill pass
-on the trial.
+stage took 563 s, of which the route took 19 s.
