@@ -725,4 +725,7 @@ and fill change, and no cell moves. The slowest edge on a patch net is
 1.42 ns at the slow corner, on a register's output that now drives about
 1 mm of wire. The library allows 2.5 ns, while the flow keeps its own
 nets to 0.6 ns. The whole design's slack is unchanged in both modes. The
-stage took 563 s, of which the route took 19 s.
+stage took 563 s, of which the route took 19 s. The stricter antenna rules,
+the density rules and the timing with the fill pass on the trial. The
+coupled noise on the reset nets and the trial's sign-off wait for the
+sign-off run of the trial.

@@ -381,3 +381,14 @@ kit's deck. Area is the cell area of the layout.
      - not run
      - 0 (router)
      - as the release with spares
+   * - 024
+     - ``rpc_fitter``
+     - e406411
+     - Trial patch on release 1.3 (commit fd5e46e): 13 nets routed on
+       Metal1 to Metal3, no cell moved, stage PASS; sign-off not yet run
+     - +0.169 (flow)
+     - 0
+     - +0.101 (flow)
+     - not run
+     - 0 (router)
+     - as release 1.3
