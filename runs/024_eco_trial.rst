@@ -21,7 +21,8 @@ row. Run 022 stays the record of the trial on the first layout with
 spares.
 
 The patch was prepared on a layout that equals the release up to the
-top's ``eco`` stage, whose fix stage differs. On the release's
+top's ``eco`` stage but has another fix stage, and the whole trial with its
+stricter antenna and density rules passed there first. On the release's
 ``final.def`` every instance, pin and net that the patch names has the
 same connections and the same wires as on that layout, and no net named
 ``eco_trial_*`` exists. The trial ran at commit e406411 on a copy of the
@@ -32,7 +33,7 @@ stage at 4 threads and the checks at ``CHECK_THREADS=2``.
 
    make top-eco-trial-layout ECO_KEEP="build/fit_tile/final.odb build/fit_tile/fit_tile.lef build/rpc_fitter/final.odb"
    make top-eco-trial-checks ECO_KEEP="build/fit_tile/final.odb build/fit_tile/fit_tile.lef build/rpc_fitter/final.odb"
-   make top-eco-faults
+   make top-eco-faults PATCH_THREADS=1
 
 2. First choice of spares
 =========================
@@ -66,7 +67,8 @@ the limit on Metal3 alone, so the router joined them through Metal3 as
 well, and they do nothing for the Metal2 run. The patch now takes
 ``slot_capture[77]`` over tile 2 and the buffer of group 123, which lies in
 the strip 40 to 80 um east of the channel between tiles 1 and 2, so that
-the wire turns onto Metal3 before the gate. It routed clean at once.
+the wire runs along the strip before it reaches the gate. It routed clean
+at once, with no antenna violation.
 
 3. Trial
 ========
@@ -221,10 +223,10 @@ The table gives the verdicts.
 
 The target therefore ends with a failure, from the reset coupling alone.
 The faults ran with ``PATCH_THREADS=1`` beside the density rules, to keep
-within 4 threads. The release check refused the zero record and the
-release's own ``final.def`` with one comment line added against
-eco/release.txt, and it also refuses the ``final.def`` of the layout that the
-patch was prepared on, whose fix stage differs.
+within 4 threads. The release check refused the record of zeros. With the
+real record in eco/release.txt it refused the release's ``final.def`` with
+one comment line added, and by hand also the ``final.def`` of the layout
+that the patch was prepared on.
 
 5. Sign-off
 ===========
