@@ -708,11 +708,14 @@ density-fault:
 # Hand-off views and sign-off
 # ----------------------------------------------------------------
 # Both levels from their finished layouts, gathered in build/handoff/LEVEL:
-# GDS, netlist, LEF, Liberty and extraction at each corner, and constraints
-# for each mode and corner with the port budgets resolved. The extraction is
-# sign-off's, since its slack is the one signed off: from its last run where
-# that run read this layout, else from a run of its extraction and timing
-# alone (3 minutes for the tile at CHECK_THREADS=2).
+# GDS, netlist, LEF, Liberty and extraction at each corner, constraints
+# for each mode and corner with the port budgets resolved, and the list of
+# spare cells with their places (LEVEL_spares.txt) for later patches. The
+# extraction is sign-off's, since its slack is the one signed off: from its
+# last run where that run read this layout, else from a run of its
+# extraction and timing alone (3 minutes for the tile at CHECK_THREADS=2).
+# The spare list is written even where the spare check fails, since that
+# check is a step of its own in make signoff.
 # HANDOFF_KEEP names databases that make takes as they stand (make -o),
 # such as the final layouts of a copied build.
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -767,6 +770,9 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	      > $(HANDOFF_DIR)/logs/$*/sdc_$${mode}_$$corner.log 2>&1; \
 	  done; \
 	done
+	$(call spares_run,$*,$(HANDOFF_DIR)/$*/$*_spares.txt,LAYOUT=$(BUILD)/$*/final.odb) \
+	  > $(HANDOFF_DIR)/logs/$*/spares.log 2>&1 \
+	  || grep '^check_spares: [0-9]* spares listed' $(HANDOFF_DIR)/logs/$*/spares.log
 	extraction=$$(dirname $$(sed -n 's/^extraction //p' $(HANDOFF_DIR)/$*/build.txt)); \
 	status=0; \
 	for mode in func shift; do \
@@ -797,6 +803,7 @@ handoff-faults:
 	  '^views: FAIL rpc_fitter presence: rpc_fitter_typ.lib is empty' \
 	  '^views: FAIL rpc_fitter build: rpc_fitter.v has changed since' \
 	  '^views: FAIL rpc_fitter design: rpc_fitter_fast.spef does not name' \
+	  '^views: FAIL rpc_fitter spares: rpc_fitter_spares.txt is not the list of the finished layout' \
 	  '^views: FAIL rpc_fitter sdc: rpc_fitter_func_slow.sdc still calls the sign-off helper' \
 	  '^views: FAIL rpc_fitter notch: [0-9]+ obstructions on Metal3 reach into the notch' \
 	  '^views: FAIL rpc_fitter notch: TopMetal2 is obstructed' \
@@ -954,8 +961,12 @@ top-eco-release:
 
 # The trial: eco/trial.patch on the top's release, then sign-off on
 # signoff/rpc_fitter_eco_trial.toml, whose [frozen] table compares the
-# result with the release
-top-eco-trial: top-eco-trial-layout
+# result with the release. That file names build/eco_trial/rpc_fitter, so
+# the target stops before the patch when ECO_TOP is another folder.
+top-eco-trial:
+	@test "$$(realpath -m $(ECO_TOP))" = "$$(realpath -m build/eco_trial/rpc_fitter)" \
+	  || { echo "top-eco-trial: FAIL the sign-off reads build/eco_trial/rpc_fitter, not $(ECO_TOP)"; exit 1; }
+	$(eco_make) top-eco-trial-layout
 	signoff run signoff/rpc_fitter_eco_trial.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 top-eco-trial-layout:
@@ -989,13 +1000,18 @@ top-eco-trial-views:
 
 # The own checks of the finished top on the trial: stricter antennas,
 # density, timing with the fill and, once sign-off has extracted the trial,
-# the reset nets' coupled noise
+# the reset nets' coupled noise. The antenna rules (two sessions of one
+# thread, 26 minutes) run beside the density rules and the timing, which
+# take CHECK_THREADS.
 ECO_CHECK_MAKE = $(eco_make) BUILD=$(ECO_DIR) fit_tile_BUILD=$(fit_tile_BUILD) rpc_fitter_LAST=final
 top-eco-trial-checks:
+	mkdir -p $(ECO_DIR)/logs
 	status=0; \
-	$(ECO_CHECK_MAKE) antenna-strict-rpc_fitter || status=1; \
+	$(ECO_CHECK_MAKE) antenna-strict-rpc_fitter > $(ECO_DIR)/logs/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(ECO_CHECK_MAKE) density-top || status=1; \
 	$(ECO_CHECK_MAKE) fill-timing FILL_TIMING_LEVELS=rpc_fitter || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ECO_DIR)/logs/antenna_strict.log; \
 	$(ECO_CHECK_MAKE) reset-coupling RESET_COUPLING_SPEF=$(ECO_SIGNOFF)/$(FLAT_SPEF_FAST) || status=1; \
 	exit $$status
 
@@ -1018,10 +1034,19 @@ top-eco-faults: top-eco-release-fault
 	    PATCH_FILE=$(BUILD)/faults/eco_frozen_net.patch PATCH_LAYERS="$(ECO_LAYERS)" $(PATCH_ENV) \
 	    $(PATCH_PNR) flow/common/patch_route.tcl
 
+# The release check on a wrong record, and on the recorded release's DEF
+# with one comment line added
 top-eco-release-fault:
 	scripts/expect_failure.sh $(BUILD)/faults/eco_release.log \
 	  '^release: FAIL .* records 0+ for rpc_fitter; the patch was written for another layout' -- \
 	  $(MAKE) --no-print-directory top-eco-release ECO_RECORD=tests/cases/eco_release_bad.txt
+	mkdir -p $(BUILD)/faults/eco_release_changed
+	{ cat $(rpc_fitter_BUILD)/final.def; echo "# changed after the release"; } \
+	  > $(BUILD)/faults/eco_release_changed/final.def
+	scripts/expect_failure.sh $(BUILD)/faults/eco_release_changed.log \
+	  "^release: FAIL .* records $$(awk '$$1 == "rpc_fitter_def_sha256" { print $$2 }' $(ECO_RECORD)) for rpc_fitter" -- \
+	  scripts/check_release.sh $(ECO_RECORD) rpc_fitter $(BUILD)/faults/eco_release_changed/final.def
+	rm -f $(BUILD)/faults/eco_release_changed/final.def
 
 # ----------------------------------------------------------------
 # Continuous integration
