@@ -738,7 +738,11 @@ foreach line [split [read $fixes] "\n"] {
     error "fix: pin $line has no shape"
   }
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] "antenna_fix_$index"]
+  # A spare group's tie net is marked so that repair leaves it alone
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $net_kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   note "diode: antenna_fix_$index on [$net getName] at $line"
