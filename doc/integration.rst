@@ -542,6 +542,28 @@ the tile (Specification, section 11.8). The hand-off folder of each level
 lists every spare with its master, placed origin and group
 (``LEVEL_spares.txt``, section 2.1), from which a patch takes its spares.
 
+A chip team asks for a patch by sending the release it applies to (the
+commit and the ``rpc_fitter_def_sha256`` or ``fit_tile_def_sha256`` of
+build/release.txt), the change in function as an RTL difference against
+the frozen RTL, and a test that shows it, if the bench does not. The block
+answers with a patch file in ``eco/``, the RTL and test change as a patch in
+``eco/`` that ``make`` applies to a copy, and the result's GDS, views and
+sign-off report. On every patch the project checks:
+
+* the bench with the patched RTL, and its equivalence with the patched
+  layout's netlist (sign-off's ``equiv`` and ``rtl`` against the patched
+  RTL, or against the released RTL for a patch that keeps the function);
+* that the rebuilt start equals the release (the DEF's SHA-256);
+* that no cell moved, was added or removed, and that every mask outside
+  the patch's own is unchanged (the stage's comparison, and sign-off's
+  ``[frozen]`` table with ``base_layers`` and ``layers``);
+* the sign-off command on the result with the patch's configuration, and
+  the stricter antenna rules, the density rules, the timing with the fill
+  and the coupled noise on the reset nets.
+
+A patch within a tile changes the tile's GDS and views, and the top is
+then signed off again with the patched tile in all four places.
+
 12.1 Masks
 ----------
 
