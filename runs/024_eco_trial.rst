@@ -10,29 +10,31 @@ Run 024: Trial Patch on Release 1.3
 1. Run
 ======
 
-Run 024 applies the trial patch to the top of release 1.3, which ``make
-signoff`` built from commit fd5e46e. Its spare placement covers every free
-row site (228 groups at the top, 68 in the tile), so the groups of run 022
-no longer exist under the same numbers and the patch was written again
-with the same design: a spare buffer on three register outputs in
+Run 024 applies the trial patch to the top of release 1.3, built by
+``make signoff`` from commit 17072b6 (run 023). Its spare placement covers
+every free row site (228 groups at the top, 68 in the tile), so the groups
+of run 022 no longer exist under the same numbers and the patch was written
+again with the same design: a spare buffer on three register outputs in
 different units and a spare inverter pair on a fourth, each group about
 1 mm from its net, one of them in the output merger's strip under the tile
 row. Run 022 stays the record of the trial on the first layout with
 spares.
 
-The patch was prepared on a layout that equals the release up to the
-top's ``eco`` stage but has another fix stage, and the whole trial with its
-stricter antenna and density rules passed there first. On the release's
-``final.def`` every instance, pin and net that the patch names has the
-same connections and the same wires as on that layout, and no net named
-``eco_trial_*`` exists. The trial ran at commit e406411 on a copy of the
-release's final layouts, taken as they stood (``ECO_KEEP``), with the patch
-stage at 4 threads and the checks at ``CHECK_THREADS=2``.
+The patch was prepared on a layout equal to the release up to the top's
+``eco`` stage, and tried in full on the first attempt at the release
+(commit fd5e46e, whose fix stage differs), where it and its stricter
+antenna and density rules passed. On the release itself, at commit
+4a8c3d9 (eco/release.txt holding the release's DEF hash), the release
+check passed and the patch gave the same edits, routes, fill removal and
+slacks as on the first attempt, in 551 s. The runs took the release's
+final layouts as they stood (``ECO_KEEP``), with the patch stage at 4
+threads.
 
 .. code-block:: text
 
    make top-eco-trial-layout ECO_KEEP="build/fit_tile/final.odb build/fit_tile/fit_tile.lef build/rpc_fitter/final.odb"
    make top-eco-trial-checks ECO_KEEP="build/fit_tile/final.odb build/fit_tile/fit_tile.lef build/rpc_fitter/final.odb"
+   signoff run signoff/rpc_fitter_eco_trial.toml -j 10
    make top-eco-faults PATCH_THREADS=1
 
 2. First choice of spares
@@ -88,10 +90,10 @@ comparison with the release:
    electrical violations on changed nets 0
    cells moved 0, added 0, removed 0
    masks changed: Metal1 net (8/0), Metal2 net (10/0), Metal2 fill (10/22), Via1 pin (19/0), Via2 pin (29/0), Metal3 net (30/0), Metal3 fill (30/22)
-   wall time 563 s
+   wall time 551 s
    PASS
 
-Of the 563 s, the routing step took 21 s (the route itself 19 s), the
+On the first attempt's layout the stage took 563 s. Of those, the routing step took 21 s (the route itself 19 s), the
 finish step 4 minutes with its extraction and GDS, and the comparison of
 both GDS files 5 minutes. ``make top-eco-trial-layout`` took 10.3 minutes
 with the timing of release and trial and the trial's views. The table
@@ -191,9 +193,10 @@ top-eco-trial-timing``), as the table gives.
 4. Own checks
 =============
 
-``make top-eco-trial-checks`` ran on the trial in 31 minutes, the stricter
-antenna rules beside the density rules (runs/reports/eco_checks_024.txt).
-The table gives the verdicts.
+``make top-eco-trial-checks`` ran on the release's trial in 31 minutes,
+the stricter antenna rules beside the density rules
+(runs/reports/eco_checks_024.txt holds the first attempt's, whose verdicts
+and figures are the same). The table gives the verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -212,18 +215,20 @@ The table gives the verdicts.
        die outline, each within the limit inside the die (31 minutes)
    * - Timing with the fill
      - PASS
-     - func +0.169 ns setup slow, +0.101 ns hold fast; shift +4.639 ns and
-       +0.101 ns, the same as the release
+     - func +0.176 ns setup slow, +0.101 ns hold fast; shift +4.639 ns and
+       +0.101 ns, the same as the release (+0.169 ns setup on the first
+       attempt's layout)
    * - Reset coupling
-     - FAIL (not run)
-     - needs sign-off's extraction of the trial, which does not exist yet
+     - PASS
+     - 2,857 reset nets, worst 0.323 of the supply, on the fast extraction
+       of a first sign-off run of the trial that was stopped (section 5)
    * - Planted faults (``make top-eco-faults``)
      - PASS
      - each of the four faults failed as planted
 
-The target therefore ends with a failure, from the reset coupling alone.
-The faults ran with ``PATCH_THREADS=1`` beside the density rules, to keep
-within 4 threads. The release check refused the record of zeros. With the
+On the first attempt's trial the reset coupling could not run, since no
+sign-off extraction of the trial existed yet. The faults ran with
+``PATCH_THREADS=1`` beside the density rules, to keep within 4 threads. The release check refused the record of zeros. With the
 real record in eco/release.txt it refused the release's ``final.def`` with
 one comment line added, and by hand also the ``final.def`` of the layout
 that the patch was prepared on.

@@ -381,12 +381,36 @@ kit's deck. Area is the cell area of the layout.
      - not run
      - 0 (router)
      - as the release with spares
+   * - 023
+     - ``fit_tile``
+     - 17072b6
+     - Release 1.3 with 68 spare groups, ``make signoff`` from an empty
+       build; SIGNOFF PASS, and ``--release`` passes
+     - +1.002
+     - 0
+     - +0.122
+     - not measured
+     - 0
+     - 562,226
+   * - 023
+     - ``rpc_fitter``
+     - 17072b6
+     - Release 1.3 with 228 spare groups; SIGNOFF PASS (run alone after
+       the step in ``make signoff`` was killed for memory); ``make
+       top-clocks`` fails on one SRAM lead (0.728 ns)
+     - +0.204
+     - 0
+     - +0.069
+     - 2,458 tracks on 1,849 edges against the adjusted capacity, 0 at full
+     - 0
+     - 1,906,425 (cells)
    * - 024
      - ``rpc_fitter``
-     - e406411
-     - Trial patch on release 1.3 (commit fd5e46e): 13 nets routed on
-       Metal1 to Metal3, no cell moved, stage PASS; sign-off not yet run
-     - +0.169 (flow)
+     - 4a8c3d9
+     - Trial patch on release 1.3 (commit 17072b6): 13 nets routed on
+       Metal1 to Metal3, no cell moved, stage PASS; stricter antenna,
+       density, fill timing and reset coupling pass; sign-off not yet run
+     - +0.177 (flow)
      - 0
      - +0.101 (flow)
      - not run
