@@ -269,6 +269,27 @@ counts (``LAYOUT_THREADS`` = 6, ``SIGNOFF_JOBS`` = 10, ``CHECK_JOBS`` = 5).
    handoff-top          PASS    15.7 min
    handoff-faults       PASS     0.2 min
 
+``make signoff`` wrote the layout record of the release (build/release.txt):
+
+.. code-block:: text
+
+   # Layout record, written by make release-record
+   commit 17072b69ad5c95904ad67e5ebd1849fd70a4c2d9
+   layout_threads 6
+   tool gatesyn 0.19.0 source=058d8684d804 build=rules
+   tool laypnr 0.25.0 source=a6fef608b6be build=plain
+   tool eqcheck 0.14.0 source=38f893b5e77d checker=44eafcd0906e
+   tool poppy 2026-12-14 3b6340a265dc
+   fit_tile_def_sha256 11a4031004e8d1f9c08fb2bb76e75455276bb408c33fb5d11be6587b09c5a13d
+   fit_tile_gds_sha256 e8b15d8b1fe2ec2058a6cc3404baf5aa44e2b5ba7ff85ea0851c61cc00d7a98d
+   rpc_fitter_def_sha256 e3c9bff69edb912aacf713fcfc639709816adcf0ff477336dfc3a2f04ef4709c
+   rpc_fitter_gds_sha256 868f66c353b6e07711b8356d03ad9e041d4357938e7ac2ef845d38c933b3ffc0
+
+The DEF hashes repeat: the tile's final DEF and the top's stages up to
+``eco`` equal those of the first attempt. The GDS hashes do not, since the
+stream carries its time of writing (the tile's GDS hash of the first
+attempt differs with the same DEF), so an ECO checks the DEF.
+
 ``make signoff`` took 78 minutes and ended with status 2, on the killed
 top sign-off step and on ``top-clocks`` (section 3).
 
