@@ -301,13 +301,14 @@ top sign-off step and on ``top-clocks`` (section 3).
    SIGNOFF PASS fit_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    SIGNOFF PASS rpc_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
    SIGNOFF PASS fit_tile (--release): 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   rpc_fitter (--release): not yet run
+   SIGNOFF PASS rpc_fitter (--release): 31 passed; not applicable: frozen, rebuilt, faults
 
 ``--record`` wrote runs/signoff.csv: the tile's figures from the tile's
 step of ``make signoff``, the top's from its run alone, which took 74
 minutes, its DRC ending at 4,454 s, beside the checks of run 024's trial. The ``--release`` runs
-read that record; the tile's ran in its own folder beside the top's
-sign-off, and the top's had not been run when this record was written. The check lines are in
+read that record: the tile's in its own folder beside the top's sign-off
+(10 minutes), the top's alone afterwards (24 minutes, its DRC ending at
+1,422 s). The check lines are in
 runs/reports/signoff_023.txt.
 
 6. Figures
