@@ -307,7 +307,7 @@ top sign-off step and on ``top-clocks`` (section 3).
 step of ``make signoff``, the top's from its run alone, which took 74
 minutes, its DRC ending at 4,454 s, beside the checks of run 024's trial. The ``--release`` runs
 read that record: the tile's in its own folder beside the top's sign-off
-(10 minutes), the top's alone afterwards (24 minutes, its DRC ending at
+step, the top's alone afterwards (24 minutes, its DRC ending at
 1,422 s). The check lines are in
 runs/reports/signoff_023.txt.
 
