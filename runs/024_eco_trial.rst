@@ -236,49 +236,68 @@ that the patch was prepared on.
 5. Sign-off
 ===========
 
-The trial's sign-off run is not yet run. It is run in the build of release
-1.3, where ``make top-eco-trial`` repeats the patch into
-build/eco_trial/rpc_fitter and then runs ``signoff run
-signoff/rpc_fitter_eco_trial.toml -j 10``, whose ``[frozen]`` table holds
-the result against the release's build/rpc_fitter/final.def. Sign-off
-writes its report to build/signoff/rpc_fitter_eco_trial/report.json.
+The trial's sign-off ran in the build of release 1.3 (clone of 4a8c3d9),
+after the release's own runs, with the trial's configuration:
 
 .. code-block:: text
 
-   make top-eco-trial ECO_KEEP="build/fit_tile/final.odb build/fit_tile/fit_tile.lef build/rpc_fitter/final.odb"
+   signoff run signoff/rpc_fitter_eco_trial.toml -j 12
 
-The trial's ``final.def`` in this run has the SHA-256
-d390df9d65179bb7410ce5d05a166fc1e351b37900f81447ffbbceb1d187284f, and a
-repeated patch should give the same file. The table is to be filled in
-from that run.
+A first start of it, beside the release's sign-off, was stopped for
+memory; the reset coupling check of section 4 read that start's fast
+extraction, which it had finished. The check lines of the second start, as
+they stood when this record was written:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Item (sign-off of the trial)
-     - Result
-   * - Verdict
-     - not yet run
-   * - Commit, and SHA-256 of the trial's ``final.def``
-     - not yet run
-   * - Frozen masks, cells moved, added and removed
-     - not yet run
-   * - DRC and LVS
-     - not yet run
-   * - Setup and hold in both modes at both corners
-     - not yet run
-   * - Reset coupling on its extraction
-     - not yet run
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  bench        15 of 15 items passed, 68 s
+   PASS  structure    6 of 6 items passed, 93 s
+   PASS  placement    3 of 3 items passed, 105 s
+   PASS  antenna      1 of 1 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 160 s
+   PASS  crossings    6 of 6 items passed, 226 s
+   PASS  equiv        6 of 6 items passed, 256 s
+   PASS  grid         7 of 7 items passed, 305 s
+   PASS  parasitics   3 of 3 items passed, 403 s
+   PASS  electrical   19 of 19 items passed, 403 s
+   PASS  slack        42 of 42 items passed, 420 s
+   PASS  corners      12 of 12 items passed, 423 s
+   PASS  gatesim      22 of 22 items passed, 435 s
+   PASS  macros       15 of 15 items passed, 476 s
+   PASS  mutants      2 of 2 items passed, 654 s
+   PASS  frozen       13 of 13 items passed, 672 s
+   PASS  power        4 of 4 items passed, 674 s
+   PASS  rtl          6 of 6 items passed, 699 s
+   PASS  exceptions   3 of 3 items passed, 763 s
+   PASS  clocks       16 of 16 items passed, 775 s
+   PASS  constrained  19 of 19 items passed, 818 s
+   PASS  sdc          23 of 23 items passed, 841 s
+   PASS  ir           2 of 2 items passed, 982 s
+   PASS  routing      6 of 6 items passed, 1103 s
+   PASS  lvs          12 of 12 items passed, 1502 s
+
+The DRC and mutants items were still running after 55 minutes when this
+record was written, so the trial's verdict is not known; every item that
+had ended passed, the ``frozen`` item among them (13 of 13).
+
+The ``[frozen]`` item compares the trial with the release's final DEF and
+keeps the logic, the clock tree, the pins, the outline and the base
+layers, and holds Via3 to TopMetal2 unchanged; the spare buffers and the
+inverter pair pass its logic rule. The goals on cells added, removed and
+moved are judged at the end of the run and were not yet reported.
 
 6. Unchecked
 ============
 
-The trial's sign-off run was not run, so the frozen check, DRC, LVS,
-sign-off's timing and extraction, and whether sign-off's logic check
-accepts the spare buffers and the inverter pair, are not known. The reset
-coupling check waits for that run's extraction
-(``make top-eco-trial-checks`` again after it). The density rules were not
-run on release 1.3 itself, so the trial's densities are not compared with
-the release's. No patch net broke the antenna rules in the trial, so the
-spare diode step was only exercised on the first choice, where it failed
-as section 2 describes. The cleared fill was not drawn again.
+The trial's sign-off had not ended its DRC and mutants items when this
+record was written, so its verdict is not known. The reset coupling check
+read the fast extraction of the stopped first start, not of the run whose
+lines are given. The density rules ran on release 1.3 in ``make signoff``
+and on the trial, and pass on both; their figures were not set side by
+side. No patch net broke the antenna rules in the trial, so the spare
+diode step was only exercised on the first choice, where it failed as
+section 2 describes. The cleared fill was not drawn again.
