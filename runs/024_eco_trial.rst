@@ -280,9 +280,9 @@ they stood when this record was written:
    PASS  routing      6 of 6 items passed, 1103 s
    PASS  lvs          12 of 12 items passed, 1502 s
 
-The DRC and mutants items were still running after 55 minutes when this
-record was written, so the trial's verdict is not known; every item that
-had ended passed, the ``frozen`` item among them (13 of 13).
+The DRC item was still running after an hour when this record was
+written, so the trial's verdict is not known; every other item passed, the
+``frozen`` item among them (13 of 13).
 
 The ``[frozen]`` item compares the trial with the release's final DEF and
 keeps the logic, the clock tree, the pins, the outline and the base
@@ -293,7 +293,7 @@ moved are judged at the end of the run and were not yet reported.
 6. Unchecked
 ============
 
-The trial's sign-off had not ended its DRC and mutants items when this
+The trial's sign-off had not ended its DRC item when this
 record was written, so its verdict is not known. The reset coupling check
 read the fast extraction of the stopped first start, not of the run whose
 lines are given. The density rules ran on release 1.3 in ``make signoff``

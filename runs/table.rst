@@ -410,7 +410,7 @@ kit's deck. Area is the cell area of the layout.
      - Trial patch on release 1.3 (commit 17072b6): 13 nets routed on
        Metal1 to Metal3, no cell moved, stage PASS; stricter antenna,
        density, fill timing and reset coupling pass; sign-off: every item
-       up to LVS and ``frozen`` passed, DRC and mutants unfinished
+       but DRC passed, ``frozen`` among them; DRC unfinished
      - +0.177 (flow)
      - 0
      - +0.101 (flow)
