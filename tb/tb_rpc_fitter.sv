@@ -859,11 +859,15 @@ module tb_rpc_fitter;
   // ===============================================================
   // Run: latency of isolated windows
   // ===============================================================
+  localparam int CROWDED_ROADS [2] = '{1, 3};
+
   task automatic run_latency();
     window_scene scene;
     int base;
     int slope;
     int start_time;
+    longint isolated_worst;
+    int crowded_worst;
     sink_mode = READY_ALWAYS;
     start_run(1'b0);
     for (int layer = 0; layer < LAYERS; layer++) write_register(ADDR_OFFSET + 16'(layer), 32'd3000);
@@ -894,7 +898,7 @@ module tb_rpc_fitter;
       wait_quiet(60);
     end
     if (board.received_count != 9) bench_error($sformatf("%0d track words from 9 isolated windows", board.received_count));
-    $display("FIGURE latency_cycles %0d", board.worst_latency);
+    isolated_worst = board.worst_latency;
     if (board.worst_latency > 56) bench_error($sformatf("latency of %0d cycles is over the limit of 56", board.worst_latency));
 
     // A window right behind one whose seed leaves 31 records of another layer
@@ -919,6 +923,83 @@ module tb_rpc_fitter;
     if (board.worst_latency > 56)
       bench_error($sformatf("a window behind a long one took %0d cycles, over the limit of 56", board.worst_latency));
     check_counters();
+
+    // Crowded windows are isolated windows too, so they count in the figure
+    crowded_latency(crowded_worst);
+    $display("FIGURE latency_crowded_cycles %0d", crowded_worst);
+    $display("FIGURE latency_cycles %0d", (crowded_worst > isolated_worst) ? crowded_worst : isolated_worst);
+    check_counters();
+  endtask
+
+  // One refitted candidate at SEED_STRIP. Every other layer also holds
+  // single-strip clusters on every strip that the builder may search, from
+  // the group of SEED_STRIP - ROAD_STRIPS to SEED_STRIP + ROAD_STRIPS, all
+  // 600 position units from the seed and with times 100 apart, so that none
+  // is chosen and none merges.
+  function automatic window_scene crowded_scene(int number, int seed_strip, int road_strips, output int extra);
+    window_scene scene;
+    int base;
+    int slope;
+    int start_time;
+    int seed_position;
+    int position;
+    scene = new(number);
+    base = scene_random.range(-500, 500);
+    slope = scene_random.range(-40, 40);
+    start_time = scene_random.range(300, 800);
+    seed_position = track_position(base, slope, SEED_LAYER);
+    extra = 0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int strip = 8 * ((seed_strip - road_strips) / 8); strip <= seed_strip + road_strips; strip++) begin
+        if (strip == seed_strip) begin
+          position = track_position(base, slope, layer) + ((layer == 3) ? 70 : 0);
+          scene.add_hit(layer, hit_word(layer, strip, position, start_time + layer));
+        end else if (layer != SEED_LAYER) begin
+          position = seed_position + ((strip % 2 == 1) ? 600 : -600);
+          scene.add_hit(layer, hit_word(layer, strip, position, (strip % 2 == 1) ? 100 : 0));
+          if (layer == 0) extra++;
+        end
+      end
+    end
+    scene.close();
+    return scene;
+  endfunction
+
+  // Worst latency of crowded windows at ROAD_STRIPS 1 and 3, for the seed
+  // at each strip of group 3
+  task automatic crowded_latency(output int worst);
+    window_scene scene;
+    int extra;
+    int words;
+    int refits;
+    int seed_strip;
+    worst = 0;
+    foreach (CROWDED_ROADS[road]) begin
+      stop_and_drain();
+      write_register(ADDR_ROAD_STRIPS, 32'(CROWDED_ROADS[road]));
+      write_register(ADDR_ROAD_POSITION, 32'd200);
+      for (int layer = 0; layer < LAYERS; layer++) write_register(ADDR_VELOCITY + 16'(layer), 32'd128);
+      set_run(1'b1);
+      for (int place = 0; place < 8; place++) begin
+        seed_strip = 8 * 3 + place;
+        words = board.received_count;
+        refits = board.refit_count;
+        board.worst_latency = 0;
+        scene = crowded_scene(window_counter, seed_strip, CROWDED_ROADS[road], extra);
+        window_counter++;
+        push_scene(scene);
+        wait_quiet(60);
+        $display("crowded window: ROAD_STRIPS %0d, seed at strip %0d, %0d other clusters a layer, %0d cycles",
+                 CROWDED_ROADS[road], seed_strip, extra, board.worst_latency);
+        if (board.received_count - words != 1 || board.refit_count - refits != 1)
+          bench_error($sformatf("crowded window with the seed at strip %0d (ROAD_STRIPS %0d): %0d track words, %0d refitted, expected one refitted",
+                                seed_strip, CROWDED_ROADS[road], board.received_count - words, board.refit_count - refits));
+        if (board.worst_latency > 56)
+          bench_error($sformatf("crowded window with the seed at strip %0d (ROAD_STRIPS %0d, %0d other clusters a layer) took %0d cycles, over the limit of 56",
+                                seed_strip, CROWDED_ROADS[road], extra, board.worst_latency));
+        if (board.worst_latency > worst) worst = int'(board.worst_latency);
+      end
+    end
   endtask
 
   // ===============================================================
