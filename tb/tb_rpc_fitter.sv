@@ -1292,6 +1292,88 @@ module tb_rpc_fitter;
     wait_quiet(40, 80000);
     if (model.order_drops[0] != 65535) bench_error("the saturation window did not reach the model");
     check_counters();
+
+    // cfg_rst_n right after a write has crossed, with another write offered
+    stop_and_drain();
+    for (int step = 0; step < 3; step++) begin
+      reset_after_crossing(clk_period_ns, step);
+      reset_after_crossing(15.0, step);
+    end
+  endtask
+
+  // A write of ROAD_POSITION starts at cfg_clk edge E0. cfg_rst_n falls
+  // after the clk side's first synchronizer stage has caught the request and
+  // before E1, the next cfg_clk edge, at which the master offers a write of
+  // RESIDUAL_CUT while the port is in reset. Only ROAD_POSITION may change,
+  // and only to its own data. STEP places the reset between those edges.
+  //
+  // The clk side loads the fields up to three clk cycles after E0. With clk
+  // at 15 ns that is after E1, as at 7.3 ns in a layout whose request path is
+  // slower than its field paths, so a change of the fields in reset shows at
+  // the ports; at 7.3 ns and zero delay it cannot.
+  task automatic reset_after_crossing(real period_ns, int step);
+    logic [31:0] data;
+    logic [31:0] answer_data;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [15:0] settings [$];
+    real nominal_ns;
+    realtime first_edge;
+    realtime caught;
+    bit error;
+    bit acknowledged;
+    string name;
+
+    name = $sformatf("cfg_rst_n after a crossed write (clk %0.1f ns, step %0d)", period_ns, step);
+    first_data = 32'(300 + 10 * step + int'(period_ns));
+    second_data = 32'(1000 + 10 * step + int'(period_ns));
+    nominal_ns = clk_period_ns;
+    clk_period_ns = period_ns;
+
+    // The port starts a request only once the last answer has gone
+    repeat (6) @(negedge cfg_clk);
+    u_master.request(1'b1, ADDR_ROAD_POSITION, first_data);
+    @(posedge cfg_clk);
+    first_edge = $realtime;
+    #(0.01);
+    @(posedge clk);
+    caught = $realtime;
+    #((first_edge + cfg_period_ns - caught) * (0.1 + 0.4 * real'(step)) - 0.001);
+    cfg_rst_n = 1'b0;
+    u_master.request(1'b1, ADDR_RESIDUAL_CUT, second_data);
+    @(posedge cfg_clk);
+    u_master.answer(answer_data, error, acknowledged);
+    if (acknowledged) bench_error($sformatf("%s: acknowledge while cfg_rst_n was low", name));
+    #(cfg_rst_length_ns());
+    cfg_rst_n = 1'b1;
+    clk_period_ns = nominal_ns;
+    repeat (3) @(posedge cfg_clk);
+
+    // The crossed write may have acted, nothing else
+    read_register(ADDR_ROAD_POSITION, data);
+    $display("%s: ROAD_POSITION %s", name, (data === first_data) ? "written" : "unchanged");
+    if (data === first_data) begin
+      apply_write(ADDR_ROAD_POSITION, first_data);
+    end else if (data !== model.read_setting(ADDR_ROAD_POSITION)) begin
+      bench_error($sformatf("%s: ROAD_POSITION reads %08h, expected %08h or %08h", name, data,
+                            model.read_setting(ADDR_ROAD_POSITION), first_data));
+      write_register(ADDR_ROAD_POSITION, model.read_setting(ADDR_ROAD_POSITION));
+    end
+    check_register(ADDR_CONTROL, 32'h0, {name, ": CONTROL"});
+    settings = '{ADDR_CLUSTER_WINDOW, ADDR_ROAD_STRIPS, ADDR_RESIDUAL_CUT};
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      settings.push_back(ADDR_VELOCITY + 16'(layer));
+      settings.push_back(ADDR_OFFSET + 16'(layer));
+      settings.push_back(ADDR_RADIUS + 16'(layer));
+    end
+    foreach (settings[entry]) begin
+      read_register(settings[entry], data);
+      if (data !== model.read_setting(settings[entry])) begin
+        bench_error($sformatf("%s: register %04h reads %08h, expected %08h", name, settings[entry], data,
+                              model.read_setting(settings[entry])));
+        write_register(settings[entry], model.read_setting(settings[entry]));
+      end
+    end
   endtask
 
   // Writes and reads chained with no idle cycle between them
