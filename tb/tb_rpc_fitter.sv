@@ -666,7 +666,6 @@ module tb_rpc_fitter;
     logic [31:0] status;
     int low;
     int high;
-    int stopped_at;
     longint start;
     low = stop_target();
     write_register(ADDR_CONTROL, 32'h0);
@@ -687,7 +686,13 @@ module tb_rpc_fitter;
     if (status[1]) bench_error($sformatf("STATUS %08h shows RUN after RUN was cleared", status));
     stopped_expected = 1'b1;
     if (board.outstanding() > 0) bench_error($sformatf("DRAINED with %0d track words outstanding", board.outstanding()));
+    check_stop_point(low, high);
+  endtask
 
+  // Where every layer stopped, against the stop targets seen before and
+  // after RUN was cleared
+  function automatic void check_stop_point(int low, int high);
+    int stopped_at;
     stopped_at = -1;
     for (int layer = 0; layer < LAYERS; layer++) begin
       if (!synchronized[layer]) continue;
@@ -698,7 +703,7 @@ module tb_rpc_fitter;
     end
     if (stopped_at >= 0 && low >= 0 && (window_behind(stopped_at, low) || window_behind(high, stopped_at)))
       bench_error($sformatf("layers stopped after window %0d, outside the targets %0d to %0d", stopped_at, low, high));
-  endtask
+  endfunction
 
   task automatic finish_run();
     if (board.outstanding() > 0 && error_count == 0) board.report_outstanding();
@@ -1707,6 +1712,134 @@ module tb_rpc_fitter;
     wait_quiet();
     check_counters();
     if (model.window_drops != 0) bench_error("windows were dropped by alignment in a run without resets");
+
+    // Layers one, ten and twelve windows apart after rst_n
+    sink_mode = READY_ALWAYS;
+    stop_far_apart(1);
+    stop_far_apart(10);
+    stop_far_apart(12);
+  endtask
+
+  // Withdraw whatever the sources still offer
+  task automatic withdraw_sources();
+    @(negedge clk);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      source[layer].delete();
+      offered[layer] = 1'b0;
+      head_started[layer] = 1'b0;
+      queued_windows[layer] = 0;
+    end
+  endtask
+
+  // After rst_n, layer 0 synchronizes on the marker of window W-1 and
+  // layers 1 to 5 on that of W+DISTANCE-1, so they pass windows W to
+  // W+DISTANCE-1 at their synchronizing marker. Layer 0 closes those
+  // windows with one hit each, RUN is cleared before layers 1 to 5 keep a
+  // window, and then every source offers the following windows. Every layer
+  // must stop after W+DISTANCE-1, layer 0's DISTANCE windows must be dropped
+  // by alignment, and DRAINED must rise.
+  task automatic stop_far_apart(int distance);
+    window_scene scene;
+    logic [31:0] status;
+    logic [31:0] data;
+    int first;
+    int target;
+    int low;
+    int high;
+    int transfers;
+    longint start;
+    longint quiet_since;
+    bit drained;
+
+    pulse_resets(1'b1, 1'b0);
+    set_run(1'b1);
+    first = window_counter & 255;
+    push_scene(empty_scene(first - 1), 6'b000001);
+    push_scene(empty_scene(first + distance - 1), 6'b111110);
+    for (int count = 0; count < distance; count++) begin
+      scene = new(first + count);
+      add_track(scene, 20, scene_random.range(-500, 500), scene_random.range(-40, 40), scene_random.range(0, 800));
+      scene.close();
+      push_scene(scene, 6'b000001);
+    end
+    window_counter = first + distance;
+    target = (first + distance - 1) & 255;
+
+    // Layers 1 to 5 take their marker; layer 0 takes its windows or stalls
+    start = cycle;
+    quiet_since = cycle;
+    transfers = hit_transfers;
+    while (cycle - start < 3000) begin
+      @(posedge clk);
+      if (hit_transfers != transfers) begin
+        transfers = hit_transfers;
+        quiet_since = cycle;
+      end
+      if (source[1].size() + source[2].size() + source[3].size() + source[4].size() + source[5].size() == 0 &&
+          (source[0].size() == 0 || cycle - quiet_since > 200)) break;
+    end
+    $display("layers %0d windows apart: layer 0 took %0d of its %0d windows, %0d words left on layers 1 to 5, RUN cleared at cycle %0d",
+             distance, (last_marker[0] - first + 1) & 255, distance,
+             source[1].size() + source[2].size() + source[3].size() + source[4].size() + source[5].size(), cycle);
+
+    low = stop_target();
+    write_register(ADDR_CONTROL, 32'h0);
+    high = stop_target();
+    for (int count = 0; count < 3; count++) begin
+      scene = new(window_counter);
+      window_counter++;
+      add_track(scene, 30 + count, scene_random.range(-500, 500), scene_random.range(-40, 40), scene_random.range(0, 800));
+      scene.close();
+      push_scene(scene);
+    end
+
+    // Each dropped window takes a few cycles and a STATUS read about 25, so
+    // 2,000 cycles leave a wide margin
+    start = cycle;
+    drained = 1'b0;
+    while (!drained && cycle - start < 2000) begin
+      read_register(ADDR_STATUS, status);
+      drained = status[0];
+    end
+    if (!drained) begin
+      bench_error($sformatf("layers %0d windows apart: DRAINED not set %0d cycles after RUN was cleared (STATUS %08h, target %0d)",
+                            distance, cycle - start, status, target));
+      read_register(ADDR_WINDOW_DROPS, data);
+      for (int layer = 0; layer < LAYERS; layer++)
+        $display("layer %0d: last window %0d, inside %0d, synchronized %0d, %0d words queued, hit%0d_ready %0d", layer,
+                 last_marker[layer], inside_window[layer], synchronized[layer], source[layer].size(), layer, hit_ready[layer]);
+      $display("WINDOW_DROPS reads %0d, expected %0d; the model dropped %0d", data, distance, model.window_drops);
+      withdraw_sources();
+      pulse_resets(1'b1, 1'b0);
+      return;
+    end
+    if (status[1]) bench_error($sformatf("STATUS %08h shows RUN after RUN was cleared", status));
+    stopped_expected = 1'b1;
+    check_stop_point(low, high);
+    if (last_marker[0] != target) bench_error($sformatf("layers %0d windows apart stopped after window %0d, expected %0d",
+                                                       distance, last_marker[0], target));
+
+    // Layer 0's copies of the passed windows, dropped and counted
+    read_register(ADDR_WINDOW_DROPS, data);
+    if (data !== 32'(distance))
+      bench_error($sformatf("layers %0d windows apart: WINDOW_DROPS reads %0d, expected %0d", distance, data, distance));
+    if (model.window_drops != distance)
+      bench_error($sformatf("layers %0d windows apart: the model dropped %0d windows, expected %0d", distance,
+                            model.window_drops, distance));
+    check_counters();
+
+    // Drained, so a setting and a table word can be written
+    write_register(ADDR_ROAD_POSITION, 32'd100);
+    check_register(ADDR_ROAD_POSITION, 32'd100, "ROAD_POSITION written after the stop");
+    write_register(ADDR_TABLE + 16'd21, model.read_setting(ADDR_TABLE + 16'd21));
+
+    // The next windows are fitted on every layer
+    set_run(1'b1);
+    wait_quiet();
+    if (board.received_since_reset != 3)
+      bench_error($sformatf("layers %0d windows apart: %0d track words from the 3 windows after the stop", distance,
+                            board.received_since_reset));
+    check_counters();
   endtask
 
   // ===============================================================
