@@ -194,6 +194,55 @@ module candidate_builder
     end
   end
 
+  // Layers that will close no window up to their last one again. The last window
+  // number changes as the end marker is accepted, several cycles before the window
+  // reaches the ring, but the layer stays busy from that edge until the window has
+  // been taken.
+  logic [LAYERS-1:0] layer_passed;
+
+  assign layer_passed = layer_synced & input_idle & conditioner_idle & clusterer_idle;
+
+  // A head is lost when another head is ahead of it as above, or when a passed
+  // layer's last window is 0 to 128 windows at or after it
+  logic [LAYERS-1:0] head_lost;
+
+  always_comb begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      head_lost[layer] = 1'b0;
+      for (int other = 0; other < LAYERS; other++) begin
+        logic [WINDOW_BITS-1:0] ahead;
+        logic [WINDOW_BITS-1:0] passed;
+        ahead  = head_number[other] - head_number[layer];
+        passed = layer_last_window[other*WINDOW_BITS +: WINDOW_BITS] - head_number[layer];
+        if (other != layer && head_valid[other] && ahead != '0
+            && (!ahead[WINDOW_BITS-1] || ahead == 8'd128)) begin
+          head_lost[layer] = 1'b1;
+        end
+        if (other != layer && layer_passed[other]
+            && (!passed[WINDOW_BITS-1] || passed == 8'd128)) begin
+          head_lost[layer] = 1'b1;
+        end
+      end
+      head_lost[layer] = head_lost[layer] & head_valid[layer];
+    end
+  end
+
+  // The drop decision is registered. A cycle that finds a lost head takes no window,
+  // because an aligned window leaves no head lost, so every head that it names is
+  // still in place a cycle later. The cycle of a drop is not evaluated, so that each
+  // decision sees the heads left by the previous one.
+  logic [LAYERS-1:0] lost_pending;
+
+  always_ff @(posedge gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lost_pending <= '0;
+    end else if (|lost_pending) begin
+      lost_pending <= '0;
+    end else begin
+      lost_pending <= head_lost;
+    end
+  end
+
   logic              all_heads;
   logic [LAYERS-1:0] drop_layer;
   logic              aligned;
@@ -207,12 +256,13 @@ module candidate_builder
 
   assign all_heads = &head_valid;
 
+  // Lowest layer first
   always_comb begin
     drop_layer = '0;
     for (int layer = LAYERS - 1; layer >= 0; layer--) begin
-      if (head_behind[layer]) begin
+      if (lost_pending[layer]) begin
         drop_layer = '0;
-        drop_layer[layer] = all_heads;
+        drop_layer[layer] = 1'b1;
       end
     end
   end
