@@ -343,6 +343,7 @@ package fitter_model_pkg;
 
   class layer_state;
     bit synchronized;
+    int last_window;
     int last_strip;
     bit cluster_open;
     int first_strip;
@@ -484,7 +485,11 @@ package fitter_model_pkg;
       closed_window window;
       state = layers[layer];
       if (!state.synchronized) begin
-        if (marker) state.synchronized = 1;
+        if (marker) begin
+          state.synchronized = 1;
+          state.last_window = int'(data[7:0]);
+          align();
+        end
         return;
       end
       if (!marker) begin
@@ -496,6 +501,7 @@ package fitter_model_pkg;
       window.number = int'(data[7:0]);
       window.records = state.records;
       state.ready.push_back(window);
+      state.last_window = window.number;
       state.start_window();
       align();
     endfunction
@@ -508,35 +514,55 @@ package fitter_model_pkg;
       return 1;
     endfunction
 
+    // A layer's oldest window is lost when another layer's oldest window is ahead of
+    // it, or when another synchronized layer holds no closed window and its last
+    // window is not behind it. No layer can then give a window of that number.
+    function bit window_lost(int layer);
+      layer_state state;
+      int number;
+      state = layers[layer];
+      number = state.ready[0].number;
+      for (int other = 0; other < LAYERS; other++) begin
+        state = layers[other];
+        if (other == layer || !state.synchronized) continue;
+        if (state.ready.size() > 0) begin
+          if (window_behind(number, state.ready[0].number)) return 1;
+        end else if (!window_behind(state.last_window, number)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Queues are reached through a handle, because Verilator 5.046 applies queue
     // methods to a blank copy when the array index is a variable and the array
     // size is not a power of two.
     function void align();
       layer_state state;
-      int largest;
+      bit lost [LAYERS];
       bit dropped;
-      while (all_layers_ready()) begin
-        largest = layers[0].ready[0].number;
-        for (int layer = 1; layer < LAYERS; layer++) begin
-          if (window_behind(largest, layers[layer].ready[0].number)) largest = layers[layer].ready[0].number;
+      forever begin
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          state = layers[layer];
+          lost[layer] = (state.ready.size() > 0) && window_lost(layer);
         end
         dropped = 0;
         for (int layer = 0; layer < LAYERS; layer++) begin
-          if (window_behind(layers[layer].ready[0].number, largest)) begin
+          if (lost[layer]) begin
             state = layers[layer];
             state.ready.delete(0);
             window_drops = bump(window_drops);
             dropped = 1;
           end
         end
-        if (!dropped) begin
-          for (int layer = 0; layer < LAYERS; layer++) begin
-            state = layers[layer];
-            windows[layer] = state.ready[0];
-            state.ready.delete(0);
-          end
-          build();
+        if (dropped) continue;
+        if (!all_layers_ready()) return;
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          state = layers[layer];
+          windows[layer] = state.ready[0];
+          state.ready.delete(0);
         end
+        build();
       end
     endfunction
 
