@@ -194,12 +194,16 @@ layer keeps is the one after that marker. A layer that has discarded up to a
 marker is called synchronized.
 
 A window is fitted only when all six layers have closed a window of the same
-number. If the oldest closed windows of the six layers carry different numbers,
-every layer whose oldest window number is behind the largest (by serial number
-arithmetic: behind when the difference modulo 256 is from 1 to 127) drops that
-window and counts it in ``WINDOW_DROPS``. This repeats until the six numbers
-agree. Layers therefore realign by themselves after a reset of the fitter alone,
-and a window is never built from two different bunch windows.
+number. A layer drops its oldest waiting window (closed, and neither fitted nor
+dropped yet) and counts it in ``WINDOW_DROPS`` once another synchronized layer
+can no longer close a window of that number. That is the case when the other
+layer's oldest waiting window is ahead of it, or when the other layer has no
+waiting window and its last end marker, the synchronizing one included, carries
+the same number or one ahead of it. A number a is behind a number b, and b ahead
+of a, when b - a modulo 256 is from 1 to 127 (serial number arithmetic). The drop
+does not wait for the next window of the other layers. Layers therefore realign by themselves
+after a reset of the fitter alone, and a window is never built from two
+different bunch windows.
 
 2.3 Stopping with RUN
 ---------------------
