@@ -13,7 +13,9 @@ module builder_search
   input  logic                   next_valid,
   input  logic [2:0]             next_slot,
   input  logic [5:0]             next_count,
+  input  logic [5:0]             next_start,
   input  logic                   window_finished,
+  input  logic [3:0]             oldest_sequence,
   output logic [3:0]             engine_sequence,
   output logic                   engine_active,
 
@@ -27,10 +29,10 @@ module builder_search
 
   input  logic                   first_seed_valid,
   input  logic [3:0]             first_seed_sequence,
-  input  logic [2:0]             first_seed_group,
+  input  logic [STRIP_BITS-1:0]  first_seed_low,
 
   output logic [2:0]             lookup_slot,
-  input  logic [47:0]            lookup_groups,
+  input  logic [63:0]            lookup_strips,
 
   output logic                   rd_enable,
   output logic [7:0]             rd_addr,
@@ -54,44 +56,79 @@ module builder_search
   logic [2:0] slot;
   logic [5:0] count;
   logic [5:0] index;
-  logic [5:0] group_first [8];
 
   assign engine_active = (index < count);
 
-  // Flags of the next issue, prepared from registers
-  logic       index_last;
-  logic [7:0] group_ahead;
-  logic [7:0] group_empty;
-  logic [7:0] group_last;
+  // ---------------------------------------------------------------
+  // Strip map of the window and its group indexes
+  // ---------------------------------------------------------------
 
-  assign index_last = (index + 6'd1 == count);
+  // One bit a strip marks the centre of each record. Records lie in strip
+  // order with at most one centre a strip, so a record's index is the
+  // number of marked strips below its own. The group indexes are summed a
+  // cycle after the map is copied, and no skip is made before then.
+  logic [63:0] strip_map;
+  logic [5:0]  group_first [8];
+  logic        map_ready;
+
+  logic [3:0]  group_size  [8];
+  logic [5:0]  group_sum   [8];
 
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      group_ahead[group] = (index < group_first[group]);
-      group_empty[group] = (group_first[group] >= count);
-      group_last[group]  = (group_first[group] + 6'd1 == count);
+      group_size[group] = '0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        group_size[group] = group_size[group] + {3'd0, strip_map[group*8 + bit_index]};
+      end
+    end
+    group_sum[0] = '0;
+    for (int group = 1; group < 8; group++) begin
+      group_sum[group] = group_sum[group-1] + {2'd0, group_size[group-1]};
     end
   end
 
+  // Index of the first record at or above a strip
+  function automatic logic [5:0] records_below(
+    input logic [STRIP_BITS-1:0] strip,
+    input logic [63:0]           map,
+    input logic [5:0]            first [8]
+  );
+    logic [7:0] part;
+    logic [5:0] total;
+    part  = map[strip[5:3]*8 +: 8] & ((8'd1 << strip[2:0]) - 8'd1);
+    total = first[strip[5:3]];
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      total = total + {5'd0, part[bit_index]};
+    end
+    return total;
+  endfunction
+
   // ---------------------------------------------------------------
-  // Skip ahead by the group index
+  // Skip to the first record of the road
   // ---------------------------------------------------------------
 
-  logic       early_match;
-  logic       seed_match;
-  logic [2:0] skip_group;
-  logic       seek;
-  logic       jump;
+  logic                  early_match;
+  logic                  seed_match;
+  logic [STRIP_BITS-1:0] skip_low;
+  logic [5:0]            road_start;
+  logic                  seek;
+  logic                  jump;
+  logic                  index_last;
+  logic                  road_empty;
+  logic                  road_last;
 
   // The first seed of a window is used as soon as it is read, ahead of the queue
   assign early_match = first_seed_valid & (first_seed_sequence == engine_sequence) & engine_active;
   assign seed_match  = seed_valid & (seed_sequence == engine_sequence) & engine_active;
-  assign skip_group  = early_match ? first_seed_group : seed_low[5:3];
-  assign seek        = (early_match | seed_match) & group_ahead[skip_group];
+  assign skip_low    = early_match ? first_seed_low : seed_low;
+  assign road_start  = records_below(skip_low, strip_map, group_first);
+  assign seek        = (early_match | seed_match) & map_ready & (index < road_start);
+  assign index_last  = (index + 6'd1 == count);
+  assign road_empty  = (road_start >= count);
+  assign road_last   = (road_start + 6'd1 == count);
 
   // Records left once the last seed of the window has been searched are not read
-  assign jump          = engine_active & (window_finished | seek);
+  assign jump        = engine_active & (window_finished | seek);
 
   // ---------------------------------------------------------------
   // Read pipeline
@@ -104,6 +141,9 @@ module builder_search
   logic       capture_valid;
   logic [3:0] capture_sequence;
   logic [RECORD_BITS-1:3] capture_data;
+  logic [5:0] address_index;
+  logic [5:0] read_index;
+  logic [5:0] capture_index;
 
   logic kill_address;
   logic kill_read;
@@ -151,8 +191,16 @@ module builder_search
 
   logic pop;
 
-  assign pop = seed_valid & entry_valid[0]
-             & (entry_older[0] | (entry_same[0] & (entry_strip[0] < seed_low)));
+  // Entries of windows that have left the queue go without waiting for a seed
+  logic [3:0] head_age;
+  logic       head_stale;
+
+  assign head_age   = entry_sequence[0] - oldest_sequence;
+  assign head_stale = head_age[3];
+
+  assign pop = entry_valid[0]
+             & (head_stale
+                | (seed_valid & (entry_older[0] | (entry_same[0] & (entry_strip[0] < seed_low)))));
 
   // ---------------------------------------------------------------
   // Issue
@@ -176,17 +224,17 @@ module builder_search
 
   always_comb begin
     if (switch_window) begin
-      issue_base = 6'd0;
-      base_below = (next_count != 6'd0);
-      base_last  = (next_count == 6'd1);
+      issue_base = next_start;
+      base_below = (next_start < next_count);
+      base_last  = (next_start + 6'd1 == next_count);
     end else if (window_finished && engine_active) begin
       issue_base = count;
       base_below = 1'b0;
       base_last  = 1'b0;
     end else if (seek) begin
-      issue_base = group_first[skip_group];
-      base_below = ~group_empty[skip_group];
-      base_last  = group_last[skip_group];
+      issue_base = road_start;
+      base_below = ~road_empty;
+      base_last  = road_last;
     end else begin
       issue_base = index;
       base_below = engine_active;
@@ -215,11 +263,26 @@ module builder_search
     end
   end
 
-  // Group indexes of the window are copied when the engine moves to it
+  // Strip map copied when the engine moves to a window, group indexes a cycle later
+  logic map_copied;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      map_copied <= 1'b0;
+      map_ready  <= 1'b0;
+    end else begin
+      map_copied <= switch_window;
+      map_ready  <= ~switch_window & (map_ready | map_copied);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (switch_window) begin
+      strip_map <= lookup_strips;
+    end
+    if (map_copied) begin
       for (int group = 0; group < 8; group++) begin
-        group_first[group] <= lookup_groups[group*6 +: 6];
+        group_first[group] <= group_sum[group];
       end
     end
   end
@@ -263,9 +326,12 @@ module builder_search
   end
 
   always_ff @(posedge clk) begin
-    address_sequence   <= switch_window ? engine_sequence + 4'd1 : engine_sequence;
-    read_sequence      <= address_sequence;
+    address_sequence <= switch_window ? engine_sequence + 4'd1 : engine_sequence;
+    address_index    <= issue_base;
+    read_sequence    <= address_sequence;
+    read_index       <= address_index;
     capture_sequence <= read_sequence;
+    capture_index    <= read_index;
   end
 
   // Capture right at the store output
@@ -375,7 +441,51 @@ module builder_search
     end
   end
 
-  assign done = seed_valid & (found_end | (issued_all & ~in_flight));
+  // Record indexes of the seed's road, registered from the head of the seed
+  // queue. They hold for the seed that stays at the head, and the engine's
+  // sequence must still match when they are used.
+  logic [5:0] road_first;
+  logic [5:0] road_end;
+  logic       road_valid;
+  logic [5:0] road_first_now;
+  logic [5:0] road_end_now;
+
+  assign road_first_now = records_below(seed_low, strip_map, group_first);
+  assign road_end_now   = seed_high[STRIP_BITS]
+                        ? count
+                        : records_below(seed_high[STRIP_BITS-1:0], strip_map, group_first)
+                          + {5'd0, strip_map[seed_high[STRIP_BITS-1:0]]};
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      road_valid <= 1'b0;
+    end else begin
+      road_valid <= seed_valid & ~advance & map_ready & ~switch_window
+                  & (engine_offset == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    road_first <= road_first_now;
+    road_end   <= road_end_now;
+  end
+
+  // The road is searched once its records are issued and none is in flight
+  logic road_issued;
+  logic road_in_flight;
+  logic road_done;
+
+  function automatic logic in_road(input logic [5:0] record);
+    return (record >= road_first) & (record < road_end);
+  endfunction
+
+  assign road_issued    = (road_end <= road_first) | (index >= road_end);
+  assign road_in_flight = (address_valid & (address_sequence == seed_sequence) & in_road(address_index))
+                        | (read_valid & (read_sequence == seed_sequence) & in_road(read_index))
+                        | (capture_valid & (capture_sequence == seed_sequence) & in_road(capture_index));
+  assign road_done      = road_valid & (engine_offset == 4'd0) & road_issued & ~road_in_flight;
+
+  assign done = seed_valid & (found_end | (issued_all & ~in_flight) | road_done);
 
   // ---------------------------------------------------------------
   // Nearest record: pairs now, the rest from the held pairs

@@ -25,7 +25,7 @@ module builder_seed
 
   output logic                   first_seed_valid,
   output logic [3:0]             first_seed_sequence,
-  output logic [2:0]             first_seed_group,
+  output logic [STRIP_BITS-1:0]  first_seed_low,
 
   output logic                   seed_valid,
   output logic [3:0]             seed_sequence,
@@ -201,7 +201,7 @@ module builder_seed
 
   assign first_seed_valid    = capture_valid & (capture_index == '0);
   assign first_seed_sequence = capture_sequence;
-  assign first_seed_group    = capture_low[5:3];
+  assign first_seed_low      = capture_low;
 
   // ---------------------------------------------------------------
   // Seed queue

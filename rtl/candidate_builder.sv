@@ -26,11 +26,13 @@ module candidate_builder
   input  logic [LAYERS*WINDOW_BITS-1:0]   head_window,
   input  logic [LAYERS*3-1:0]             head_slot,
   input  logic [LAYERS*6-1:0]             head_count,
+  input  logic [LAYERS*64-1:0]            head_strips,
+  input  logic [LAYERS*STRIP_BITS-1:0]    head_low_strip,
   output logic [LAYERS-1:0]               take,
   output logic [LAYERS*8-1:0]             free_mask,
 
   output logic [LAYERS*3-1:0]             lookup_slot,
-  input  logic [LAYERS*48-1:0]            lookup_groups,
+  input  logic [LAYERS*64-1:0]            lookup_strips,
 
   output logic [LAYERS-1:0]               rd_enable,
   output logic [LAYERS*8-1:0]             rd_addr,
@@ -176,6 +178,26 @@ module candidate_builder
     end
   end
 
+  // Records of each head below the road of the window's first seed, which
+  // no seed of the window can use. Each engine starts its window there.
+  logic [STRIP_BITS-1:0] first_low;
+  logic [63:0]           below_first;
+  logic [5:0]            head_start [LAYERS];
+
+  assign first_low   = (head_low_strip[SEED_LAYER*STRIP_BITS +: STRIP_BITS] > {4'd0, road_strips})
+                     ? head_low_strip[SEED_LAYER*STRIP_BITS +: STRIP_BITS] - {4'd0, road_strips} : '0;
+  assign below_first = (64'd1 << first_low) - 64'd1;
+
+  always_comb begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      head_start[layer] = '0;
+      for (int strip = 0; strip < 63; strip++) begin
+        head_start[layer] = head_start[layer]
+                          + {5'd0, head_strips[layer*64 + strip] & below_first[strip]};
+      end
+    end
+  end
+
   // A head is behind when another is 1 to 128 windows ahead. Counting a distance of
   // exactly 128 as behind, which the serial rule leaves open, lets alignment always end.
   logic [LAYERS-1:0] head_behind;
@@ -280,6 +302,7 @@ module candidate_builder
 
   logic [2:0]             queue_slot   [QUEUE][LAYERS];
   logic [5:0]             queue_count  [QUEUE][LAYERS];
+  logic [5:0]             queue_start  [QUEUE][LAYERS];
   logic [WINDOW_BITS-1:0] queue_number [QUEUE];
   logic [QUEUE-1:0]       queue_finished;
 
@@ -355,12 +378,14 @@ module candidate_builder
         for (int layer = 0; layer < LAYERS; layer++) begin
           queue_slot[entry][layer]  <= head_place[layer];
           queue_count[entry][layer] <= head_size[layer];
+          queue_start[entry][layer] <= head_start[layer];
         end
       end else if (retire && entry < QUEUE - 1) begin
         queue_number[entry] <= queue_number[entry+1];
         for (int layer = 0; layer < LAYERS; layer++) begin
           queue_slot[entry][layer]  <= queue_slot[entry+1][layer];
           queue_count[entry][layer] <= queue_count[entry+1][layer];
+          queue_start[entry][layer] <= queue_start[entry+1][layer];
         end
       end
     end
@@ -386,6 +411,7 @@ module candidate_builder
   logic                   next_valid  [LAYERS];
   logic [2:0]             next_slot   [LAYERS];
   logic [5:0]             next_count  [LAYERS];
+  logic [5:0]             next_start  [LAYERS];
   logic [WINDOW_BITS-1:0] next_number [LAYERS];
 
   always_comb begin
@@ -395,12 +421,14 @@ module candidate_builder
       next_valid[layer]  = 1'b0;
       next_slot[layer]   = queue_slot[0][layer];
       next_count[layer]  = queue_count[0][layer];
+      next_start[layer]  = queue_start[0][layer];
       next_number[layer] = queue_number[0];
       for (int entry = 0; entry < QUEUE; entry++) begin
         if (offset == 4'(entry)) begin
           next_valid[layer]  = (2'(entry) < queue_size);
           next_slot[layer]   = queue_slot[entry][layer];
           next_count[layer]  = queue_count[entry][layer];
+          next_start[layer]  = queue_start[entry][layer];
           next_number[layer] = queue_number[entry];
         end
       end
@@ -409,6 +437,7 @@ module candidate_builder
         next_valid[layer]  = 1'b1;
         next_slot[layer]   = head_place[layer];
         next_count[layer]  = head_size[layer];
+        next_start[layer]  = head_start[layer];
         next_number[layer] = head_number[0];
       end
     end
@@ -420,7 +449,7 @@ module candidate_builder
 
   logic                   first_seed_valid;
   logic [3:0]             first_seed_sequence;
-  logic [2:0]             first_seed_group;
+  logic [STRIP_BITS-1:0]  first_seed_low;
 
   logic [7:0]             engine_free     [LAYERS];
   logic                   engine_idle     [LAYERS];
@@ -448,7 +477,7 @@ module candidate_builder
         .free_mask           (engine_free[layer]),
         .first_seed_valid    (first_seed_valid),
         .first_seed_sequence (first_seed_sequence),
-        .first_seed_group    (first_seed_group),
+        .first_seed_low      (first_seed_low),
         .seed_valid          (seed_valid),
         .seed_sequence       (seed_sequence),
         .seed_low            (seed_low),
@@ -476,7 +505,9 @@ module candidate_builder
         .next_valid          (next_valid[layer]),
         .next_slot           (next_slot[layer]),
         .next_count          (next_count[layer]),
+        .next_start          (next_start[layer]),
         .window_finished     (window_done[layer]),
+        .oldest_sequence     (head_sequence),
         .engine_sequence     (engine_sequence[layer]),
         .engine_active       (engine_active[layer]),
         .seed_valid          (seed_valid),
@@ -488,9 +519,9 @@ module candidate_builder
         .done                (search_done[layer]),
         .first_seed_valid    (first_seed_valid),
         .first_seed_sequence (first_seed_sequence),
-        .first_seed_group    (first_seed_group),
+        .first_seed_low      (first_seed_low),
         .lookup_slot         (lookup_slot[layer*3 +: 3]),
-        .lookup_groups       (lookup_groups[layer*48 +: 48]),
+        .lookup_strips       (lookup_strips[layer*64 +: 64]),
         .rd_enable           (rd_enable[layer]),
         .rd_addr             (rd_addr[layer*8 +: 8]),
         .rd_data             (rd_data[layer*RECORD_BITS +: RECORD_BITS]),

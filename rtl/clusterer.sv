@@ -23,11 +23,13 @@ module clusterer
   output logic [WINDOW_BITS-1:0] head_window,
   output logic [2:0]             head_slot,
   output logic [5:0]             head_count,
+  output logic [63:0]            head_strips,
+  output logic [STRIP_BITS-1:0]  head_low_strip,
   input  logic                   take,
   input  logic [7:0]             free_mask,
 
   input  logic [2:0]             lookup_slot,
-  output logic [47:0]            lookup_groups,
+  output logic [63:0]            lookup_strips,
 
   input  logic                   rd_enable,
   input  logic [7:0]             rd_addr,
@@ -143,31 +145,26 @@ module clusterer
   assign record       = {position_sum[POS_BITS:1], least_time, centre_strip, width};
 
   // ---------------------------------------------------------------
-  // Record index, cap and group indexes of the open window
+  // Record index, cap and strip map of the open window
   // ---------------------------------------------------------------
 
-  logic [5:0] record_count;
-  logic [5:0] record_count_next;
-  logic       write_record;
-  logic       dropped_record;
-  logic [7:0] group_set;
-  logic [7:0] group_set_next;
-  logic [4:0] group_first [8];
-  logic [4:0] group_first_next [8];
+  logic [5:0]  record_count;
+  logic [5:0]  record_count_next;
+  logic        write_record;
+  logic        dropped_record;
+  logic [63:0] strip_map;
+  logic [63:0] strip_map_next;
+  logic [STRIP_BITS-1:0] low_strip;
+  logic [STRIP_BITS-1:0] low_strip_next;
 
   assign write_record      = closing & ~record_count[5];
   assign dropped_record    = closing & record_count[5];
   assign record_count_next = record_count + {5'd0, write_record};
+  assign strip_map_next    = write_record ? strip_map | (64'd1 << centre_strip) : strip_map;
+  assign low_strip_next    = (write_record && record_count == 6'd0) ? centre_strip : low_strip;
 
-  always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      group_set_next[group]   = group_set[group];
-      group_first_next[group] = group_first[group];
-      if (write_record && !group_set[group] && centre_strip[5:3] >= 3'(group)) begin
-        group_set_next[group]   = 1'b1;
-        group_first_next[group] = record_count[4:0];
-      end
-    end
+  always_ff @(posedge gclk) begin
+    low_strip <= low_strip_next;
   end
 
   logic window_close;
@@ -177,19 +174,13 @@ module clusterer
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       record_count <= '0;
-      group_set    <= '0;
+      strip_map    <= '0;
     end else if (window_close) begin
       record_count <= '0;
-      group_set    <= '0;
+      strip_map    <= '0;
     end else begin
       record_count <= record_count_next;
-      group_set    <= group_set_next;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int group = 0; group < 8; group++) begin
-      group_first[group] <= group_first_next[group];
+      strip_map    <= strip_map_next;
     end
   end
 
@@ -199,19 +190,15 @@ module clusterer
 
   logic [WINDOW_BITS-1:0] slot_window [8];
   logic [5:0]             slot_count [8];
-  logic [5:0]             slot_group [8][8];
+  logic [63:0]            slot_strips [8];
+  logic [STRIP_BITS-1:0]  slot_low [8];
 
   always_ff @(posedge gclk) begin
     if (window_close) begin
       slot_window[fill_slot] <= in_window;
       slot_count[fill_slot]  <= record_count_next;
-      for (int group = 0; group < 8; group++) begin
-        if (group_set_next[group]) begin
-          slot_group[fill_slot][group] <= {1'b0, group_first_next[group]};
-        end else begin
-          slot_group[fill_slot][group] <= record_count_next;
-        end
-      end
+      slot_strips[fill_slot] <= strip_map_next;
+      slot_low[fill_slot]    <= low_strip_next;
     end
   end
 
@@ -245,10 +232,11 @@ module clusterer
   assign head_valid   = (pending != 4'd0);
   assign head_slot    = take_slot;
 
-  // The head slot's window and count are registers of their own, loaded
+  // The head slot's window, count, strip map and lowest record strip are
+  // registers of their own, loaded
   // with the entry that take_slot points at after the edge, the window
   // being closed included. The builder's path from take_slot through the
-  // candidate search into its group registers then starts without the
+  // candidate search into its strip map then starts without the
   // slot multiplexer (+0.014 ns at the slow corner in the first build with sign-off's extraction).
   logic [2:0] take_next;
 
@@ -256,19 +244,19 @@ module clusterer
 
   always_ff @(posedge gclk) begin
     if (window_close && fill_slot == take_next) begin
-      head_window <= in_window;
-      head_count  <= record_count_next;
+      head_window    <= in_window;
+      head_count     <= record_count_next;
+      head_strips    <= strip_map_next;
+      head_low_strip <= low_strip_next;
     end else begin
-      head_window <= slot_window[take_next];
-      head_count  <= slot_count[take_next];
+      head_window    <= slot_window[take_next];
+      head_count     <= slot_count[take_next];
+      head_strips    <= slot_strips[take_next];
+      head_low_strip <= slot_low[take_next];
     end
   end
 
-  always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      lookup_groups[group*6 +: 6] = slot_group[lookup_slot][group];
-    end
-  end
+  assign lookup_strips = slot_strips[lookup_slot];
 
   // ---------------------------------------------------------------
   // Cluster store write port
