@@ -115,9 +115,11 @@ module register_port (
     end
   end
 
-  // Held from the start of a request until its answer
+  // Held from the start of a request until its answer. A request that has
+  // crossed may still be loaded by the clk side after cfg_rst_n falls, so
+  // the fields never load while the port is in reset.
   always_ff @(posedge cfg_clk) begin
-    if (state == IDLE && start) begin
+    if (cfg_rst_n && state == IDLE && start) begin
       request_write <= reg_we;
       request_addr  <= reg_addr;
       request_wdata <= reg_wdata;

@@ -92,7 +92,7 @@ reason = "four-phase request and answer levels, and the clk domain's running sta
 scheme = "qualified"
 from   = ["u_register_port.request_write", "u_register_port.request_wdata", "u_register_port.request_addr"]
 to     = ["u_register_file.write", "u_register_file.wdata", "u_register_file.address"]
-reason = "request fields held stable while the request level is up; the clk side loads them only after its synchronized copy of the level rises"
+reason = "request fields load only when a request starts outside the port's reset, and hold until the next start, so they are stable from the rise of the request level until the clk side, which loads them only after its synchronized copy of the level rises, has taken them"
 
 [[crossing]]
 scheme = "qualified"
