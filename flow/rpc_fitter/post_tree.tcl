@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
   set box [[driver_of $tap] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  lappend taps [list [$inst getName] [$tap getName] $goal [[[lindex $clock_pins 0] getMTerm] getName]]
+  lappend taps [list [$inst getName] [$tap getName] $goal [[[lindex $clock_pins 0] getMTerm] getName] $name]
 }
 
 detailed_placement
@@ -137,8 +137,45 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# The net is chosen by its own arrival, and the buffer with its long wire
+# then adds 0.1 to 0.3 ns, which left one SRAM 0.728 ns ahead of the
+# register median at sign-off (run 023), outside its 0.75 ns bound. A tap
+# that comes out later than its aim by more than sram_clock_tolerance moves
+# to the tree net above, one net at a time, while that brings it nearer the
+# aim.
 foreach entry $taps {
-  lassign $entry inst tap goal pin
-  puts [format "sram clock: %s on %s, aimed at %.3f ns, reached %.3f ns" $inst $tap $goal \
+  lassign $entry inst tap goal pin name
+  set sram_pin [[$block findInst $inst] findITerm $pin]
+  set input [[$block findInst $name] findITerm A]
+  for {set step 0} {$step < 4} {incr step} {
+    set late [expr {[rise_arrival $sram_pin] - $goal}]
+    if {$late <= $sram_clock_tolerance} {
+      break
+    }
+    set here [$input getNet]
+    set driver [driver_of $here]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    set now [expr {[rise_arrival $sram_pin] - $goal}]
+    if {abs($now) >= abs($late)} {
+      $input disconnect
+      $input connect $here
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "sram clock: %s moves up to %s, %.3f ns late instead of %.3f" \
+      $inst [$above getName] $now $late]
+  }
+}
+
+foreach entry $taps {
+  lassign $entry inst tap goal pin name
+  puts [format "sram clock: %s through %s on %s, aimed at %.3f ns, reached %.3f ns" $inst $name \
+    [[[[$block findInst $name] findITerm A] getNet] getName] $goal \
     [rise_arrival [[$block findInst $inst] findITerm $pin]]]
 }

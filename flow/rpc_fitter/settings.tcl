@@ -94,8 +94,9 @@ set spare_growth     1.15
 # 1 ns less of over 3 ns of slack, and their hold needs no padding. The
 # buffer drives the long way from the tree to the SRAM, and a buf_8 there
 # left up to five SRAM clock pins over the typical slew bound in rebuilds.
-set sram_clock_advance 1.0
-set sram_clock_buffer  sg13g2_buf_16
+set sram_clock_advance   1.0
+set sram_clock_buffer    sg13g2_buf_16
+set sram_clock_tolerance 0.10
 
 # Median insertion from a tile's clock pin to its registers at the slow
 # corner, from flat timing of the finished tile (run 013), the tolerance of
