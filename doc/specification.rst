@@ -175,7 +175,7 @@ with the mask that it used and ``refit`` set when a refit happened.
 7.3 Lanes
 ---------
 
-A tile has ``LANES`` signed multipliers (6 in this build). A first pass takes 24
+A tile has ``LANES`` signed multipliers (3 in this build). A first pass takes 24
 products: the six products of each of B, A and T, and then, once the slope is
 rounded, six slope-by-radius products. A refit takes the 18 products of its three
 sums. Products of layers outside the mask are formed all the same, with a zero
