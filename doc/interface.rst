@@ -274,8 +274,7 @@ port's own lives in the ``clk`` domain behind a handshake crossing.
 ``reg_err`` is 1 when:
 
 * the address is not in the map, or a read-only register is written;
-* ``rst_n`` is low or the ``clk`` domain is leaving reset (``RESET_STATE``
-  answers the same way);
+* ``rst_n`` is low or the ``clk`` domain is leaving reset;
 * a settings register or the coefficient table is written, or the table is
   read, while ``STATUS.DRAINED`` is 0. The access then has no effect.
 
