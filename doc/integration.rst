@@ -12,12 +12,12 @@ RPC Cluster Timing Fitter: Integration Notes
 
 ``rpc_fitter`` is one hard block in IHP SG13G2. It holds the four ``fit_tile``
 partitions and ten SRAMs, merged into its GDS, and it is placed in the chip
-as one macro beside the TDC block. The figures in these notes were measured on
-the final layouts of release 1.1 (run 017) or of release 1.0 (runs 015 and
-016) where a section says so, and on those of run 013 elsewhere; the outline,
-the pins and the grid did not change between them. Release 1.1 is signed off
-at both levels: ``make signoff`` from a clean checkout gave SIGNOFF PASS for
-``fit_tile`` and ``rpc_fitter``, and ``signoff run --release`` passes at both.
+as one macro beside the TDC block. These notes describe release 1.3 (run 023,
+commit 17072b6). Each figure names the run that measured it, and runs before
+023 were made on earlier releases. Release 1.3 is not signed off. The sign-off
+command gives SIGNOFF PASS for ``fit_tile`` and ``rpc_fitter``, with ``--release``
+as well, but ``make top-clocks`` fails on the clock lead of one SRAM
+(section 6).
 
 2. Hand-off views
 =================
@@ -221,39 +221,43 @@ share.
 
 ``clk`` (137 MHz, 7.30 ns) and ``cfg_clk`` (40 MHz, 25.0 ns) are asynchronous
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
-own tree inside the block. The table gives sign-off's mean clock arrival at
-the registers, counted from the clock port, for run 021 (the same as run
-020's). The tile's figure is from its own port.
+own tree inside the block.
+
+In release 1.3 (run 023) sign-off's clock latency of ``clk`` at the top, the
+mean arrival at its registers counted from the clock port, is 3.543 ns at the
+slow corner. This is the insertion delay from which the port budgets of
+section 7 count. ``make top-clocks`` times the arrival at every register and
+SRAM clock pin on sign-off's parasitics. The table gives its figures for
+release 1.3, with a negative offset for a tile whose median comes before the
+top's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Figure
      - Slow (ns)
-     - Typical (ns)
      - Fast (ns)
-   * - ``clk`` at the top
-     - 3.066
-     - 1.922
-     - 1.274
-   * - ``cfg_clk`` at the top
-     - 1.452
-     - 0.970
-     - 0.689
-   * - ``clk`` in the tile
-     - 1.244
-     - 0.790
-     - 0.524
+   * - Median arrival at the top's registers
+     - 3.708
+     - 1.569
+   * - Spread of the top's registers
+     - 0.636
+     - 0.317
+   * - Tiles' register medians against the top's
+     - -0.094 to +0.000
+     - -0.035 to +0.047
+   * - Lead of the 16 SRAM port clocks over the top's median
+     - 0.728 to 0.943
+     - 0.280 to 0.394
 
-Inside the top the tiles' register medians arrive 0.130 to 0.175 ns after
-the top's median at the slow corner and 0.021 to 0.064 ns after it at the
-fast corner (``make top-clocks``, runs 020 and 021), since each tile's clock pin is
-delayed towards the top's median on the tree stage's estimates. The SRAMs
-give read data 5.15 to 5.40 ns after their clock at the slow corner, so their
-port clocks are tapped ahead of the registers' leaves: the 16 SRAM port
-clocks lead the top's median register arrival by 0.890 to 1.136 ns at the
-slow corner and by 0.360 to 0.483 ns at the fast corner. The top's registers
-spread over 0.743 ns at the slow corner.
+Each tile's clock pin is delayed towards the top's median on the tree stage's
+estimates. The SRAMs give read data 5.15 to 5.40 ns after their clock at the
+slow corner, so their port clocks are tapped about 1.0 ns ahead of the
+registers' leaves (*Specification*, section 11.5). ``make top-clocks``
+expects a lead of 0.75 to 1.25 ns at the slow corner and fails on layer 5's
+store, whose two clock pins lead by 0.728 ns. Run 023 recorded no latency at
+the typical or fast corner, none for ``cfg_clk`` and none for the tile from
+its own port.
 
 After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
 130 ps at the typical corner a repeater of its leaf buffer's size beside it,
