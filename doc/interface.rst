@@ -173,7 +173,7 @@ ignored. Window numbers increase by one from window to window and wrap from
 255 to 0.
 
 Within a window the strips of a layer must arrive in increasing order. A hit
-whose strip is not above the strip of the last accepted hit of the same window
+whose strip is not above the strip of the last kept hit of the same window
 is dropped and counted in ``ORDER_DROPS_N``.
 
 2.1 Acceptance
