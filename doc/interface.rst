@@ -189,7 +189,8 @@ as described in 2.3.
 ---------------------
 
 After ``rst_n``, each layer discards its transfers up to and including its first
-end marker, whose window number it records. The first complete window that a
+end marker, whose window number it records. Discarded transfers are not
+counted. The first complete window that a
 layer keeps is the one after that marker. A layer that has discarded up to a
 marker is called synchronized.
 
