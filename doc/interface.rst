@@ -212,7 +212,8 @@ number, counting a layer that has accepted a hit of a later window as being one
 window further. A synchronized layer stops accepting after the end marker of
 the target window. A layer that has not yet accepted any transfer since reset
 stays stopped, and one that is still discarding continues until its first end
-marker. ``STATUS.DRAINED`` is 1 once every layer is stopped and the pipeline
+marker and then on to the target window, which counts that marker.
+``STATUS.DRAINED`` is 1 once every layer is stopped and the pipeline
 holds no window, candidate or track word. Setting ``RUN`` again resumes every
 layer at the next window, so no window is ever split by a stop.
 
