@@ -270,8 +270,10 @@ acknowledge. ``reg_ack`` is then 1 for exactly one cycle, with ``reg_rdata``
 ``reg_req`` is still 1 at the next edge, that edge starts the next request.
 ``reg_rdata`` is 0 on writes and on refused reads.
 
-An access takes about 6 ``cfg_clk`` cycles, because every register but the
-port's own lives in the ``clk`` domain behind a handshake crossing.
+An access takes 5 to 8 ``cfg_clk`` cycles at the nominal clocks, from the
+edge that starts it to the end of its acknowledge cycle, and fewer while the
+``clk`` domain is in reset, because every register but the port's own lives
+in the ``clk`` domain behind a handshake crossing.
 
 ``reg_err`` is 1 when:
 
