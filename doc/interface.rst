@@ -289,7 +289,8 @@ While ``cfg_rst_n`` is low, ``reg_ack`` is 0 and no request starts.
 
 Every register is 32 bits wide. Unused bits read as 0 and are ignored on
 write. Settings return to their defaults on ``rst_n``. Counters saturate at
-65535 and clear on ``rst_n``.
+65535 and clear on ``rst_n``. A counter read during traffic may lag the ports
+by a few ``clk`` cycles, and counts are exact once ``DRAINED`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,8 @@ write. Settings return to their defaults on ``rst_n``. Counters saturate at
      - ``STATUS``
      - RO
      - 
-     - Bit 0 ``DRAINED`` (2.3); bit 1 ``RUN`` as seen by the pipeline
+     - Bit 0 ``DRAINED`` (2.3), 0 while ``RUN`` is 1; bit 1 ``RUN``, equal to
+       ``CONTROL.RUN``
    * - 0x0003
      - ``CLUSTER_WINDOW``
      - RW, S
