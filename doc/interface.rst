@@ -440,7 +440,8 @@ next candidate.
    * - ``rst_n`` alone, during traffic
      - Candidates, windows and track words in flight are lost; settings
        return to defaults; table contents are kept; an access in progress is
-       answered with ``reg_err``
+       answered with ``reg_err``, except one acknowledged in the first two
+       ``cfg_clk`` cycles after the fall, which carries its normal answer
    * - ``cfg_rst_n`` alone
      - An access in progress is abandoned without acknowledge; the ``clk``
        domain and its settings are unchanged (a write whose request had
