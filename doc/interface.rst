@@ -31,12 +31,12 @@ The top level has the ports below. ``N`` is the layer, 0 to 5.
      - in
      - 1
      - 
-     - Compute clock, 137 MHz (7.30 ns)
+     - Compute clock, up to 137 MHz (7.30 ns)
    * - ``cfg_clk``
      - in
      - 1
      - 
-     - Slow-control clock, 40 MHz, asynchronous to ``clk``
+     - Slow-control clock, up to 40 MHz, in any phase relation to ``clk``
    * - ``rst_n``
      - in
      - 1
