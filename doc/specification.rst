@@ -420,7 +420,9 @@ keeps about three of the eight contexts busy.
 
 The latency limit is 56 cycles from the transfer of the last hit of a window
 (its last end marker) to its track word, with no other traffic and the
-candidate refitted. The table gives the depths of this build at three lanes.
+candidate refitted. Seeds of the window ahead of the candidate's count as
+other traffic, and each adds its own search.
+The table gives the depths of this build at three lanes.
 
 .. list-table::
    :header-rows: 1
