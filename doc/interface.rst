@@ -31,12 +31,12 @@ The top level has the ports below. ``N`` is the layer, 0 to 5.
      - in
      - 1
      - 
-     - Compute clock, 137 MHz (7.30 ns)
+     - Compute clock, up to 137 MHz (7.30 ns)
    * - ``cfg_clk``
      - in
      - 1
      - 
-     - Slow-control clock, 40 MHz, asynchronous to ``clk``
+     - Slow-control clock, up to 40 MHz, in any phase relation to ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -173,7 +173,7 @@ ignored. Window numbers increase by one from window to window and wrap from
 255 to 0.
 
 Within a window the strips of a layer must arrive in increasing order. A hit
-whose strip is not above the strip of the last accepted hit of the same window
+whose strip is not above the strip of the last kept hit of the same window
 is dropped and counted in ``ORDER_DROPS_N``.
 
 2.1 Acceptance
@@ -189,7 +189,8 @@ as described in 2.3.
 ---------------------
 
 After ``rst_n``, each layer discards its transfers up to and including its first
-end marker, whose window number it records. The first complete window that a
+end marker, whose window number it records. Discarded transfers are not
+counted. The first complete window that a
 layer keeps is the one after that marker. A layer that has discarded up to a
 marker is called synchronized.
 
@@ -215,7 +216,8 @@ number, counting a layer that has accepted a hit of a later window as being one
 window further. A synchronized layer stops accepting after the end marker of
 the target window. A layer that has not yet accepted any transfer since reset
 stays stopped, and one that is still discarding continues until its first end
-marker. ``STATUS.DRAINED`` is 1 once every layer is stopped and the pipeline
+marker and then on to the target window, which counts that marker.
+``STATUS.DRAINED`` is 1 once every layer is stopped and the pipeline
 holds no window, candidate or track word. Setting ``RUN`` again resumes every
 layer at the next window, so no window is ever split by a stop.
 
@@ -272,14 +274,15 @@ acknowledge. ``reg_ack`` is then 1 for exactly one cycle, with ``reg_rdata``
 ``reg_req`` is still 1 at the next edge, that edge starts the next request.
 ``reg_rdata`` is 0 on writes and on refused reads.
 
-An access takes about 6 ``cfg_clk`` cycles, because every register but the
-port's own lives in the ``clk`` domain behind a handshake crossing.
+An access takes 5 to 8 ``cfg_clk`` cycles at the nominal clocks, from the
+edge that starts it to the end of its acknowledge cycle, and fewer while the
+``clk`` domain is in reset, because every register but the port's own lives
+in the ``clk`` domain behind a handshake crossing.
 
 ``reg_err`` is 1 when:
 
 * the address is not in the map, or a read-only register is written;
-* ``rst_n`` is low or the ``clk`` domain is leaving reset (``RESET_STATE``
-  answers the same way);
+* ``rst_n`` is low or the ``clk`` domain is leaving reset;
 * a settings register or the coefficient table is written, or the table is
   read, while ``STATUS.DRAINED`` is 0. The access then has no effect.
 
@@ -290,7 +293,8 @@ While ``cfg_rst_n`` is low, ``reg_ack`` is 0 and no request starts.
 
 Every register is 32 bits wide. Unused bits read as 0 and are ignored on
 write. Settings return to their defaults on ``rst_n``. Counters saturate at
-65535 and clear on ``rst_n``.
+65535 and clear on ``rst_n``. A counter read during traffic may lag the ports
+by a few ``clk`` cycles, and counts are exact once ``DRAINED`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +319,8 @@ write. Settings return to their defaults on ``rst_n``. Counters saturate at
      - ``STATUS``
      - RO
      - 
-     - Bit 0 ``DRAINED`` (2.3); bit 1 ``RUN`` as seen by the pipeline
+     - Bit 0 ``DRAINED`` (2.3), 0 while ``RUN`` is 1; bit 1 ``RUN``, equal to
+       ``CONTROL.RUN``
    * - 0x0003
      - ``CLUSTER_WINDOW``
      - RW, S
@@ -439,7 +444,8 @@ next candidate.
    * - ``rst_n`` alone, during traffic
      - Candidates, windows and track words in flight are lost; settings
        return to defaults; table contents are kept; an access in progress is
-       answered with ``reg_err``
+       answered with ``reg_err``, except one acknowledged in the first two
+       ``cfg_clk`` cycles after the fall, which carries its normal answer
    * - ``cfg_rst_n`` alone
      - An access in progress is abandoned without acknowledge; the ``clk``
        domain and its settings are unchanged (a write whose request had

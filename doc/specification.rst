@@ -175,7 +175,7 @@ with the mask that it used and ``refit`` set when a refit happened.
 7.3 Lanes
 ---------
 
-A tile has ``LANES`` signed multipliers (6 in this build). A first pass takes 24
+A tile has ``LANES`` signed multipliers (3 in this build). A first pass takes 24
 products: the six products of each of B, A and T, and then, once the slope is
 rounded, six slope-by-radius products. A refit takes the 18 products of its three
 sums. Products of layers outside the mask are formed all the same, with a zero
@@ -420,7 +420,9 @@ keeps about three of the eight contexts busy.
 
 The latency limit is 56 cycles from the transfer of the last hit of a window
 (its last end marker) to its track word, with no other traffic and the
-candidate refitted. The table gives the depths of this build at three lanes.
+candidate refitted. Seeds of the window ahead of the candidate's count as
+other traffic, and each adds its own search.
+The table gives the depths of this build at three lanes.
 
 .. list-table::
    :header-rows: 1
