@@ -39,3 +39,5 @@ rpc_fitter_ECO_HOOKS = tools/eco_hook.tcl
 # ----------------------------------------------------------------
 # tools/equiv.sh LEVEL NETLIST FOLDER proves a layout netlist against the RTL
 EQUIV = tools/equiv.sh
+# The verdict line of a proof that finds a difference
+EQUIV_DIFFERENCE = 'Verdict: NOT-EQUIVALENT'
