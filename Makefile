@@ -885,7 +885,25 @@ top-flat-fault   $(CHECK_THREADS)  top-signoff              top-flat-fault $(FIN
 top-clocks       $(CHECK_THREADS)  top-signoff              top-clocks top-clocks-fault $(FINAL_LAST)
 extraction       $(CHECK_THREADS)  top-signoff              extraction-compare extraction-compare-fault $(FINAL_LAST)
 reset-coupling   1                 top-signoff              reset-coupling reset-coupling-fault
+equiv            $(EQUIV_THREADS)  top-signoff              tile-equiv top-equiv equiv-fault THREADS=$(EQUIV_THREADS) $(FINAL_LAST)
 endef
+
+# The final netlists against the RTL, and the proof on a copy of the top's
+# netlist with its first and2 made an or2, which must differ. Sign-off's
+# register comparison sets aside the builder's one-bit register arrays, so
+# this proof is the formal check of their next-state logic. It follows the
+# top's sign-off run, beside which its memory does not fit.
+EQUIV_THREADS ?= 4
+EQUIV_FAULTS  ?= $(BUILD)/faults/equiv
+.PHONY: equiv-fault
+equiv-fault: $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).odb
+	rm -rf $(EQUIV_FAULTS)
+	mkdir -p $(EQUIV_FAULTS)
+	perl -pe 'if (!$$done && s/^(\s*)sg13g2_and2_1\b/$$1sg13g2_or2_1/) { $$done = 1 }' \
+	  $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).v > $(EQUIV_FAULTS)/planted.v
+	! cmp -s $(rpc_fitter_BUILD)/$(rpc_fitter_LAST).v $(EQUIV_FAULTS)/planted.v
+	scripts/expect_failure.sh $(EQUIV_FAULTS)/equiv.log $(EQUIV_DIFFERENCE) -- \
+	  env $(rpc_fitter_ENV) $(EQUIV) $(EQUIV_FAULTS)/planted.v $(EQUIV_FAULTS)/work
 
 # Commit, layout thread count, tool versions and the hash of each level's
 # final DEF and GDS, for the run record and for an ECO, which starts only
