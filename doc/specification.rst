@@ -421,16 +421,25 @@ keeps about three of the eight contexts busy.
 The latency limit is 56 cycles from the transfer of the last hit of a window
 (its last end marker) to its track word, with no other traffic and the
 candidate refitted. Seeds of the window ahead of the candidate's count as
-other traffic, and each adds its own search.
-The table gives the depths of this build at three lanes.
+other traffic, and each adds its own search. Clusters of the other layers do
+not. Each search engine starts its window at the first record in the road of
+the window's first seed, reads the records of a seed's road one a cycle and
+ends the search once they have landed, so that records outside the road cost
+nothing and each record in a road beyond the first adds one cycle. A road
+holds at most 2 x ``ROAD_STRIPS`` + 1 records, one a strip, and the engines
+of the five layers search side by side. The table gives the depths of this
+build at three lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - Hit input, conditioner, clusterer and builder, to the first candidate
-     - 16
+   * - Hit input, conditioner, clusterer and builder, to the first
+       candidate, with one record in each road
+     - 10
+   * - Further records in the fullest road, at most 2 x ``ROAD_STRIPS``
+     - 0 to 6
    * - Dispatch, table read, capture, strip and tile register stages
      - 6
    * - First pass, residuals and refit decision, to ``refit_valid``
@@ -442,11 +451,14 @@ The table gives the depths of this build at three lanes.
    * - Merger capture, queue and output skid buffer, to ``trk_valid``
      - 3
    * - Total
-     - 56
+     - 50 to 56
 
-The latency run measures 56 cycles (runs/006_lane_count.rst), so the chain has
-no cycle to spare at three lanes. With six lanes the fit stages are three
-cycles shorter each and the run measures 50.
+The latency run measures 52 cycles at ``ROAD_STRIPS`` 1 and 56 at 3 with
+every strip of the road and of the group below it filled on every other
+layer, for each place of the seed in its group, and at most 53 on its other
+isolated windows (runs/025_release_signoff.rst). At ``ROAD_STRIPS`` 3 the
+chain has no cycle to spare at three lanes. With six lanes the fit stages are
+three cycles shorter each.
 
 11. Floorplan and power grid
 ============================
