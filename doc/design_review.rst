@@ -79,7 +79,7 @@ The table lists the findings of the first review.
      - Strips 10, 30, 12 on one layer gave an unsorted list, so the builder
        missed strip 12 for a seed at 12
      - medium
-     - A hit whose strip is not above the last accepted strip is dropped and
+     - A hit whose strip is not above the last kept strip is dropped and
        counted
      - ``limits`` and ``random`` runs
    * - R7
@@ -108,9 +108,10 @@ The table lists the findings of the first review.
      - A seed at strip 62 with 31 clusters before the road cost about 28 extra
        reads, so the latency reached about 73 cycles
      - medium
-     - The clusterer keeps the first index of each 8-strip group, and the
-       builder starts there
-     - ``latency`` run
+     - The clusterer keeps a strip map of each window; each search starts at
+       the first record in the road of the window's first seed and ends once
+       the records of the seed's road have landed
+     - ``latency`` run, crowded windows
 
 3. Findings of this project
 ===========================
@@ -195,9 +196,10 @@ written. The table gives the decision taken.
        its first and another window 7, and windows stayed one apart for good
      - high
      - End markers carry the window number; each layer discards up to its
-       first marker after reset, and the builder drops heads that are behind
+       first marker after reset, and the builder drops a head that another
+       layer has passed, by a later head or by the marker it synchronized on,
        until all six numbers agree
-     - ``realign`` and ``resets`` runs
+     - ``realign``, ``resets`` and ``drain`` runs
    * - S5
      - The asynchronous assertion of ``rst_n`` could change SRAM address and
        enables between clock edges and corrupt table rows that are meant to

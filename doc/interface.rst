@@ -201,10 +201,10 @@ can no longer close a window of that number. That is the case when the other
 layer's oldest waiting window is ahead of it, or when the other layer has no
 waiting window and its last end marker, the synchronizing one included, carries
 the same number or one ahead of it. A number a is behind a number b, and b ahead
-of a, when b - a modulo 256 is from 1 to 127 (serial number arithmetic). The drop
-does not wait for the next window of the other layers. Layers therefore realign by themselves
-after a reset of the fitter alone, and a window is never built from two
-different bunch windows.
+of a, when b - a modulo 256 is from 1 to 127 (serial number arithmetic). The
+drop does not wait for the next window of the other layers. Layers therefore
+realign by themselves after a reset of the fitter alone, and a window is never
+built from two different bunch windows.
 
 2.3 Stopping with RUN
 ---------------------

@@ -111,4 +111,4 @@ registers = [
   "u_candidate_builder.g_layer*.g_seed.u_seed.queue_valid*",
   "u_candidate_builder.g_layer*.g_seed.u_seed.queue_last*",
 ]
-reason = "The comparison reads each one-bit unpacked array of the RTL as a vector with element 0 in its top bit, while synthesis names each flop of such an array by its element index. The comparison then pairs these flops with the wrong elements, and 2,771 builder registers that read them differ. With these flops set aside the comparison proves every other register of the top, and the equivalence proof of the final netlist against the RTL (make top-equiv) finds no difference."
+reason = "The comparison reads each one-bit unpacked array of the RTL as a vector with element 0 in its top bit, while synthesis names each flop of such an array by its element index. The comparison then pairs these flops with the wrong elements, and 2,771 builder registers that read them differ. With these flops set aside the comparison proves every other register of the top. The equivalence proof of the final netlist against the RTL, which make signoff runs in its equiv step and which fails the run on a difference, checks these flops."
