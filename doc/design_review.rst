@@ -171,8 +171,8 @@ written. The table gives the decision taken.
        at strip 60, position 505, or the full search cost 30 reads a seed
      - high
      - The road is defined on strip and position together, and the record
-       carries its strip, so the strip-ordered search from the group index
-       is complete
+       carries its strip, so the strip-ordered search from the first record
+       of the strip road is complete
      - ``limits`` run (a cluster near in position but outside the strip road
        is not chosen)
    * - S2

@@ -89,8 +89,8 @@ The 33rd and later clusters of a window are dropped and counted in
 Hits dropped for strip order (*Interface*, section 2) take no part in
 clustering. The record index is the SRAM address within the window
 (address = 32 x ring slot + index). The clusterer also keeps, for each window
-in the ring, the window number, the record count and the index of the first
-record whose strip is 8g or more, for each of the eight groups g.
+in the ring, the window number, the record count, the strip of its first
+record and a 64-bit strip map with a 1 at the strip of each record.
 
 5. Candidate builder
 ====================
@@ -111,9 +111,11 @@ where the mask bit is 0. A seed whose mask has fewer than three bits set gives
 no candidate and is counted in ``SEED_DROPS``. The candidate's tag is the
 window number W and the seed's index.
 
-Because records are sorted by strip within a window, the builder searches each
-layer from the group index of ``strip_s - ROAD_STRIPS``, and never reads more
-than the records of that group and those inside the strip road.
+Records are sorted by strip within a window, at most one a strip. Each
+clusterer keeps a strip map of every window in its ring, one bit a strip, so
+that the builder knows the index of each record from the strips below it. It
+searches each layer from the first record of ``strip_s - ROAD_STRIPS`` or
+above and reads only the records inside the strip road.
 
 6. Coefficients
 ===============
@@ -242,7 +244,7 @@ The top holds these units. Each is one module in its own file.
      - Section 3, two register stages
    * - ``clusterer``
      - 6
-     - Section 4, ring control, group index, window numbers
+     - Section 4, ring control, strip map, window numbers
    * - ``sram_cluster``
      - 6
      - Wrapper of the 256x32 two-port SRAM
@@ -350,7 +352,7 @@ estimate of 15,000 took the candidate builder for one search engine and the
 clusterers for plain comparators. The builder instead runs one road search per
 non-seed layer in parallel, each over eight cluster records with their window
 and position compares, and each clusterer keeps a group index for each of its
-eight windows in the ring. The coefficient bus also carries one 256-bit copy to
+eight windows in the ring (a strip map since release 1.4). The coefficient bus also carries one 256-bit copy to
 each tile's register stage beside the capture registers. The table below shows
 how the cells divide between the units. The shares come from a synthesis that
 keeps the hierarchy (run 014, 64,943 cells in all, open synthesis with the kit's slow
@@ -485,8 +487,8 @@ and not the die, and the floorplan stops if a leg can no longer hold its
 macros and bands. The tile's outline is fixed in the same way at 885.12 x
 937.44 um, the size that 60% gave.
 
-The table below gives the outline and the utilization of the frozen RTL
-(66,373 cells at the top, run 013).
+The table below gives the outline and the utilization of release 1.4 at
+the floorplan, before spares and repair (run 025).
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +502,9 @@ The table below gives the outline and the utilization of the frozen RTL
    * - Core area of the L
      - 10.74 mm2
    * - Instance area
-     - 5.58 mm2
+     - 5.83 mm2
    * - Utilization on the L, floorplan
-     - 52.0%
+     - 54.3%
    * - Tile die
      - 885.12 x 937.44 um (0.83 mm2)
    * - Tile utilization, floorplan
