@@ -689,12 +689,15 @@ The table lists the make targets.
 The release check reads the line ``rpc_fitter_def_sha256 HEX`` of
 eco/release.txt and stops the trial before the patch if the rebuilt
 ``final.def`` has another SHA-256, because a patch names cells and nets of
-one layout. The value is recorded from the release run.
+one layout. The value is recorded from the release run. eco/release.txt
+holds release 1.3's value, for which the trial below was written.
 
 12.4 Trial
 ----------
 
-The trial patch (eco/trial.patch) is written for release 1.3. It puts a
+The trial patch (eco/trial.patch) is written for release 1.3 and runs at
+commit 6350e85, whose ``make`` rebuilds release 1.3's layout; release
+1.4's layout has other nets, and no patch was written for it. It puts a
 spare buffer onto three nets in different units and a spare inverter pair
 onto a fourth, each from a spare group about 1 mm away, so that the new
 wires cross a good part of the die. One of them crosses the tile row
@@ -752,6 +755,8 @@ and fill change, and no cell moves. The slowest edge on a patch net is
 1 mm of wire. The library allows 2.5 ns, while the flow keeps its own
 nets to 0.6 ns. The whole design's slack is unchanged in both modes. The
 stage took 563 s, of which the route took 19 s. The stricter antenna rules,
-the density rules and the timing with the fill pass on the trial. The
-coupled noise on the reset nets and the trial's sign-off wait for the
-sign-off run of the trial.
+the density rules, the timing with the fill and the coupled noise on the
+reset nets pass on the trial. Its sign-off (run 024) passed every item
+that ended, ``frozen`` and LVS among them; its DRC did not end in that run,
+and a second DRC run in run 025 was stopped to leave the memory to ``make
+signoff``, so the trial's DRC verdict is not known.
