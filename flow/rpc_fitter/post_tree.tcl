@@ -6,11 +6,10 @@
 # corner and goes straight into a capture register, and the balanced tree
 # clocks the SRAMs as late as those registers. Each SRAM therefore takes its
 # clock through a buffer of its own from the first tree net above its leaf
-# that is at least sram_clock_advance earlier than the top's register
-# median. The buffer stands halfway between that net's driver and the
-# SRAM, so that the tree's own branches keep most of their balance and the
-# SRAM's pins a fast edge. The SRAM inputs have over 3 ns of setup slack to
-# give, and their hold gains as much.
+# that is at least sram_clock_advance earlier. The buffer stands at that
+# net's driver and drives the long way to the SRAM, so that the tree's own
+# branches keep their load and balance. The SRAM inputs have over 3 ns of
+# setup slack to give, and their hold gains as much.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 estimate_parasitics -placement
@@ -87,11 +86,6 @@ foreach inst [$block getInsts] {
     [$inst getName] [rise_arrival $pin] $tile_clock_insertion $median $count]
 }
 
-# The plan's lead is counted from the median of the top's registers, which
-# make top-clocks checks, not from the SRAM's own leaf: a store whose
-# leaf came 0.19 ns after the median led by 0.724 ns in release 1.4's
-# second layout
-set median [register_median]
 set taps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $store_master $table_master]} {
@@ -102,7 +96,7 @@ foreach inst [$block getInsts] {
     set iterm
   }]
   set leaf [[lindex $clock_pins 0] getNet]
-  set goal [expr {$median - $sram_clock_advance}]
+  set goal [expr {[rise_arrival [lindex $clock_pins 0]] - $sram_clock_advance}]
 
   # Up the tree through its buffers, to the first net early enough that
   # still has room for one more load
@@ -131,17 +125,8 @@ foreach inst [$block getInsts] {
     $iterm disconnect
     $iterm connect $branch
   }
-  # Halfway from the tap's driver to the clock pins, so that neither wire
-  # is long: from the driver itself the branch reached 277 ps at the
-  # typical corner, and the fix stage's repeater then cost the lead
   set box [[driver_of $tap] getBBox]
-  lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
-  if {!$found} {
-    set pin_box [$inst getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [$pin_box yMin]
-  }
-  $buffer setLocation [expr {([$box xMin] + $pin_x) / 2}] [expr {([$box yMin] + $pin_y) / 2}]
+  $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   lappend taps [list [$inst getName] [$tap getName] $goal [[[lindex $clock_pins 0] getMTerm] getName] $name]
 }

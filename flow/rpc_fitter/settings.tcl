@@ -123,12 +123,6 @@ set max_data_slew 0.60
 # after a repair without headroom (run 012).
 set eco_design_margin 10
 
-# The fix stage's margin rule upsizes repeaters slower than this on paths
-# under the setup margin. At its first 0.30 ns it left release 1.4's last
-# such path, trk_ready to the first tile's stall register, at +0.113 ns
-# in sign-off, behind two buf_2 with 0.28 ns edges into 75 and 85 fF.
-set fix_margin_slew 0.25
-
 # ----------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------
