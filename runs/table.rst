@@ -417,3 +417,17 @@ kit's deck. Area is the cell area of the layout.
      - not run
      - 0 (router)
      - as release 1.3
+   * - 025
+     - ``rpc_fitter``
+     - 215e8ba
+     - Release 1.4, layout of 34c73bf: SIGNOFF PASS at both levels, every
+       own check but ``spares`` (212.6 um against 200 um); two later
+       layouts (a8fb0bd with 24860a4, and a3c168c) lost the setup margin
+       (+0.113, +0.056 ns) and the port skew (0.648 ns), and were taken
+       out again
+     - +0.252
+     - 0
+     - +0.078
+     - not measured
+     - 0
+     - 2,184,269 (cells)
