@@ -12,12 +12,12 @@ RPC Cluster Timing Fitter: Integration Notes
 
 ``rpc_fitter`` is one hard block in IHP SG13G2. It holds the four ``fit_tile``
 partitions and ten SRAMs, merged into its GDS, and it is placed in the chip
-as one macro beside the TDC block. These notes describe release 1.3 (run 023,
-commit 17072b6). Each figure names the run that measured it, and runs before
-023 were made on earlier releases. Release 1.3 is not signed off. The sign-off
-command gives SIGNOFF PASS for ``fit_tile`` and ``rpc_fitter``, with ``--release``
-as well, but ``make top-clocks`` fails on the clock lead of one SRAM
-(section 6).
+as one macro beside the TDC block. These notes describe release 1.4 (run 025,
+commit 215e8ba). Each figure names the run that measured it, and runs before
+025 were made on earlier releases. Release 1.4 is not signed off. The sign-off
+command gives SIGNOFF PASS for ``fit_tile`` and ``rpc_fitter``, but ``make
+spares`` finds cells up to 212.6 um from the nearest spare of some kinds at
+the top, against 200 um (section 12).
 
 2. Hand-off views
 =================
@@ -208,13 +208,13 @@ share.
 
    * - Level
      - Share
-     - Measured, run 017
+     - Measured, run 025
    * - ``fit_tile``
      - 1.2%
-     - 0.050% (0.60 mV)
+     - 0.058%
    * - ``rpc_fitter``
      - 1.8%
-     - 0.140% (1.67 mV)
+     - 0.082% (0.98 mV)
 
 6. Clocks
 =========
@@ -223,13 +223,14 @@ share.
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
 own tree inside the block.
 
-In release 1.3 (run 023) sign-off's clock latency of ``clk`` at the top, the
-mean arrival at its registers counted from the clock port, is 3.543 ns at the
-slow corner. This is the insertion delay from which the port budgets of
-section 7 count. ``make top-clocks`` times the arrival at every register and
-SRAM clock pin on sign-off's parasitics. The table gives its figures for
-release 1.3, with a negative offset for a tile whose median comes before the
-top's.
+In release 1.4 (run 025) sign-off's clock latency of ``clk`` at the top, the
+mean arrival at its registers counted from the clock port, is 3.781 ns at the
+slow corner, 2.400 ns at the typical and 1.615 ns at the fast corner, and that
+of ``cfg_clk`` is 1.778, 1.170 and 0.818 ns. The ``clk`` latency is the
+insertion delay from which the port budgets of section 7 count. ``make
+top-clocks`` times the arrival at every register and SRAM clock pin on
+sign-off's parasitics. The table gives its figures for release 1.4, with a
+positive offset for a tile whose median comes after the top's.
 
 .. list-table::
    :header-rows: 1
@@ -238,33 +239,33 @@ top's.
      - Slow (ns)
      - Fast (ns)
    * - Median arrival at the top's registers
-     - 3.708
-     - 1.569
+     - 3.926
+     - 1.672
    * - Spread of the top's registers
-     - 0.636
-     - 0.317
+     - 0.798
+     - 0.436
    * - Tiles' register medians against the top's
-     - -0.094 to +0.000
-     - -0.035 to +0.047
+     - +0.153 to +0.302
+     - +0.133 to +0.210
    * - Lead of the 16 SRAM port clocks over the top's median
-     - 0.728 to 0.943
-     - 0.280 to 0.394
+     - 0.904 to 1.207
+     - 0.377 to 0.511
 
 Each tile's clock pin is delayed towards the top's median on the tree stage's
 estimates. The SRAMs give read data 5.15 to 5.40 ns after their clock at the
 slow corner, so their port clocks are tapped about 1.0 ns ahead of the
-registers' leaves (*Specification*, section 11.5). ``make top-clocks``
-expects a lead of 0.75 to 1.25 ns at the slow corner and fails on layer 5's
-store, whose two clock pins lead by 0.728 ns. Run 023 recorded no latency at
-the typical or fast corner, none for ``cfg_clk`` and none for the tile from
-its own port.
+registers' leaves (*Specification*, section 11.5), and a tap that the tree
+stage finds late moves up the tree. ``make top-clocks`` expects a lead of
+0.75 to 1.25 ns at the slow corner. Run 025 recorded no latency for the tile
+from its own port in the top.
 
 After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
 130 ps at the typical corner a repeater of its leaf buffer's size beside it,
 on the leaf net, so that the parent net and the other branches keep their
-load. In run 021 it put repeaters at two SRAM clock taps and one capture
-register of the coefficient bus. The same stage acts on data paths by rule
-and logs each edit: on paths under 0.15 ns of setup slack at the slow
+load. In run 025 it put repeaters at three SRAM clock taps, at one capture
+register of the coefficient bus and at three registers of the register
+file. The same stage acts on data paths by rule and logs each edit: on
+paths under 0.15 ns of setup slack at the slow
 corner with the fill's load, a load at the end of a repeater run far longer
 than the straight line gets a repeater of its own, and slow repeaters take a
 larger size. In run 021 the output merger's clock gate enable, which the
@@ -540,9 +541,12 @@ the spare cells among them, and no cell is added, removed or moved. The
 frozen design's RTL and scripts stay as they are, so that ``make`` rebuilds
 the release, and the patch stage works on that release's ``final.def``.
 
-The top carries 228 spare groups and the tile 68, set down so that every
+The top carries 230 spare groups and the tile 68, set down so that every
 free row site lies within 200 um of a whole group at the top and 120 um in
-the tile (Specification, section 11.8). The hand-off folder of each level
+the tile (Specification, section 11.8). In release 1.4 a few cells in the
+channel under layer 1's store lie up to 212.6 um from a spare of some
+kinds, since the group meant for them was set inside that SRAM and
+legalized 78 um away (run 025). The hand-off folder of each level
 lists every spare with its master, placed origin and group
 (``LEVEL_spares.txt``, section 2.1), from which a patch takes its spares.
 

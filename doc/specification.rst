@@ -347,7 +347,10 @@ aside. The synthesis of the RTL frozen for release 1.1 gives 66,373 (run
 013). Release 1.2 moves the freeze to commit fd803b9, whose registered
 selection in the output merger, head registers in the clusterers and
 address decode in the register file add about 1,200 cells (67,579 in run
-019, build H, before the decode). The first
+019, build H, before the decode). Release 1.4 adds the strip maps of the
+clusterers' slots, their multiplexers and the builder's road counts, and
+its top holds 82,774 cells, buffers and tie cells aside (86,038 after
+synthesis, run 025). The first
 estimate of 15,000 took the candidate builder for one search engine and the
 clusterers for plain comparators. The builder instead runs one road search per
 non-seed layer in parallel, each over eight cluster records with their window
