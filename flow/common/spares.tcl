@@ -98,14 +98,29 @@ foreach row [$block getRows] {
     }
   }
 }
+# Global placement leaves some cells over the macros, which legalization
+# moves out later. A group set down there was legalized up to 500 um away
+# (23 of the top's 230 groups in the first layout of release 1.4, and the
+# two split groups of release 1.3), so such cells count for the area only.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} continue
   set box [$inst getBBox]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set std_area [expr {$std_area + $area}]
-  puts $channel [format "%.3f %.3f %.4f" \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $area]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set over 0
+  foreach macro $macro_boxes {
+    lassign $macro x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set over 1
+      break
+    }
+  }
+  if {!$over} {
+    puts $channel [format "%.3f %.3f %.4f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $area]
+  }
 }
 close $channel
 
