@@ -106,8 +106,11 @@ and the planted fault found.
 
 Three layouts were made, each from an empty build folder or from the stage
 that its change touched, at ``LAYOUT_THREADS`` = 6. Release 1.4 is the
-first; the flow changes of the other two were taken out again (commit
-e92cbfb), so that ``make signoff`` at the head of main rebuilds it.
+first, rebuilt by ``make signoff`` at commit 215e8ba. The flow changes of
+the other two were taken out again (commit e92cbfb), and the spare mend
+came back at 448f49c, because CI checks the spares on the top's placement
+and failed on release 1.4's (212.6 um); a layout at the head of main is
+therefore attempt B's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +322,8 @@ of the supply, under the 0.5 bound by a small margin.
   kernel's memory limit, because that DRC ran beside it; the third
   attempt's was stopped once its top sign-off had failed.
 * CI (.ci/run) passed 16 of 16 steps on a clean clone of a3c168c with an
-  empty HOME, in 15 minutes at ``THREADS`` = 6 beside a layout run; the
-  later commits take the layout back to 215e8ba's inputs and change
-  documents.
+  empty HOME, in 15 minutes at ``THREADS`` = 6 beside a layout run. On a
+  clean clone of 9303746, whose flow had release 1.4's inputs, its spares
+  step failed on the top's placement (212.6 um), the other 15 passing;
+  with the spare mend back (448f49c) it passed 16 of 16 in 17 minutes at
+  ``THREADS`` = 14.
