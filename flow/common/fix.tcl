@@ -467,7 +467,9 @@ set standing [lmap inst $standing {
 # and the repeaters that drove only that load are removed.
 #
 # Margin: on the same paths, a buffer or inverter whose output edge is
-# slower than fix_margin_slew takes a larger size of its kind.
+# slower than fix_margin_slew takes a larger size of its kind. At 0.30 ns the
+# rule left the path from trk_ready to the tile 0 stall copy at +0.113 ns in
+# sign-off, through repeaters with 0.28 and 0.29 ns edges on 1.3 mm of wire.
 foreach {name value} {
   fix_setup_target   0.15
   fix_detour_ratio   2.0
@@ -475,7 +477,7 @@ foreach {name value} {
   fix_detour_reach   800.0
   fix_detour_buffer  sg13g2_buf_8
   fix_detour_inverter sg13g2_inv_8
-  fix_margin_slew    0.30
+  fix_margin_slew    0.25
 } {
   if {![info exists $name]} {
     set $name $value
