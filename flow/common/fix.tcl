@@ -835,9 +835,92 @@ foreach inst [$block getInsts] {
     lappend standing $inst
   }
 }
+# ----------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------
+# The tree stage aims each SRAM clock tap on estimated wires, and the
+# clock-leaf rule may put a repeater after it. In the first layout of the
+# spare mend that left layer 2's store 0.715 ns and a table SRAM 0.723 ns
+# ahead of the register median at the slow corner, against 0.75 to 1.25 ns.
+# On the routed and extracted wires, a tap whose SRAM leads by less than
+# sram_clock_advance less sram_clock_tolerance takes its input from the
+# tree net above, at most twice, while the lead that the arrivals there
+# promise comes nearer sram_clock_advance. The tap stands at the driver of
+# its first net, so the net above already reaches it.
+proc register_median {} {
+  global block
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set sorted [lsort -real $arrivals]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc rise_arrival {iterm} {
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+# The macro clock pins behind a tap, through the repeaters after it
+proc macro_clock_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    } elseif {[$inst findITerm X] ne "NULL"} {
+      lappend found {*}[macro_clock_pins [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+proc sram_lead_rule {} {
+  global block sram_clock_advance sram_clock_tolerance clock_fanout
+  set median [register_median]
+  foreach tap [$block getInsts] {
+    if {![string match sram_clock_tap_* [$tap getName]]} continue
+    set input [$tap findITerm A]
+    set pins [macro_clock_pins [[$tap findITerm X] getNet]]
+    set lead 1e9
+    foreach pin $pins {
+      set lead [expr {min($lead, $median - [rise_arrival $pin])}]
+    }
+    set start [[$input getNet] getName]
+    set net [$input getNet]
+    set arrival [rise_arrival $input]
+    set gain 0.0
+    for {set step 0} {$step < 2} {incr step} {
+      set now [expr {$lead + $gain}]
+      if {$now >= $sram_clock_advance - $sram_clock_tolerance} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {[$above getSigType] ne "CLOCK" || [llength [$above getITerms]] > $clock_fanout} break
+      set promised [expr {$lead + $arrival - [rise_arrival [[$driver getInst] findITerm A]]}]
+      if {abs($promised - $sram_clock_advance) >= abs($now - $sram_clock_advance)} break
+      set net $above
+      set gain [expr {$promised - $lead}]
+    }
+    if {$net eq [$input getNet] && $lead < $sram_clock_advance - $sram_clock_tolerance} {
+      note [format "sram clock: %s leads by %.3f ns and stays on %s" [$tap getName] $lead $start]
+    } elseif {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      note [format "sram clock: %s leads by %.3f ns; %s moves from %s up to %s, %.3f ns promised" \
+        [join [lmap pin $pins {string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]}] ", "] \
+        $lead [$tap getName] $start [$net getName] [expr {$lead + $gain}]]
+    }
+  }
+}
+
 set upsized {}
 set margin_sized {}
 global_route -start_incremental
+if {[info exists sram_clock_advance]} {
+  sram_lead_rule
+}
 margin_rule
 macro_slew_rule
 route_changes
