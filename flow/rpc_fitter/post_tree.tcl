@@ -131,6 +131,28 @@ foreach inst [$block getInsts] {
   lappend taps [list [$inst getName] [$tap getName] $goal [[[lindex $clock_pins 0] getMTerm] getName] $name]
 }
 
+# The tree builder sized each buffer for its own branches, and a tap's input
+# is as large as the tap. In the first layout of the spare mend one buf_2
+# carried four taps on 430 um: two SRAMs came out under their 0.75 ns lead
+# and the branch below it, with the port registers of layers 0 and 1, up to
+# 0.64 ns after the port registers' mean, against sign-off's 0.5 ns. A tree
+# buffer that drives a tap takes the tap's size.
+proc size_tap_drivers {} {
+  global block taps clock_buffers sram_clock_buffer
+  set goal [lsearch $clock_buffers $sram_clock_buffer]
+  foreach entry $taps {
+    set name [lindex $entry 4]
+    set source [[driver_of [[[$block findInst $name] findITerm A] getNet]] getInst]
+    set master [[$source getMaster] getName]
+    set size [lsearch $clock_buffers $master]
+    if {$size >= 0 && $size < $goal} {
+      replace_cell [$source getName] $sram_clock_buffer
+      puts "sram clock: [$source getName] drives $name, $master -> $sram_clock_buffer"
+    }
+  }
+}
+size_tap_drivers
+
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
@@ -172,6 +194,10 @@ foreach entry $taps {
       $inst [$above getName] $now $late]
   }
 }
+
+size_tap_drivers
+detailed_placement
+estimate_parasitics -placement
 
 foreach entry $taps {
   lassign $entry inst tap goal pin name
