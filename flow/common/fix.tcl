@@ -194,6 +194,102 @@ foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
 }
 
 # ----------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------
+# Sign-off bounds the spread of the clock arrival at the registers next to
+# the data ports. With the taps' drivers sized, the first layout kept one
+# register (u_output_merger.track_sent) 0.523 ns after the port registers'
+# mean against 0.5 ns. A port register later than the mean of its clock's
+# port registers by more than fix_port_spread takes its clock from the net
+# above its leaf buffer, where that net has room and the register keeps
+# fix_setup_target of setup slack at the slow corner after the gain. Its
+# hold slack at the fast corner must exceed the gain at the slow corner,
+# which is about twice the fast corner's.
+foreach {name value} {
+  fix_port_spread  0.35
+  fix_setup_target 0.15
+} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+proc arrival_of {iterm} {
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+proc port_register_pins {} {
+  global test_ports
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name in $::env(RESET_INPUTS) || [string match scan* $name] || $name in $test_ports} continue
+    lappend inputs $port
+  }
+  set outputs [lmap port [all_outputs] {
+    if {[string match scan* [get_full_name $port]]} continue
+    set port
+  }]
+  set cells [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set cells [get_full_name [$pin instance]] 1
+    }
+  }
+  set by_clock [dict create]
+  foreach name [dict keys $cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"] {
+      foreach clock [get_property $pin clocks] {
+        dict lappend by_clock [get_name $clock] [$inst findITerm [get_property $pin lib_pin_name]]
+      }
+    }
+  }
+  return $by_clock
+}
+proc worst_slack {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args] {
+    set worst [expr {min($worst, [$path slack] * 1e9)}]
+  }
+  return $worst
+}
+dict for {clock sinks} [port_register_pins] {
+  set arrivals [lmap sink $sinks {arrival_of $sink}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  note [format "port clock: %d port registers on %s, mean %.3f ns, from %.3f to %.3f ns" [llength $sinks] $clock \
+    $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  foreach sink $sinks arrival $arrivals {
+    if {$arrival - $mean <= $fix_port_spread} continue
+    set inst [$sink getInst]
+    set leaf [[[$sink getNet] getFirstOutput] getInst]
+    set above [[$leaf findITerm A] getNet]
+    set gain [expr {$arrival - [arrival_of [$leaf findITerm A]]}]
+    set data [lmap pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      if {[get_property $pin is_clock]} continue
+      set pin
+    }]
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+    set setup [worst_slack -to $data -path_delay max -corner slow]
+    set hold [worst_slack -through $outputs -path_delay min -corner fast]
+    if {[[$leaf getMaster] getName] ni $clock_buffers || [llength [$above getITerms]] > $clock_fanout
+        || $setup - $gain < $fix_setup_target || $hold < $gain} {
+      note [format "port clock: %s %.3f ns after the mean stays: gain %.3f ns, setup %.3f ns, hold %.3f ns" \
+        [$inst getName] [expr {$arrival - $mean}] $gain $setup $hold]
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $sink disconnect
+    $sink connect $above
+    $inst setDoNotTouch $kept
+    note [format "port clock: %s %.3f ns after the mean takes %s from above %s, %.3f ns earlier; setup %.3f ns, hold %.3f ns" \
+      [$inst getName] [expr {$arrival - $mean}] [$above getName] [$leaf getName] $gain $setup $hold]
+  }
+}
+
+# ----------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------
 # Hold repair may leave a delay cell on a path that fails setup while the
@@ -846,7 +942,10 @@ foreach inst [$block getInsts] {
 # sram_clock_advance less sram_clock_tolerance takes its input from the
 # tree net above, at most twice, while the lead that the arrivals there
 # promise comes nearer sram_clock_advance. The tap stands at the driver of
-# its first net, so the net above already reaches it.
+# its first net, so the net above already reaches it. Sizing the taps'
+# drivers in the tree stage left four SRAMs leading by 1.25 to 1.27 ns in
+# its first layout, so an SRAM that leads by more than sram_clock_advance
+# plus sram_clock_tolerance takes delay buffers in front of its pins.
 proc register_median {} {
   global block
   set arrivals {}
@@ -876,8 +975,9 @@ proc macro_clock_pins {net} {
   }
   return $found
 }
+set delay_index 0
 proc sram_lead_rule {} {
-  global block sram_clock_advance sram_clock_tolerance clock_fanout
+  global block sram_clock_advance sram_clock_tolerance clock_fanout tile_clock_delay_buffer delay_index
   set median [register_median]
   foreach tap [$block getInsts] {
     if {![string match sram_clock_tap_* [$tap getName]]} continue
@@ -902,6 +1002,34 @@ proc sram_lead_rule {} {
       if {abs($promised - $sram_clock_advance) >= abs($now - $sram_clock_advance)} break
       set net $above
       set gain [expr {$promised - $lead}]
+    }
+    # An SRAM that leads by more than sram_clock_advance plus
+    # sram_clock_tolerance takes delay buffers in front of its clock pins,
+    # one at a time, at most three
+    set delays {}
+    while {$lead > $sram_clock_advance + $sram_clock_tolerance && [llength $delays] < 3} {
+      set name "sram_clock_delay_${delay_index}"
+      incr delay_index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tile_clock_delay_buffer] $name]
+      set delayed [odb::dbNet_create $block "${name}_clk"]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+      [$buffer findITerm X] connect $delayed
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $delayed
+      }
+      lassign [pin_xy [lindex $pins 0]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend delays $name
+      set before_delay $lead
+      set lead 1e9
+      foreach pin $pins {
+        set lead [expr {min($lead, [register_median] - [rise_arrival $pin])}]
+      }
+      note [format "sram clock: %s leads by %.3f ns; %s (%s) in front of its pins, %.3f ns on estimated wires" \
+        [$tap getName] $before_delay $name $tile_clock_delay_buffer $lead]
     }
     if {$net eq [$input getNet] && $lead < $sram_clock_advance - $sram_clock_tolerance} {
       note [format "sram clock: %s leads by %.3f ns and stays on %s" [$tap getName] $lead $start]
