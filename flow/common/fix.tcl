@@ -248,7 +248,7 @@ proc port_register_pins {} {
   }
   return $by_clock
 }
-proc worst_slack {args} {
+proc slack_of {args} {
   set worst 1e9
   foreach path [find_timing_paths {*}$args] {
     set worst [expr {min($worst, [$path slack] * 1e9)}]
@@ -271,8 +271,8 @@ dict for {clock sinks} [port_register_pins] {
       set pin
     }]
     set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
-    set setup [worst_slack -to $data -path_delay max -corner slow]
-    set hold [worst_slack -through $outputs -path_delay min -corner fast]
+    set setup [slack_of -to $data -path_delay max -corner slow]
+    set hold [slack_of -through $outputs -path_delay min -corner fast]
     if {[[$leaf getMaster] getName] ni $clock_buffers || [llength [$above getITerms]] > $clock_fanout
         || $setup - $gain < $fix_setup_target || $hold < $gain} {
       note [format "port clock: %s %.3f ns after the mean stays: gain %.3f ns, setup %.3f ns, hold %.3f ns" \
