@@ -605,7 +605,14 @@ The SRAMs give read data 5.15 to 5.40 ns after their clock at the slow corner,
 so their port clocks (``A_CLK``, ``B_CLK``) are tapped 1.0 ns ahead of the
 registers' leaves, each through a buffer of its own; their BIST clocks stay
 tied off. Read data then has 1 ns more, and their inputs 1 ns less of over
-3 ns of slack.
+3 ns of slack. A tree buffer that drives a tap takes the tap's size (buf_16),
+since the tree builder sized it for its own branches. On the routed layout
+an SRAM that leads the register median by more than 1.1 ns takes buf_4
+delay buffers in front of its clock pins, and one that leads by less than
+0.9 ns takes its tap from the tree net above. A register next to a data
+port whose clock comes more than 0.35 ns after the mean of those registers
+takes its clock from the net above its leaf, where its setup and hold
+allow, to keep sign-off's port skew bound of 0.5 ns.
 
 Each tile has its own tree, built with a skew bound of 0.12 ns and at most
 eight sinks a leaf buffer. The bound steers the tree builder. Sign-off judges
@@ -780,8 +787,11 @@ margin for the spread of a group and for legalization, since the clock tree,
 repair and the antenna diodes later put cells into channels that hold none
 at placement. Sites are chosen as a cover of the binned row sites, by a
 shifted diagonal lattice and a greedy pass, and the rest of the level's
-share goes where the placed cells are densest. The table below gives
-the amount at each level.
+share goes where the placed cells are densest. A cell that global
+placement has left over a macro counts for the area but places no group,
+because legalization would move its group far from it: in release 1.4's
+first layout 23 such groups ended up to 517 um from their sites (run 025).
+The table below gives the amount at each level in release 1.4 (run 026).
 
 .. list-table::
    :header-rows: 1
@@ -791,19 +801,19 @@ the amount at each level.
      - Top
    * - Groups
      - 68
-     - 228
+     - 219
    * - Cells
      - 1,292
-     - 4,332
+     - 4,161
    * - Area (um2)
      - 14,929
-     - 50,056
+     - 48,080
    * - Share of the standard-cell area, placed
      - 2.91%
-     - 3.09%
+     - 2.58%
    * - Share of the standard-cell area, finished
      - 2.66%
-     - 2.63%
+     - 2.26%
    * - Bound on the distance to a whole group (um)
      - 120
      - 200
@@ -812,15 +822,15 @@ the amount at each level.
      - 35
 
 The share is judged on the finished layout, where the clock tree and repair
-have added 10 to 18% of cell area. It lies a little above 2.5% because the
-cover takes in every free row site. The first layout with spares covered only
+have added 10 to 18% of cell area. In the tile it lies a little above 2.5%
+because the cover takes in every free row site. The first layout with spares covered only
 the placed cells (187 groups at the top, 2.2%), and there the antenna diodes
 at the tiles' pins and the repair and clock buffers in the channels lay up to
 361 um from a group.
 
 Each spare flip-flop adds 2.94 fF to a leaf of the clock tree (Liberty's
 typical corner) and about 3.6 uW at 137 MHz from its clock pin. That is
-0.20 pF and 0.24 mW in each tile and 0.67 pF and 0.82 mW at the top.
+0.20 pF and 0.24 mW in each tile and 0.64 pF and 0.79 mW at the top.
 
 12. Clocks and modes
 ====================
