@@ -248,6 +248,6 @@ layout and of release 1.3.
 not built from an empty build folder at commit 65b83a6, so its final DEF
 hash is not confirmed by a second build. ``make top-congestion`` was not
 run. The trial patch still belongs to release 1.3 (commit 6350e85) and was
-not made on release 1.4. CI ran on a clean clone of 12af292 with an empty
-HOME (16 of 16 steps, 20 minutes at ``THREADS`` = 6); the later commits
-change the fix stage, which CI does not run, and documents.
+not made on release 1.4. CI ran on clean clones with an empty HOME: 16 of
+16 steps on 12af292 (20 minutes at ``THREADS`` = 6) and on the commit of
+this record (21 minutes at ``THREADS`` = 14).
