@@ -224,7 +224,7 @@ $$($(2)_BUILD)/$(2).lef: $$($(2)_BUILD)/views.stamp
 
 # Checks of the last layout
 $(1)-check: $$($(2)_BUILD)/$$($(2)_LAST).odb
-	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def \
+	$$($(2)_ENV) LAYOUT_DEF=$$($(2)_BUILD)/$$($(2)_LAST).def FLOORPLAN_NETLIST=$$($(2)_BUILD)/synth.v \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(2)_BUILD)/logs/check_floorplan.log
 
 $(1)-equiv: $$($(2)_BUILD)/$$($(2)_LAST).odb
@@ -579,23 +579,28 @@ check-faults: $(fit_tile_BUILD)/$(fit_tile_LAST).odb $(rpc_fitter_BUILD)/$(rpc_f
 	  '^FAIL pin_sides: .*res_valid' '^FAIL chain_count' '^FAIL chain_membership: .*chain 2 breaks' \
 	  '^FAIL layers: .*scan_en' -- \
 	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
-	    LAYOUT_EDIT=tests/cases/check_floorplan_bad_layout.tcl \
+	    FLOORPLAN_NETLIST=$(fit_tile_BUILD)/synth.v LAYOUT_EDIT=tests/cases/check_floorplan_bad_layout.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	scripts/expect_failure.sh $(BUILD)/faults/floorplan_top.log \
 	  '^FAIL keepouts: .*2 faults in the .* notch, [1-9][0-9]* cells in macro halos' '^FAIL pin_sides: .*hit3_valid' \
 	  '^FAIL macro_orientation: .*1 turned' '^FAIL chain_clocks: .*chain 7' '^FAIL layers: .*TopMetal2' \
 	  '^FAIL tile_channels: .*u_tile2 to u_tile3' -- \
 	  env $(rpc_fitter_ENV) LAYOUT_DEF=$(rpc_fitter_BUILD)/$(rpc_fitter_LAST).def \
-	    LAYOUT_EDIT=tests/cases/check_floorplan_bad_top.tcl \
+	    FLOORPLAN_NETLIST=$(rpc_fitter_BUILD)/synth.v LAYOUT_EDIT=tests/cases/check_floorplan_bad_top.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	scripts/expect_failure.sh $(BUILD)/faults/floorplan_spare.log \
 	  '^FAIL chain_membership: [0-9]+ scan flops, 1 on no chain, [0-9]+ unused spare flops,.*spare_[0-9]+_dff on no chain' -- \
 	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
-	    LAYOUT_EDIT=tests/cases/check_floorplan_spare_used.tcl \
+	    FLOORPLAN_NETLIST=$(fit_tile_BUILD)/synth.v LAYOUT_EDIT=tests/cases/check_floorplan_spare_used.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	scripts/expect_failure.sh $(BUILD)/faults/outline_tile.log '^FAIL outline: die 885.12 x 937.44 um, settings die 885.12 x 941.22 um' -- \
 	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
-	    SETTINGS_FILE=tests/cases/outline_bad_settings.tcl \
+	    FLOORPLAN_NETLIST=$(fit_tile_BUILD)/synth.v SETTINGS_FILE=tests/cases/outline_bad_settings.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(PYTHON_EXE) tests/cases/floorplan_crowded.py $(fit_tile_BUILD)/synth.v $(BUILD)/faults/floorplan_crowded.v
+	scripts/expect_failure.sh $(BUILD)/faults/utilization_tile.log '^FAIL utilization: 6[1-9]\.[0-9]% at the floorplan' -- \
+	  env $(fit_tile_ENV) LAYOUT_DEF=$(fit_tile_BUILD)/$(fit_tile_LAST).def \
+	    FLOORPLAN_NETLIST=$(BUILD)/faults/floorplan_crowded.v \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	scripts/expect_failure.sh $(BUILD)/faults/sram_inputs.log \
 	  '^MISS .*A_ADDR\[0\]: pin register .* has a reset' '^MISS .*A_DIN\[0\]: input port hit5_data\[0\]' -- \

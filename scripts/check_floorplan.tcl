@@ -2,10 +2,11 @@
 # check_floorplan.tcl : placed layout against floorplan and scan targets
 # ---------------------------------------------------------------
 
-# Targets of each level: utilization, top layer and chain count from the
-# specification, pin sides, macro orientations and chain clocks from its
-# plan, and a ceiling on the placed utilization that leaves room for the
-# clock tree and hold repair. Pin sides name the die's edges, the two edges
+# Targets of each level: starting utilization, top layer and chain count
+# from the specification, pin sides, macro orientations and chain clocks from
+# its plan, and a ceiling on the placed utilization that leaves room for the
+# clock tree and hold repair. The starting utilization must lie within half
+# a point of the target. Pin sides name the die's edges, the two edges
 # of a notch included, and the first pattern that matches a pin decides.
 set targets {
   fit_tile {
@@ -180,8 +181,47 @@ if {[llength $core_notch]} {
 }
 set placed [expr {$cell_area / $core_area}]
 
-judge settings_utilization [expr {abs($utilization - [dict get $target utilization]) < 0.005}] \
-  "settings $utilization, target [dict get $target utilization]"
+# Starting utilization: every instance of the synthesized netlist that the
+# floorplan reads, flops at their scan size, SRAMs and tile outlines, over
+# the core of the same outline
+proc netlist_area {path} {
+  global scan_twins
+  set db    [ord::get_db]
+  set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set in    [open $path]
+  set area  0.0
+  set count 0
+  set unknown {}
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> cell name]} {
+      continue
+    }
+    if {$cell eq "module"} {
+      continue
+    }
+    if {[dict exists $scan_twins $cell]} {
+      set cell [dict get $scan_twins $cell]
+    }
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      lappend unknown $cell
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+    incr count
+  }
+  close $in
+  if {[llength $unknown] || !$count} {
+    error "check_floorplan: $path has $count known instances and unknown cells [lrange [lsort -unique $unknown] 0 4]"
+  }
+  return [list $area $count]
+}
+
+lassign [netlist_area $::env(FLOORPLAN_NETLIST)] start_area start_count
+set start [expr {$start_area / $core_area}]
+judge utilization [expr {abs($start - [dict get $target utilization]) <= 0.005}] \
+  [format "%.1f%% at the floorplan (%d instances, %.0f um2), target %.0f%% within half a point" \
+    [expr {100.0 * $start}] $start_count $start_area [expr {100.0 * [dict get $target utilization]}]]
 judge placed_utilization [expr {$placed <= [dict get $target placed_max]}] \
   [format "%.3f of the core (%.0f um2), at most %.2f" $placed $core_area [dict get $target placed_max]]
 

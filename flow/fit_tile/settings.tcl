@@ -14,7 +14,6 @@ set asynchronous_inputs {}
 # The outline is fixed at the one that 60% starting utilization, flops at
 # scan size, and the planned tile's height over width gave at RTL freeze.
 # The margins are whole tracks across and a whole row up.
-set utilization    0.60
 set die_width      885.12
 set die_height     937.44
 set margin_x       3.36

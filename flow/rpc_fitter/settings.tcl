@@ -10,7 +10,6 @@
 # its left leg the cluster stores and the front end. The outline is fixed:
 # it is the one that the planned utilization of 52% gave at RTL freeze, so
 # that a change in cell count moves utilization and not the die.
-set utilization    0.52
 set die_width      3820.32
 set die_height     3823.68
 set notch_width    1626.24
