@@ -13,6 +13,11 @@ set reset_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_inverters   {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set reset_slew_target 0.30
 
+# A leaf whose sinks lie far apart runs its wire past every net between
+# them and gathers coupled noise. Leaves are split further until their
+# sinks span at most this, x plus y, in um.
+set reset_leaf_span   600.0
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -99,20 +104,25 @@ set roots [lmap entry [lsort -integer -decreasing -index 1 $roots] {lindex $entr
 set root [lindex $roots 0]
 set root_driver [reset_driver $root]
 
-# Grouping by place
-proc split_groups {nodes size} {
-  if {[llength $nodes] <= $size} {
-    return [list $nodes]
-  }
+# Grouping by place. A span of 0 leaves a group's extent free.
+proc split_groups {nodes size {span 0}} {
   set xs [lmap node $nodes {lindex $node 0}]
   set ys [lmap node $nodes {lindex $node 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count  [llength $nodes]
+  if {$count <= $size && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+    return [list $nodes]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $nodes]
-  set groups [expr {([llength $nodes] + $size - 1) / $size}]
-  set first  [expr {$groups / 2 * $size}]
-  return [concat [split_groups [lrange $sorted 0 $first-1] $size] \
-    [split_groups [lrange $sorted $first end] $size]]
+  if {$count <= $size} {
+    set first [expr {$count / 2}]
+  } else {
+    set groups [expr {($count + $size - 1) / $size}]
+    set first  [expr {$groups / 2 * $size}]
+  }
+  return [concat [split_groups [lrange $sorted 0 $first-1] $size $span] \
+    [split_groups [lrange $sorted $first end] $size $span]]
 }
 
 proc group_site {group} {
@@ -222,7 +232,8 @@ foreach tree_root $roots {
     set level 0
     set levels {}
     while {1} {
-      set groups [split_groups $nodes $reset_fanout]
+      set span   [expr {$level == 0 ? round($reset_leaf_span * [$block getDbUnitsPerMicron]) : 0}]
+      set groups [split_groups $nodes $reset_fanout $span]
       set top [expr {[llength $groups] == 1}]
       set cells [expr {$top && $polarity ? $reset_inverters : $reset_buffers}]
       set next {}
