@@ -108,9 +108,11 @@ The table lists the findings of the first review.
      - A seed at strip 62 with 31 clusters before the road cost about 28 extra
        reads, so the latency reached about 73 cycles
      - medium
-     - The clusterer keeps a strip map of each window; each search starts at
-       the first record in the road of the window's first seed and ends once
-       the records of the seed's road have landed
+     - The clusterer keeps strip maps of its windows (two maps, shared by
+       the even and the odd ring slots); each search starts at the first
+       record in the road of the window's first seed and ends once the
+       records of the seed's road have landed. A window whose map two later
+       windows have taken over is read in record order
      - ``latency`` run, crowded windows
 
 3. Findings of this project

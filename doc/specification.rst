@@ -89,8 +89,11 @@ The 33rd and later clusters of a window are dropped and counted in
 Hits dropped for strip order (*Interface*, section 2) take no part in
 clustering. The record index is the SRAM address within the window
 (address = 32 x ring slot + index). The clusterer also keeps, for each window
-in the ring, the window number, the record count, the strip of its first
-record and a 64-bit strip map with a 1 at the strip of each record.
+in the ring, the window number, the record count and the strip of its first
+record. Two 64-bit strip maps, with a 1 at the strip of each record, serve the
+eight ring slots: slots of even number share one map and slots of odd number
+the other. The first record of a window takes the map over from the window
+two slots before it, and each map names the slot that holds it.
 
 5. Candidate builder
 ====================
@@ -111,11 +114,15 @@ where the mask bit is 0. A seed whose mask has fewer than three bits set gives
 no candidate and is counted in ``SEED_DROPS``. The candidate's tag is the
 window number W and the seed's index.
 
-Records are sorted by strip within a window, at most one a strip. Each
-clusterer keeps a strip map of every window in its ring, one bit a strip, so
-that the builder knows the index of each record from the strips below it. It
-searches each layer from the first record of ``strip_s - ROAD_STRIPS`` or
-above and reads only the records inside the strip road.
+Records are sorted by strip within a window, at most one a strip. The strip
+map of a window (section 4) gives the builder the index of each record from
+the strips below it. It searches each layer from the first record of
+``strip_s - ROAD_STRIPS`` or above and reads only the records inside the strip
+road. A window whose map has been taken over, which needs two later windows
+with records on that layer while it is searched, is read in record order from
+where its search stands, and each search ends on the first record beyond the
+road or the window's last record. The candidates are the same, and only the
+number of reads grows.
 
 6. Coefficients
 ===============

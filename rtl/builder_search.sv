@@ -33,6 +33,7 @@ module builder_search
 
   output logic [2:0]             lookup_slot,
   input  logic [63:0]            lookup_strips,
+  input  logic                   lookup_mapped,
 
   output logic                   rd_enable,
   output logic [7:0]             rd_addr,
@@ -65,11 +66,23 @@ module builder_search
 
   // One bit a strip marks the centre of each record. Records lie in strip
   // order with at most one centre a strip, so a record's index is the
-  // number of marked strips below its own. The group indexes are summed a
-  // cycle after the map is copied, and no skip is made before then.
+  // number of marked strips below its own. The map is the clusterer's own,
+  // read through the engine's slot. The group indexes are summed a cycle
+  // after the engine moves to a window, and no skip is made before then.
+  // A window whose map has been taken over is read in order to its
+  // terminator, as the road indexes are then unknown.
+  // The slot is freed once its last read has issued, and the engine keeps
+  // reading the map until it moves on. The first record of a new window in
+  // that slot is written no earlier than four cycles after the free, when
+  // the last read has landed, so no road count of a read in flight comes
+  // from the new window's map.
   logic [63:0] strip_map;
   logic [5:0]  group_first [8];
   logic        map_ready;
+  logic        map_usable;
+
+  assign strip_map  = lookup_strips;
+  assign map_usable = map_ready & lookup_mapped;
 
   logic [3:0]  group_size  [8];
   logic [5:0]  group_sum   [8];
@@ -122,7 +135,7 @@ module builder_search
   assign seed_match  = seed_valid & (seed_sequence == engine_sequence) & engine_active;
   assign skip_low    = early_match ? first_seed_low : seed_low;
   assign road_start  = records_below(skip_low, strip_map, group_first);
-  assign seek        = (early_match | seed_match) & map_ready & (index < road_start);
+  assign seek        = (early_match | seed_match) & map_usable & (index < road_start);
   assign index_last  = (index + 6'd1 == count);
   assign road_empty  = (road_start >= count);
   assign road_last   = (road_start + 6'd1 == count);
@@ -220,7 +233,7 @@ module builder_search
   assign count_after   = switch_window ? next_count : count;
   assign slot_after    = switch_window ? next_slot : slot;
   assign room          = (occupancy - {3'd0, pop}) < 4'(DEPTH);
-  assign lookup_slot   = next_slot;
+  assign lookup_slot   = slot;
 
   always_comb begin
     if (switch_window) begin
@@ -263,7 +276,7 @@ module builder_search
     end
   end
 
-  // Strip map copied when the engine moves to a window, group indexes a cycle later
+  // Group indexes a cycle after the engine moves to a window
   logic map_copied;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -272,14 +285,11 @@ module builder_search
       map_ready  <= 1'b0;
     end else begin
       map_copied <= switch_window;
-      map_ready  <= ~switch_window & (map_ready | map_copied);
+      map_ready  <= ~switch_window & (map_ready | (map_copied & lookup_mapped));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (switch_window) begin
-      strip_map <= lookup_strips;
-    end
     if (map_copied) begin
       for (int group = 0; group < 8; group++) begin
         group_first[group] <= group_sum[group];
@@ -460,7 +470,7 @@ module builder_search
     if (!rst_core_n) begin
       road_valid <= 1'b0;
     end else begin
-      road_valid <= seed_valid & ~advance & map_ready & ~switch_window
+      road_valid <= seed_valid & ~advance & map_usable & ~switch_window
                   & (engine_offset == 4'd0);
     end
   end

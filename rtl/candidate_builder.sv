@@ -27,12 +27,14 @@ module candidate_builder
   input  logic [LAYERS*3-1:0]             head_slot,
   input  logic [LAYERS*6-1:0]             head_count,
   input  logic [LAYERS*64-1:0]            head_strips,
+  input  logic [LAYERS-1:0]               head_mapped,
   input  logic [LAYERS*STRIP_BITS-1:0]    head_low_strip,
   output logic [LAYERS-1:0]               take,
   output logic [LAYERS*8-1:0]             free_mask,
 
   output logic [LAYERS*3-1:0]             lookup_slot,
   input  logic [LAYERS*64-1:0]            lookup_strips,
+  input  logic [LAYERS-1:0]               lookup_mapped,
 
   output logic [LAYERS-1:0]               rd_enable,
   output logic [LAYERS*8-1:0]             rd_addr,
@@ -194,6 +196,10 @@ module candidate_builder
       for (int strip = 0; strip < 63; strip++) begin
         head_start[layer] = head_start[layer]
                           + {5'd0, head_strips[layer*64 + strip] & below_first[strip]};
+      end
+      // A head whose map has been taken over is read from its first record
+      if (!head_mapped[layer]) begin
+        head_start[layer] = '0;
       end
     end
   end
@@ -522,6 +528,7 @@ module candidate_builder
         .first_seed_low      (first_seed_low),
         .lookup_slot         (lookup_slot[layer*3 +: 3]),
         .lookup_strips       (lookup_strips[layer*64 +: 64]),
+        .lookup_mapped       (lookup_mapped[layer]),
         .rd_enable           (rd_enable[layer]),
         .rd_addr             (rd_addr[layer*8 +: 8]),
         .rd_data             (rd_data[layer*RECORD_BITS +: RECORD_BITS]),

@@ -24,12 +24,14 @@ module clusterer
   output logic [2:0]             head_slot,
   output logic [5:0]             head_count,
   output logic [63:0]            head_strips,
+  output logic                   head_mapped,
   output logic [STRIP_BITS-1:0]  head_low_strip,
   input  logic                   take,
   input  logic [7:0]             free_mask,
 
   input  logic [2:0]             lookup_slot,
   output logic [63:0]            lookup_strips,
+  output logic                   lookup_mapped,
 
   input  logic                   rd_enable,
   input  logic [7:0]             rd_addr,
@@ -145,23 +147,22 @@ module clusterer
   assign record       = {position_sum[POS_BITS:1], least_time, centre_strip, width};
 
   // ---------------------------------------------------------------
-  // Record index, cap and strip map of the open window
+  // Record index and cap of the open window
   // ---------------------------------------------------------------
 
-  logic [5:0]  record_count;
-  logic [5:0]  record_count_next;
-  logic        write_record;
-  logic        dropped_record;
-  logic [63:0] strip_map;
-  logic [63:0] strip_map_next;
+  logic [5:0]            record_count;
+  logic [5:0]            record_count_next;
+  logic                  write_record;
+  logic                  dropped_record;
+  logic                  first_record;
   logic [STRIP_BITS-1:0] low_strip;
   logic [STRIP_BITS-1:0] low_strip_next;
 
   assign write_record      = closing & ~record_count[5];
   assign dropped_record    = closing & record_count[5];
+  assign first_record      = write_record & (record_count == 6'd0);
   assign record_count_next = record_count + {5'd0, write_record};
-  assign strip_map_next    = write_record ? strip_map | (64'd1 << centre_strip) : strip_map;
-  assign low_strip_next    = (write_record && record_count == 6'd0) ? centre_strip : low_strip;
+  assign low_strip_next    = first_record ? centre_strip : low_strip;
 
   always_ff @(posedge gclk) begin
     low_strip <= low_strip_next;
@@ -174,15 +175,53 @@ module clusterer
   always_ff @(posedge gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       record_count <= '0;
-      strip_map    <= '0;
     end else if (window_close) begin
       record_count <= '0;
-      strip_map    <= '0;
     end else begin
       record_count <= record_count_next;
-      strip_map    <= strip_map_next;
     end
   end
+
+  // ---------------------------------------------------------------
+  // Strip maps
+  // ---------------------------------------------------------------
+
+  // One bit a strip marks each record centre of a window. Slots share
+  // STRIP_MAPS maps by their low bits, and the first record of a window
+  // takes its map over from the older window, whose searches then go on
+  // without it. The owner field names the slot whose map an entry holds.
+  // A window without records takes no map, since its searches read nothing.
+  localparam int MAP_BITS   = $clog2(STRIP_MAPS);
+  localparam int OWNER_BITS = 3 - MAP_BITS;
+
+  logic [63:0]           map_strips [STRIP_MAPS];
+  logic [OWNER_BITS-1:0] map_owner  [STRIP_MAPS];
+  logic [MAP_BITS-1:0]   fill_map;
+  logic [63:0]           centre_bit;
+
+  assign fill_map   = fill_slot[MAP_BITS-1:0];
+  assign centre_bit = 64'd1 << centre_strip;
+
+  always_ff @(posedge gclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int entry = 0; entry < STRIP_MAPS; entry++) begin
+        map_strips[entry] <= '0;
+        map_owner[entry]  <= '0;
+      end
+    end else if (write_record) begin
+      map_owner[fill_map] <= fill_slot[2:MAP_BITS];
+      if (first_record) begin
+        map_strips[fill_map] <= centre_bit;
+      end else begin
+        map_strips[fill_map] <= map_strips[fill_map] | centre_bit;
+      end
+    end
+  end
+
+  assign head_strips   = map_strips[take_slot[MAP_BITS-1:0]];
+  assign head_mapped   = (map_owner[take_slot[MAP_BITS-1:0]] == take_slot[2:MAP_BITS]);
+  assign lookup_strips = map_strips[lookup_slot[MAP_BITS-1:0]];
+  assign lookup_mapped = (map_owner[lookup_slot[MAP_BITS-1:0]] == lookup_slot[2:MAP_BITS]);
 
   // ---------------------------------------------------------------
   // Per-window registers of the ring
@@ -190,14 +229,12 @@ module clusterer
 
   logic [WINDOW_BITS-1:0] slot_window [8];
   logic [5:0]             slot_count [8];
-  logic [63:0]            slot_strips [8];
   logic [STRIP_BITS-1:0]  slot_low [8];
 
   always_ff @(posedge gclk) begin
     if (window_close) begin
       slot_window[fill_slot] <= in_window;
       slot_count[fill_slot]  <= record_count_next;
-      slot_strips[fill_slot] <= strip_map_next;
       slot_low[fill_slot]    <= low_strip_next;
     end
   end
@@ -232,12 +269,11 @@ module clusterer
   assign head_valid   = (pending != 4'd0);
   assign head_slot    = take_slot;
 
-  // The head slot's window, count, strip map and lowest record strip are
-  // registers of their own, loaded
-  // with the entry that take_slot points at after the edge, the window
-  // being closed included. The builder's path from take_slot through the
-  // candidate search into its strip map then starts without the
-  // slot multiplexer (+0.014 ns at the slow corner in the first build with sign-off's extraction).
+  // The head slot's window, count and lowest record strip are registers of
+  // their own, loaded with the entry that take_slot points at after the
+  // edge, the window being closed included. The builder's path from
+  // take_slot through the candidate search then starts without the slot
+  // multiplexer (+0.014 ns at the slow corner in the first build with sign-off's extraction).
   logic [2:0] take_next;
 
   assign take_next = take ? take_slot + 3'd1 : take_slot;
@@ -246,17 +282,13 @@ module clusterer
     if (window_close && fill_slot == take_next) begin
       head_window    <= in_window;
       head_count     <= record_count_next;
-      head_strips    <= strip_map_next;
       head_low_strip <= low_strip_next;
     end else begin
       head_window    <= slot_window[take_next];
       head_count     <= slot_count[take_next];
-      head_strips    <= slot_strips[take_next];
       head_low_strip <= slot_low[take_next];
     end
   end
-
-  assign lookup_strips = slot_strips[lookup_slot];
 
   // ---------------------------------------------------------------
   // Cluster store write port
