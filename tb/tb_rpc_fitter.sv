@@ -146,7 +146,10 @@ module tb_rpc_fitter;
   int           last_marker [LAYERS];
   bit           inside_window [LAYERS];
   bit           synchronized [LAYERS];
+  bit           layer_started [LAYERS];
   bit           run_allowed = 1'b0;
+  bit           run_cleared = 1'b0;
+  bit           ready_held_check = 1'b0;
   bit           stopped_expected = 1'b0;
   bit           track_held = 1'b0;
   logic [63:0]  held_word;
@@ -207,8 +210,26 @@ module tb_rpc_fitter;
       last_marker[layer] = -1;
       inside_window[layer] = 1'b0;
       synchronized[layer] = 1'b0;
+      layer_started[layer] = 1'b0;
     end
     track_held = 1'b0;
+  endfunction
+
+  // Stop rule while RUN is 0
+  function automatic void check_stop_rule(int layer);
+    int target;
+    if (!run_cleared) return;
+    if (!layer_started[layer]) begin
+      bench_error($sformatf("layer %0d accepted its first transfer after reset while RUN was 0", layer));
+      return;
+    end
+    for (int other = 0; other < LAYERS; other++) begin
+      if (layer_started[other] && !synchronized[other]) return;
+    end
+    target = stop_target();
+    if (synchronized[layer] && !inside_window[layer] && last_marker[layer] == target)
+      bench_error($sformatf("layer %0d accepted a transfer past the end marker of stop target %0d while RUN was 0",
+                            layer, target));
   endfunction
 
   function automatic void collect_results();
@@ -221,6 +242,8 @@ module tb_rpc_fitter;
   function automatic void take_hit(int layer, logic [31:0] data, bit marker);
     if (!run_allowed) bench_error($sformatf("layer %0d accepted a transfer before RUN was set", layer));
     if (stopped_expected) bench_error($sformatf("layer %0d accepted a transfer while drained", layer));
+    check_stop_rule(layer);
+    layer_started[layer] = 1'b1;
     hit_transfers++;
     last_hit_cycle = cycle;
     last_activity_cycle = cycle;
@@ -242,10 +265,24 @@ module tb_rpc_fitter;
     board.flush();
     clear_port_state();
     run_allowed = 1'b0;
+    run_cleared = 1'b0;
     stopped_expected = 1'b0;
   end
 
+  // RUN as the clk domain holds it, from the register port. A request that
+  // sets RUN ends the stop at once, because RUN rises before its
+  // acknowledge. A write that clears RUN counts from its acknowledge, by
+  // which time the clk domain has taken it.
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n === 1'b1 && reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === ADDR_CONTROL && reg_wdata[0] !== 1'b0)
+      run_cleared = 1'b0;
+    if (cfg_rst_n === 1'b1 && rst_n === 1'b1 && reg_ack === 1'b1 && reg_err === 1'b0 && reg_we === 1'b1 &&
+        reg_addr === ADDR_CONTROL && reg_wdata[0] === 1'b0)
+      run_cleared = 1'b1;
+  end
+
   always @(posedge clk) begin
+    bit took_marker;
     cycle++;
 
     // Outputs during and after reset
@@ -280,18 +317,31 @@ module tb_rpc_fitter;
       track_held = 1'b0;
     end
 
+    // Ready inside a window while RUN is 0, with no back-pressure possible
+    if (ready_held_check && run_cleared && rst_n === 1'b1) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (inside_window[layer] && hit_ready[layer] !== 1'b1)
+          bench_error($sformatf("hit%0d_ready fell inside window %0d while RUN was 0", layer, (last_marker[layer] + 1) & 255));
+      end
+    end
+
     // Hit streams
     for (int layer = 0; layer < LAYERS; layer++) begin
+      took_marker = 1'b0;
       if (offered[layer] && rst_n === 1'b1 && hit_ready[layer] === 1'b1) begin
+        took_marker = source[layer][0].marker;
         take_hit(layer, source[layer][0].data, source[layer][0].marker);
         source[layer].delete(0);
         offered[layer] = 1'b0;
         head_started[layer] = 1'b0;
       end
+
+      // While RUN is 0 the next word follows an end marker without a gap, so
+      // that a layer that would accept one transfer too many gets the chance
       if (!offered[layer] && source[layer].size() > 0) begin
         if (!head_started[layer]) begin
           head_started[layer] = 1'b1;
-          wait_left[layer] = int'(source[layer][0].gap);
+          wait_left[layer] = (took_marker && run_cleared) ? 0 : int'(source[layer][0].gap);
         end
         if (wait_left[layer] > 0) wait_left[layer]--;
         else offered[layer] = 1'b1;
@@ -493,6 +543,18 @@ module tb_rpc_fitter;
       if (layer == outlier_layer) position += outlier;
       scene.add_hit(layer, hit_word(layer, strip, position, start_time + layer));
     end
+  endfunction
+
+  // Thirty hits a layer four cycles apart, too sparse for any back-pressure
+  function automatic window_scene sparse_scene(int number);
+    window_scene scene;
+    scene = new(number);
+    for (int strip = 0; strip < 60; strip += 2) begin
+      for (int layer = 0; layer < LAYERS; layer++)
+        scene.add_hit(layer, hit_word(layer, strip, scene_random.range(-1500, 1500), scene_random.range(0, 900)), 4);
+    end
+    scene.close(4);
+    return scene;
   endfunction
 
   // Queue windows as the sources empty
@@ -1712,6 +1774,17 @@ module tb_rpc_fitter;
     wait_quiet();
     check_counters();
     if (model.window_drops != 0) bench_error("windows were dropped by alignment in a run without resets");
+
+    // RUN cleared inside a sparse window: every layer must go on accepting
+    sink_mode = READY_ALWAYS;
+    ready_held_check = 1'b1;
+    push_scene(sparse_scene(window_counter));
+    window_counter++;
+    while (!(inside_window[0] && inside_window[1] && inside_window[2] && inside_window[3] && inside_window[4] &&
+             inside_window[5])) @(posedge clk);
+    stop_and_drain();
+    ready_held_check = 1'b0;
+    set_run(1'b1);
 
     // Layers one, ten and twelve windows apart after rst_n
     sink_mode = READY_ALWAYS;
