@@ -20,6 +20,8 @@
 #                 repeater of its own
 #   margin        on such a path, a repeater whose edge is slower than
 #                 fix_margin_slew takes a larger size
+#   loads         a cell whose net carries more than fix_cap_share of its
+#                 pin's max_capacitance takes a larger size
 #   diodes        a diode at each pin that antenna_fixes.txt lists
 # Only the new and resized cells move, and only their nets are routed again.
 source [file join [file dirname [info script]] setup.tcl]
@@ -539,6 +541,85 @@ if {[llength $thinned]} {
   }]
   remove_buffers {*}$thinned
 }
+# ----------------------------------------------------------------
+# Loads near the limit
+# ----------------------------------------------------------------
+# The routed repair can leave a small driver on a net that its final wire
+# made heavy (a buf_1 at 0.33 pF against Liberty's 0.30 pF). A cell whose
+# net, on this stage's extraction at the slow corner, carries more than
+# fix_cap_share of its output pin's max_capacitance takes a larger size of
+# its kind, since sign-off's extraction differs by a few percent. Cells
+# that repair must not touch stay as they are.
+if {![info exists fix_cap_share]} {
+  set fix_cap_share 0.85
+}
+proc output_cap_limits {lib_file} {
+  set limits [dict create]
+  set in [open $lib_file]
+  set default 0.0
+  set cell ""
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set default $value
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      continue
+    } elseif {$pin ne "" && [regexp {direction\s*:\s*"?output} $line]} {
+      if {![dict exists $limits $cell $pin]} {
+        dict set limits $cell $pin $default
+      }
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell $pin $value
+    }
+  }
+  close $in
+  if {![dict size $limits]} {
+    error "fix: no output pin limits in $lib_file"
+  }
+  return $limits
+}
+set cap_limits [output_cap_limits $cell_libs(slow)]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set pin    [[$driver getMTerm] getName]
+  if {[[$inst getMaster] isBlock] || ![dict exists $cap_limits $master $pin] || [$inst getName] in $upsized} {
+    continue
+  }
+  set limit [dict get $cap_limits $master $pin]
+  set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+  if {$sta_net eq ""} {
+    error "fix: the timer has no net [$net getName]"
+  }
+  set load [get_property $sta_net capacitance]
+  if {$load <= $fix_cap_share * $limit} {
+    continue
+  }
+  set larger [larger_master $master]
+  if {$larger eq "" || [$inst isDoNotTouch]} {
+    note [format "near limit: %s %s drives %.3f pF of %.3f, left as it is" [$inst getName] $master $load $limit]
+    continue
+  }
+  replace_cell [$inst getName] $larger
+  lappend upsized [$inst getName]
+  note [format "near limit: %s %s -> %s, %.3f pF on %s, limit %.3f" [$inst getName] $master $larger \
+    $load [$net getName] $limit]
+}
+
 set standing [lmap inst $standing {
   if {[$inst getName] in $upsized} continue
   set inst
