@@ -354,15 +354,14 @@ aside. The synthesis of the RTL frozen for release 1.1 gives 66,373 (run
 013). Release 1.2 moves the freeze to commit fd803b9, whose registered
 selection in the output merger, head registers in the clusterers and
 address decode in the register file add about 1,200 cells (67,579 in run
-019, build H, before the decode). Release 1.4 adds the strip maps of the
-clusterers' slots, their multiplexers and the builder's road counts, and
-its top holds 82,774 cells, buffers and tie cells aside (86,038 after
-synthesis, run 025). The first
+019, build H, before the decode). Release 1.4 adds the clusterers' two
+strip maps and the builder's road counts, and its top holds 70,018 cells,
+buffers and tie cells aside (72,529 after synthesis, run 027). The first
 estimate of 15,000 took the candidate builder for one search engine and the
 clusterers for plain comparators. The builder instead runs one road search per
 non-seed layer in parallel, each over eight cluster records with their window
 and position compares, and each clusterer keeps a group index for each of its
-eight windows in the ring (a strip map since release 1.4). The coefficient bus also carries one 256-bit copy to
+eight windows in the ring (two shared strip maps since release 1.4). The coefficient bus also carries one 256-bit copy to
 each tile's register stage beside the capture registers. The table below shows
 how the cells divide between the units. The shares come from a synthesis that
 keeps the hierarchy (run 014, 64,943 cells in all, open synthesis with the kit's slow
@@ -491,14 +490,16 @@ as the tile row with 60 um at each end, and as high as the bottom strip, the
 tile row, the band over it and the two table rows with the band between them,
 and the left leg wide enough to bring the core to the planned utilization of
 52%. Utilization counts every instance (flops at their scan size, SRAMs and
-tile outlines) over the area of the L. The die and notch are now given as
-figures in the layout settings, so a change in cell count moves utilization
-and not the die, and the floorplan stops if a leg can no longer hold its
-macros and bands. The tile's outline is fixed in the same way at 885.12 x
-937.44 um, the size that 60% gave.
+tile outlines) of the synthesized netlist over the area of the L. The die
+and notch are given as figures in the layout settings, so a change in cell
+count moves utilization and not the die, and the floorplan stops if a leg
+can no longer hold its macros and bands. The tile's outline is fixed in the
+same way at 885.12 x 937.44 um, the size that 60% gave. The floorplan check
+(``make top-check``, ``make tile-check``) measures the utilization so and
+fails it beyond half a point from 52% at the top and 60% in the tile.
 
 The table below gives the outline and the utilization of release 1.4 at
-the floorplan, before spares and repair (run 025).
+the floorplan, before spares and repair (run 027).
 
 .. list-table::
    :header-rows: 1
@@ -512,9 +513,9 @@ the floorplan, before spares and repair (run 025).
    * - Core area of the L
      - 10.74 mm2
    * - Instance area
-     - 5.83 mm2
+     - 5.56 mm2
    * - Utilization on the L, floorplan
-     - 54.3%
+     - 51.8%
    * - Tile die
      - 885.12 x 937.44 um (0.83 mm2)
    * - Tile utilization, floorplan

@@ -434,11 +434,12 @@ kit's deck. Area is the cell area of the layout.
    * - 026
      - rpc_fitter
      - 65b83a6
-     - Release 1.4 signed off: the spare mend's layout (+0.113 ns setup,
-       port skew 0.644 ns, two SRAM leads under 0.75 ns) mended by the fix
-       stage's margin rule at 0.25 ns, the tap drivers sized in the tree
-       stage, SRAM delay buffers and a port register moved up its tree in
-       the fix stage; SIGNOFF PASS at both levels and every own check
+     - Release 1.4, the spare mend's layout (+0.113 ns setup, port skew
+       0.644 ns, two SRAM leads under 0.75 ns) mended by the fix stage's
+       margin rule at 0.25 ns, the tap drivers sized in the tree stage, SRAM
+       delay buffers and a port register moved up its tree in the fix
+       stage; SIGNOFF PASS at both levels and every own check but
+       ``reset-coupling`` (0.522 of the supply)
      - +0.238
      - 0
      - +0.055
