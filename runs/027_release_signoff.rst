@@ -148,4 +148,25 @@ net178 at 0.263 pF).
 6. Run
 ======
 
-The release run, ``make signoff SIGNOFF_FLAGS=--record`` at commit 92b9ed6 on the same build folder, had not ended when this record was written.
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran in the same clone at
+commit 92b9ed6 and ended with status 0 (runs/reports/signoff_027.txt): every
+step passed, the top's sign-off in 88 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS fit_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS rpc_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+   fit_tile_def_sha256   11a4031004e8d1f9c08fb2bb76e75455276bb408c33fb5d11be6587b09c5a13d
+   rpc_fitter_def_sha256 eb8c01f9b313245d2463388d7d3faef8ed728d515c24623b6e04185a25d54857
+
+Top setup +0.226 ns slow, hold +0.107 ns fast; shift +4.991/+0.107 ns; port
+skew 0.247 ns; clock latency 4.010 ns, skew 0.706 ns, slew 83.5 ps; SRAM
+leads 0.928 to 1.084 ns; tiles' medians -0.005 to +0.045 ns from the top's;
+fill timing +0.106 ns or more (top setup +0.136 ns); flat +0.207/+0.106 ns;
+reset coupling 2,666 nets, worst 0.347; spares top 213 groups, 2.57%,
+187.8 um; IR 0.093%; 196.6 mW; 70,018 logic cells; mutants 86.7%, control
+100%; both final netlists proven equal to the RTL.
+
+The ``--release`` runs of both levels were started on this layout after
+``make signoff``; their verdicts are not recorded here. CI was not run on
+the commits of this record.

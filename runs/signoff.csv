@@ -22,16 +22,16 @@ rpc_fitter,bench_latency_crowded_cycles,56
 rpc_fitter,bench_latency_cycles,56
 rpc_fitter,bench_refit_permille,250
 rpc_fitter,candidates_per_kcycle_at_six_lanes,840
-rpc_fitter,cell_area_um2,2.12453e+06
+rpc_fitter,cell_area_um2,1.8188e+06
 rpc_fitter,core_area_um2,1.42884e+07
 rpc_fitter,die_area_um2,1.46077e+07
 rpc_fitter,excepted_endpoints,364
 rpc_fitter,exceptions,11
-rpc_fitter,hold_slack_ns,0.055167
+rpc_fitter,hold_slack_ns,0.107486
 rpc_fitter,max_delays_ns,7.3
 rpc_fitter,period_ns,7.3
-rpc_fitter,power_mw,219.844
-rpc_fitter,setup_slack_ns,0.237736
-rpc_fitter,synth_cells,86038
-rpc_fitter,timed_endpoints,78525
-rpc_fitter,wire_length_um,1.0475e+07
+rpc_fitter,power_mw,196.595
+rpc_fitter,setup_slack_ns,0.226033
+rpc_fitter,synth_cells,72529
+rpc_fitter,timed_endpoints,67445
+rpc_fitter,wire_length_um,9.15178e+06
