@@ -167,6 +167,11 @@ reset coupling 2,666 nets, worst 0.347; spares top 213 groups, 2.57%,
 187.8 um; IR 0.093%; 196.6 mW; 70,018 logic cells; mutants 86.7%, control
 100%; both final netlists proven equal to the RTL.
 
-The ``--release`` runs of both levels were started on this layout after
-``make signoff``; their verdicts are not recorded here. CI was not run on
-the commits of this record.
+``signoff run --release`` on this layout, after ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fit_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS rpc_fitter: 31 passed; not applicable: frozen, rebuilt, faults
+
+CI was not run on the commits of this record.
