@@ -33,7 +33,6 @@ module builder_search
 
   output logic [2:0]             lookup_slot,
   input  logic [63:0]            lookup_strips,
-  input  logic                   lookup_mapped,
 
   output logic                   rd_enable,
   output logic [7:0]             rd_addr,
@@ -69,8 +68,6 @@ module builder_search
   // number of marked strips below its own. The map is the clusterer's own,
   // read through the engine's slot. The group indexes are summed a cycle
   // after the engine moves to a window, and no skip is made before then.
-  // A window whose map has been taken over is read in order to its
-  // terminator, as the road indexes are then unknown.
   // The slot is freed once its last read has issued, and the engine keeps
   // reading the map until it moves on. The first record of a new window in
   // that slot is written no earlier than four cycles after the free, when
@@ -79,10 +76,8 @@ module builder_search
   logic [63:0] strip_map;
   logic [5:0]  group_first [8];
   logic        map_ready;
-  logic        map_usable;
 
-  assign strip_map  = lookup_strips;
-  assign map_usable = map_ready & lookup_mapped;
+  assign strip_map = (count == 6'd0) ? '0 : lookup_strips;
 
   logic [3:0]  group_size  [8];
   logic [5:0]  group_sum   [8];
@@ -135,7 +130,7 @@ module builder_search
   assign seed_match  = seed_valid & (seed_sequence == engine_sequence) & engine_active;
   assign skip_low    = early_match ? first_seed_low : seed_low;
   assign road_start  = records_below(skip_low, strip_map, group_first);
-  assign seek        = (early_match | seed_match) & map_usable & (index < road_start);
+  assign seek        = (early_match | seed_match) & map_ready & (index < road_start);
   assign index_last  = (index + 6'd1 == count);
   assign road_empty  = (road_start >= count);
   assign road_last   = (road_start + 6'd1 == count);
@@ -285,7 +280,7 @@ module builder_search
       map_ready  <= 1'b0;
     end else begin
       map_copied <= switch_window;
-      map_ready  <= ~switch_window & (map_ready | (map_copied & lookup_mapped));
+      map_ready  <= ~switch_window & (map_ready | map_copied);
     end
   end
 
@@ -470,7 +465,7 @@ module builder_search
     if (!rst_core_n) begin
       road_valid <= 1'b0;
     end else begin
-      road_valid <= seed_valid & ~advance & map_usable & ~switch_window
+      road_valid <= seed_valid & ~advance & map_ready & ~switch_window
                   & (engine_offset == 4'd0);
     end
   end

@@ -27,14 +27,12 @@ module candidate_builder
   input  logic [LAYERS*3-1:0]             head_slot,
   input  logic [LAYERS*6-1:0]             head_count,
   input  logic [LAYERS*64-1:0]            head_strips,
-  input  logic [LAYERS-1:0]               head_mapped,
   input  logic [LAYERS*STRIP_BITS-1:0]    head_low_strip,
   output logic [LAYERS-1:0]               take,
   output logic [LAYERS*8-1:0]             free_mask,
 
   output logic [LAYERS*3-1:0]             lookup_slot,
   input  logic [LAYERS*64-1:0]            lookup_strips,
-  input  logic [LAYERS-1:0]               lookup_mapped,
 
   output logic [LAYERS-1:0]               rd_enable,
   output logic [LAYERS*8-1:0]             rd_addr,
@@ -185,6 +183,7 @@ module candidate_builder
   logic [STRIP_BITS-1:0] first_low;
   logic [63:0]           below_first;
   logic [5:0]            head_start [LAYERS];
+  logic [LAYERS-1:0]     head_filled;
 
   assign first_low   = (head_low_strip[SEED_LAYER*STRIP_BITS +: STRIP_BITS] > {4'd0, road_strips})
                      ? head_low_strip[SEED_LAYER*STRIP_BITS +: STRIP_BITS] - {4'd0, road_strips} : '0;
@@ -192,14 +191,11 @@ module candidate_builder
 
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      head_start[layer] = '0;
+      head_filled[layer] = (head_count[layer*6 +: 6] != 6'd0);
+      head_start[layer]  = '0;
       for (int strip = 0; strip < 63; strip++) begin
         head_start[layer] = head_start[layer]
-                          + {5'd0, head_strips[layer*64 + strip] & below_first[strip]};
-      end
-      // A head whose map has been taken over is read from its first record
-      if (!head_mapped[layer]) begin
-        head_start[layer] = '0;
+                          + {5'd0, head_strips[layer*64 + strip] & below_first[strip] & head_filled[layer]};
       end
     end
   end
@@ -528,7 +524,6 @@ module candidate_builder
         .first_seed_low      (first_seed_low),
         .lookup_slot         (lookup_slot[layer*3 +: 3]),
         .lookup_strips       (lookup_strips[layer*64 +: 64]),
-        .lookup_mapped       (lookup_mapped[layer]),
         .rd_enable           (rd_enable[layer]),
         .rd_addr             (rd_addr[layer*8 +: 8]),
         .rd_data             (rd_data[layer*RECORD_BITS +: RECORD_BITS]),

@@ -24,14 +24,12 @@ module clusterer
   output logic [2:0]             head_slot,
   output logic [5:0]             head_count,
   output logic [63:0]            head_strips,
-  output logic                   head_mapped,
   output logic [STRIP_BITS-1:0]  head_low_strip,
   input  logic                   take,
   input  logic [7:0]             free_mask,
 
   input  logic [2:0]             lookup_slot,
   output logic [63:0]            lookup_strips,
-  output logic                   lookup_mapped,
 
   input  logic                   rd_enable,
   input  logic [7:0]             rd_addr,
@@ -186,42 +184,36 @@ module clusterer
   // Strip maps
   // ---------------------------------------------------------------
 
-  // One bit a strip marks each record centre of a window. Slots share
-  // STRIP_MAPS maps by their low bits, and the first record of a window
-  // takes its map over from the older window, whose searches then go on
-  // without it. The owner field names the slot whose map an entry holds.
-  // A window without records takes no map, since its searches read nothing.
-  localparam int MAP_BITS   = $clog2(STRIP_MAPS);
-  localparam int OWNER_BITS = 3 - MAP_BITS;
+  // One bit a strip marks each record centre of a window, one map a ring
+  // slot. Each map has its own clock gate, open in the cycles that write a
+  // record of its slot. A window without records leaves its slot's map as
+  // it was, so the builder reads a map only with a record count above zero.
+  logic [63:0] map_strips [RING_WINDOWS];
+  logic [63:0] centre_bit;
 
-  logic [63:0]           map_strips [STRIP_MAPS];
-  logic [OWNER_BITS-1:0] map_owner  [STRIP_MAPS];
-  logic [MAP_BITS-1:0]   fill_map;
-  logic [63:0]           centre_bit;
-
-  assign fill_map   = fill_slot[MAP_BITS-1:0];
   assign centre_bit = 64'd1 << centre_strip;
 
-  always_ff @(posedge gclk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int entry = 0; entry < STRIP_MAPS; entry++) begin
-        map_strips[entry] <= '0;
-        map_owner[entry]  <= '0;
-      end
-    end else if (write_record) begin
-      map_owner[fill_map] <= fill_slot[2:MAP_BITS];
-      if (first_record) begin
-        map_strips[fill_map] <= centre_bit;
+  for (genvar slot = 0; slot < RING_WINDOWS; slot++) begin : g_map
+    logic map_clock;
+
+    clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (~stall & write_record & (fill_slot == 3'(slot))),
+      .test_enable (scan_en),
+      .gclk        (map_clock)
+    );
+
+    always_ff @(posedge map_clock or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        map_strips[slot] <= '0;
       end else begin
-        map_strips[fill_map] <= map_strips[fill_map] | centre_bit;
+        map_strips[slot] <= centre_bit | (map_strips[slot] & {64{~first_record}});
       end
     end
   end
 
-  assign head_strips   = map_strips[take_slot[MAP_BITS-1:0]];
-  assign head_mapped   = (map_owner[take_slot[MAP_BITS-1:0]] == take_slot[2:MAP_BITS]);
-  assign lookup_strips = map_strips[lookup_slot[MAP_BITS-1:0]];
-  assign lookup_mapped = (map_owner[lookup_slot[MAP_BITS-1:0]] == lookup_slot[2:MAP_BITS]);
+  assign head_strips   = map_strips[take_slot];
+  assign lookup_strips = map_strips[lookup_slot];
 
   // ---------------------------------------------------------------
   // Per-window registers of the ring

@@ -23,7 +23,6 @@ package fitter_pkg;
   localparam int RECORD_BITS   = 32;
   localparam int CLUSTER_SLOTS = 32;
   localparam int RING_WINDOWS  = 8;
-  localparam int STRIP_MAPS    = 2;
 
   // Candidate
   localparam int HIT_BITS      = POS_BITS + TIME_BITS;

@@ -240,13 +240,11 @@ module rpc_fitter
   logic [LAYERS-1:0][2:0]                 head_slot;
   logic [LAYERS-1:0][5:0]                 head_count;
   logic [LAYERS-1:0][63:0]                head_strips;
-  logic [LAYERS-1:0]                      head_mapped;
   logic [LAYERS-1:0][STRIP_BITS-1:0]      head_low_strip;
   logic [LAYERS-1:0]                      take;
   logic [LAYERS-1:0][7:0]                 free_mask;
   logic [LAYERS-1:0][2:0]                 lookup_slot;
   logic [LAYERS-1:0][63:0]                lookup_strips;
-  logic [LAYERS-1:0]                      lookup_mapped;
   logic [LAYERS-1:0]                      cluster_rd_enable;
   logic [LAYERS-1:0][7:0]                 cluster_rd_addr;
   logic [LAYERS-1:0][RECORD_BITS-1:0]     cluster_rd_data;
@@ -326,13 +324,11 @@ module rpc_fitter
       .head_slot      (head_slot[layer]),
       .head_count     (head_count[layer]),
       .head_strips    (head_strips[layer]),
-      .head_mapped    (head_mapped[layer]),
       .head_low_strip (head_low_strip[layer]),
       .take           (take[layer]),
       .free_mask      (free_mask[layer]),
       .lookup_slot    (lookup_slot[layer]),
       .lookup_strips  (lookup_strips[layer]),
-      .lookup_mapped  (lookup_mapped[layer]),
       .rd_enable      (cluster_rd_enable[layer]),
       .rd_addr        (cluster_rd_addr[layer]),
       .rd_data        (cluster_rd_data[layer]),
@@ -373,13 +369,11 @@ module rpc_fitter
     .head_slot         (head_slot),
     .head_count        (head_count),
     .head_strips       (head_strips),
-    .head_mapped       (head_mapped),
     .head_low_strip    (head_low_strip),
     .take              (take),
     .free_mask         (free_mask),
     .lookup_slot       (lookup_slot),
     .lookup_strips     (lookup_strips),
-    .lookup_mapped     (lookup_mapped),
     .rd_enable         (cluster_rd_enable),
     .rd_addr           (cluster_rd_addr),
     .rd_data           (cluster_rd_data),

@@ -156,6 +156,10 @@ module tb_rpc_fitter;
   int           candidate_counter = 0;
   int           window_counter = 0;
 
+  // End marker cycles by layer and window number, and offers held by ready
+  longint       marker_cycle [LAYERS][256];
+  int           held_offers = 0;
+
   // ===============================================================
   // Clocks
   // ===============================================================
@@ -254,6 +258,7 @@ module tb_rpc_fitter;
       if (synchronized[layer]) inside_window[layer] = 1'b0;
       synchronized[layer] = 1'b1;
       last_marker[layer] = int'(data[7:0]);
+      marker_cycle[layer][data[7:0]] = cycle;
       queued_windows[layer]--;
     end else if (synchronized[layer]) begin
       inside_window[layer] = 1'b1;
@@ -328,6 +333,7 @@ module tb_rpc_fitter;
     // Hit streams
     for (int layer = 0; layer < LAYERS; layer++) begin
       took_marker = 1'b0;
+      if (offered[layer] && rst_n === 1'b1 && hit_ready[layer] !== 1'b1) held_offers++;
       if (offered[layer] && rst_n === 1'b1 && hit_ready[layer] === 1'b1) begin
         took_marker = source[layer][0].marker;
         take_hit(layer, source[layer][0].data, source[layer][0].marker);
@@ -935,6 +941,8 @@ module tb_rpc_fitter;
     int start_time;
     longint isolated_worst;
     int crowded_worst;
+    int later_worst;
+    longint worst;
     sink_mode = READY_ALWAYS;
     start_run(1'b0);
     for (int layer = 0; layer < LAYERS; layer++) write_register(ADDR_OFFSET + 16'(layer), 32'd3000);
@@ -993,9 +1001,15 @@ module tb_rpc_fitter;
 
     // Crowded windows are isolated windows too, so they count in the figure
     crowded_latency(crowded_worst);
+    later_window_latency(later_worst);
+    worst = isolated_worst;
+    if (crowded_worst > worst) worst = crowded_worst;
+    if (later_worst > worst) worst = later_worst;
     $display("FIGURE latency_crowded_cycles %0d", crowded_worst);
-    $display("FIGURE latency_cycles %0d", (crowded_worst > isolated_worst) ? crowded_worst : isolated_worst);
+    $display("FIGURE latency_later_windows_cycles %0d", later_worst);
+    $display("FIGURE latency_cycles %0d", worst);
     check_counters();
+    check_accounting();
   endtask
 
   // One refitted candidate at SEED_STRIP. Every other layer also holds
@@ -1065,6 +1079,155 @@ module tb_rpc_fitter;
           bench_error($sformatf("crowded window with the seed at strip %0d (ROAD_STRIPS %0d, %0d other clusters a layer) took %0d cycles, over the limit of 56",
                                 seed_strip, CROWDED_ROADS[road], extra, board.worst_latency));
         if (board.worst_latency > worst) worst = int'(board.worst_latency);
+      end
+    end
+  endtask
+
+  // ===============================================================
+  // Latency with later windows ahead on some layers
+  // ===============================================================
+  localparam int LATE_LAYERS [2] = '{1, 4};
+
+  // Refitted track at SEED_STRIP, and on every other layer a single-strip
+  // cluster at each strip set in CROWD, 700 position units from the seed
+  // and 100 apart in time from its neighbours
+  function automatic window_scene later_crowded_scene(int number, int seed_strip, logic [63:0] crowd);
+    window_scene scene;
+    int base;
+    int slope;
+    int start_time;
+    int seed_position;
+    int position;
+    scene = new(number);
+    base = scene_random.range(-500, 500);
+    slope = scene_random.range(-40, 40);
+    start_time = scene_random.range(300, 800);
+    seed_position = track_position(base, slope, SEED_LAYER);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      for (int strip = 0; strip < 64; strip++) begin
+        if (strip == seed_strip) begin
+          position = track_position(base, slope, layer) + ((layer == 3) ? 70 : 0);
+          scene.add_hit(layer, hit_word(layer, strip, position, start_time + layer));
+        end else if (layer != SEED_LAYER && crowd[strip]) begin
+          position = seed_position + ((strip % 2 == 1) ? 700 : -700);
+          scene.add_hit(layer, hit_word(layer, strip, position, (strip % 2 == 1) ? 100 : 0));
+        end
+      end
+    end
+    scene.close();
+    return scene;
+  endfunction
+
+  // One record on every layer but the seed layer, so no candidate
+  function automatic window_scene later_scene(int number, int strip);
+    window_scene scene;
+    scene = new(number);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (layer != SEED_LAYER) scene.add_hit(layer, hit_word(layer, strip, scene_random.range(-900, 900), 200));
+    end
+    scene.close();
+    return scene;
+  endfunction
+
+  // Window W and LATER windows after it, all from cycle 0. The seed layer
+  // sends its hit and then every end marker without a gap. The other layers
+  // send W and then each later window as one hit and its marker, except
+  // LATE_LAYER, which holds back its marker of W until three cycles after
+  // the others are done and then follows with its later windows.
+  task automatic later_window_case(int seed_strip, logic [63:0] crowd, int later, int late_layer, output int latency);
+    window_scene scene;
+    source_item_t item;
+    int first;
+    int hits;
+    int last;
+    int words;
+    int refits;
+    int windows;
+    int drops;
+    int held;
+    longint planned;
+    longint marker_at;
+
+    words = board.received_count;
+    refits = board.refit_count;
+    windows = model.windows_built;
+    drops = model.window_drops;
+    held = held_offers;
+    board.worst_latency = 0;
+
+    // Window W with the late marker
+    first = window_counter & 255;
+    scene = later_crowded_scene(first, seed_strip, crowd);
+    hits = scene.hits[late_layer];
+    last = scene.items[late_layer].size() - 1;
+    item = scene.items[late_layer][last];
+    item.gap = 16'(2 * later + 3);
+    scene.items[late_layer][last] = item;
+    planned = hits + 2 * later + 3;
+    push_scene(scene);
+
+    // Later windows
+    for (int count = 1; count <= later; count++) push_scene(later_scene(first + count, 8 + 3 * count));
+    window_counter += later + 1;
+    wait_quiet(60);
+
+    // Cycle 0 is one before the seed layer's marker of W
+    latency = int'(board.worst_latency);
+    marker_at = marker_cycle[late_layer][first] - marker_cycle[SEED_LAYER][first] + 1;
+    $display("later windows: seed at strip %0d, %0d other clusters a layer, %0d later windows, layer %0d last at cycle %0d, %0d cycles",
+             seed_strip, hits - 1, later, late_layer, marker_at, latency);
+
+    if (board.received_count - words != 1 || board.refit_count - refits != 1)
+      bench_error($sformatf("seed at strip %0d with %0d later windows (layer %0d last): %0d track words, %0d refitted, expected one refitted",
+                            seed_strip, later, late_layer, board.received_count - words, board.refit_count - refits));
+    if (model.windows_built - windows != later + 1 || model.window_drops != drops)
+      bench_error($sformatf("seed at strip %0d with %0d later windows: the model built %0d windows and dropped %0d",
+                            seed_strip, later, model.windows_built - windows, model.window_drops - drops));
+    if (held_offers != held)
+      bench_error($sformatf("seed at strip %0d with %0d later windows: a hit stream was held for %0d cycles",
+                            seed_strip, later, held_offers - held));
+    if (marker_at != planned)
+      bench_error($sformatf("seed at strip %0d with %0d later windows: layer %0d sent its marker of window %0d at cycle %0d, planned %0d",
+                            seed_strip, later, late_layer, first, marker_at, planned));
+    if (latency > 56)
+      bench_error($sformatf("seed at strip %0d with %0d later windows ahead on layer %0d took %0d cycles, over the limit of 56",
+                            seed_strip, later, late_layer, latency));
+  endtask
+
+  // Worst latency with up to six later windows ahead, at ROAD_STRIPS 3, for
+  // a seed at strip 41 in a crowded road and one at strip 63 behind 28 records
+  task automatic later_window_latency(output int worst);
+    logic [63:0] crowd;
+    int seed_strip;
+    int latency;
+    worst = 0;
+    stop_and_drain();
+    write_register(ADDR_ROAD_STRIPS, 32'd3);
+    write_register(ADDR_ROAD_POSITION, 32'd200);
+    write_register(ADDR_RESIDUAL_CUT, 32'd32);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      write_register(ADDR_VELOCITY + 16'(layer), 32'd128);
+      write_register(ADDR_OFFSET + 16'(layer), 32'd3000);
+    end
+    set_run(1'b1);
+    repeat (20) @(posedge clk);
+
+    for (int shape = 0; shape < 2; shape++) begin
+      crowd = '0;
+      if (shape == 0) begin
+        seed_strip = 41;
+        crowd[40:32] = '1;
+        crowd[44:42] = '1;
+      end else begin
+        seed_strip = 63;
+        crowd[27:0] = '1;
+        crowd[62:60] = '1;
+      end
+      for (int later = 0; later <= 6; later++) begin
+        foreach (LATE_LAYERS[entry]) begin
+          later_window_case(seed_strip, crowd, later, LATE_LAYERS[entry], latency);
+          if (latency > worst) worst = latency;
+        end
       end
     end
   endtask
