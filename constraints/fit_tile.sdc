@@ -78,14 +78,26 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set request_inputs [get_ports {fit_* setting_* rst_n}]
+set bus_inputs     [get_ports fit_*]
+set setting_inputs [get_ports setting_*]
+set reset_input    [get_ports rst_n]
 set test_inputs    [get_ports {test_mode scan_in*}]
 set result_outputs [get_ports {res_* refit_*}]
 set test_outputs   [get_ports scan_out*]
 
-# Request bus: clock-to-output of the distribution register and a short wire
-set_input_delay {*}$outside -max 1.0 $request_inputs
-set_input_delay {*}$outside -min 0.0 $request_inputs
+# Request bus: clock-to-output of the table strip's register and up to
+# 2 mm of wire along the strip. The tile registers each input at its pin.
+set_input_delay {*}$outside -max 3.0 $bus_inputs
+set_input_delay {*}$outside -min 0.0 $bus_inputs
+
+# Settings: the register file's own registers in the left leg, up to 4 mm
+# from the farthest tile
+set_input_delay {*}$outside -max 4.0 $setting_inputs
+set_input_delay {*}$outside -min 0.0 $setting_inputs
+
+# Reset copy beside the pin
+set_input_delay {*}$outside -max 1.0 $reset_input
+set_input_delay {*}$outside -min 0.0 $reset_input
 
 # Stall copy beside the pin: clock-to-output and wire, straight into the
 # clock gate enables

@@ -9,7 +9,6 @@ module coefficient_bus
   input  logic                                  scan_en,
   input  logic                                  test_mode,
   input  logic                                  stall_strip,
-  input  logic [TILES-1:0]                      stall_tile,
 
   input  logic [TILES-1:0]                      slot_cand_valid,
   input  logic [HITS_BITS-1:0]                  slot_cand_hits,
@@ -112,65 +111,35 @@ module coefficient_bus
   end
 
   // ---------------------------------------------------------------
-  // Distribution, one register copy beside each tile
+  // Distribution
   // ---------------------------------------------------------------
 
-  // Each copy is gated by the stall copy of its own tile, which is
-  // placed beside it.
+  // The strip registers drive all four tiles, which register every bus
+  // input at their pins. The settings go from the register file to the
+  // tiles in the same way.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-    logic                    gclk_tile;
-    logic                    cand_valid;
-    logic                    word_valid;
-    slot_t                   slot;
-    logic [WORD_BITS-1:0]    word;
-    logic [CUT_BITS-1:0]     cut;
-    logic [RADII_BITS-1:0]   radii;
-    logic                    reset_copy;
+    logic reset_copy;
 
-    clock_gate u_gate_tile (
-      .clk         (clk),
-      .enable      (~stall_tile[tile]),
-      .test_enable (scan_en),
-      .gclk        (gclk_tile)
-    );
-
-    always_ff @(posedge gclk_tile or negedge rst_n) begin
-      if (!rst_n) begin
-        cand_valid <= 1'b0;
-        word_valid <= 1'b0;
-      end else begin
-        cand_valid <= strip_cand_valid[tile];
-        word_valid <= strip_word_valid[tile];
-      end
-    end
-
-    // The tile's reset also leaves a register beside it. It follows the
-    // core reset one edge later, and test mode takes the core reset
-    // straight through as the synchronizers do.
+    // The tile's reset leaves a register beside it. It follows the core
+    // reset one edge later, and test mode takes the core reset straight
+    // through as the synchronizers do.
     always_ff @(posedge clk) begin
       reset_copy <= rst_n;
     end
 
     assign tile_rst_n[tile] = test_mode ? rst_n : reset_copy;
 
-    always_ff @(posedge gclk_tile) begin
-      slot  <= slot_strip;
-      word  <= strip_word;
-      cut   <= residual_cut;
-      radii <= radius;
-    end
-
-    assign fit_cand_valid[tile]   = cand_valid;
-    assign fit_cand_hits[tile]    = slot.cand_hits;
-    assign fit_cand_mask[tile]    = slot.cand_mask;
-    assign fit_cand_tag[tile]     = slot.cand_tag;
-    assign fit_cand_reuse[tile]   = slot.cand_reuse;
-    assign fit_word_valid[tile]   = word_valid;
-    assign fit_word_refit[tile]   = slot.word_refit;
-    assign fit_word_context[tile] = slot.word_context;
-    assign fit_word[tile]         = word;
-    assign setting_cut[tile]      = cut;
-    assign setting_radius[tile]   = radii;
+    assign fit_cand_valid[tile]   = strip_cand_valid[tile];
+    assign fit_cand_hits[tile]    = slot_strip.cand_hits;
+    assign fit_cand_mask[tile]    = slot_strip.cand_mask;
+    assign fit_cand_tag[tile]     = slot_strip.cand_tag;
+    assign fit_cand_reuse[tile]   = slot_strip.cand_reuse;
+    assign fit_word_valid[tile]   = strip_word_valid[tile];
+    assign fit_word_refit[tile]   = slot_strip.word_refit;
+    assign fit_word_context[tile] = slot_strip.word_context;
+    assign fit_word[tile]         = strip_word;
+    assign setting_cut[tile]      = residual_cut;
+    assign setting_radius[tile]   = radius;
   end
 
 endmodule

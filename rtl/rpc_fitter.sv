@@ -473,7 +473,6 @@ module rpc_fitter
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .stall_strip       (stall_strip),
-    .stall_tile        (stall_tile),
     .slot_cand_valid   (slot_cand_valid),
     .slot_cand_hits    (slot_cand_hits),
     .slot_cand_mask    (slot_cand_mask),

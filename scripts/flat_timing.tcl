@@ -143,24 +143,24 @@ foreach copy [flops_matching u_stall.stall_*] {
   lappend groups "$name to all ends" [list -from $copy] [list $copy all {}]
 }
 
-# Coefficient bus: table read into the capture registers, the strip to each
-# tile's register stage, and that stage into the tile through its pins
+# Coefficient bus: table read into the capture registers, and the strip
+# registers and the register file's settings into each tile through its pins
 set tables   [cells_matching u_coefficient_table.g_macro*.u_macro]
 set captures [flops_matching u_coefficient_bus.row_capture*]
 set strip    [concat [flops_matching u_coefficient_bus.strip_*] [flops_matching u_coefficient_bus.slot_strip*]]
+set settings [concat [flops_matching u_register_file.residual_cut*] [flops_matching u_register_file.radius*]]
 lappend groups "bus table to capture" [list -from $tables -to $captures] [list $tables cells [names $captures]]
 foreach tile $tiles {
-  set index [string range $tile end end]
-  set stage [flops_matching "u_coefficient_bus.g_tile?$index?.*"]
-  set pins  [get_pins [list $tile/fit_* $tile/setting_*]]
-  lappend groups "bus strip to $tile stage" [list -from $strip -to $stage] [list $strip cells [names $stage]]
-  set behind {}
-  foreach pin [get_fanout -from [get_nets -of_objects $pins] -endpoints_only -flat] {
-    if {[string match $tile/* [get_full_name $pin]]} {
-      lappend behind $pin
+  foreach {kind starts pattern} [list bus $strip fit_* settings $settings setting_*] {
+    set pins [get_pins $tile/$pattern]
+    set behind {}
+    foreach pin [get_fanout -from [get_nets -of_objects $pins] -endpoints_only -flat] {
+      if {[string match $tile/* [get_full_name $pin]]} {
+        lappend behind $pin
+      }
     }
+    lappend groups "$kind into $tile" [list -from $starts -through $pins] [list $starts pins [names $behind]]
   }
-  lappend groups "bus into $tile" [list -from $stage -through $pins] [list $stage pins [names $behind]]
 }
 
 # ----------------------------------------------------------------
