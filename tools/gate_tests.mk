@@ -159,7 +159,7 @@ bench_summary = awk -v tag='$(1)' -v run='$(2)' \
          printf "%s: %s %s %s%s\n", tag, verdict, run, account, (reason == "" ? "" : " (" reason ")"); \
          exit verdict != "PASS" }' $(3)
 
-.PHONY: reset-start backpressure bench-faults
+.PHONY: reset-start backpressure latency-run bench-faults
 
 reset-start:
 	mkdir -p $(BENCH_BUILD)/reset_start
@@ -182,6 +182,13 @@ backpressure:
 	    || status=1;)) \
 	exit $$status
 
+# The latency run on the RTL
+latency-run:
+	mkdir -p $(BENCH_BUILD)/latency
+	$(BENCH_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_TOP_RTL) $(BENCH_FILES) +test=latency \
+	  > $(BENCH_BUILD)/latency/rtl.log 2>&1 || true; \
+	$(call bench_summary,latency,rtl,$(BENCH_BUILD)/latency/rtl.log)
+
 # Each new bench check on a broken copy of the RTL
 bench-faults:
 	$(call fault_rtl,reset_counters,reset_no_counter_reset.patch)
@@ -196,3 +203,6 @@ bench-faults:
 	$(call fault_rtl,backpressure,backpressure_seed_drop_in_stall.patch)
 	$(call must_fail,backpressure BACKPRESSURE_LEVELS=rtl BACKPRESSURE_SEEDS=2 BENCH_BUILD=$(FAULT_BUILD)/backpressure/run \
 	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/backpressure/,$(rpc_fitter_RTL))",backpressure,backpressure)
+	$(call fault_rtl,latency,latency_maps_shared.patch)
+	$(call must_fail,latency-run BENCH_BUILD=$(FAULT_BUILD)/latency/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/latency/,$(rpc_fitter_RTL))",latency,latency)
