@@ -974,6 +974,7 @@ module tb_rpc_fitter;
     end
     if (board.received_count != 9) bench_error($sformatf("%0d track words from 9 isolated windows", board.received_count));
     isolated_worst = board.worst_latency;
+    $display("isolated windows: worst latency %0d cycles", isolated_worst);
     if (board.worst_latency > 56) bench_error($sformatf("latency of %0d cycles is over the limit of 56", board.worst_latency));
 
     // A window right behind one whose seed leaves 31 records of another layer
