@@ -108,11 +108,9 @@ The table lists the findings of the first review.
      - A seed at strip 62 with 31 clusters before the road cost about 28 extra
        reads, so the latency reached about 73 cycles
      - medium
-     - The clusterer keeps strip maps of its windows (two maps, shared by
-       the even and the odd ring slots); each search starts at the first
-       record in the road of the window's first seed and ends once the
-       records of the seed's road have landed. A window whose map two later
-       windows have taken over is read in record order
+     - The clusterer keeps a strip map of each window in its ring; each
+       search starts at the first record in the road of the window's first
+       seed and ends once the records of the seed's road have landed
      - ``latency`` run, crowded windows
 
 3. Findings of this project
@@ -246,7 +244,7 @@ earlier reading had found. The table gives each with its failing case.
        road searches over eight records each and every clusterer keeps a
        group index for each of its eight windows
      - medium
-     - The planned size is 67,000 cells (*Specification*, section 9.3), and
+     - The planned size is 67,000 cells (*Specification*, section 9.4), and
        the outline is fixed at its freeze size so that the die does not
        follow the cell count
      - sign-off's size and goals items; the floorplan check's outline item
@@ -308,6 +306,30 @@ earlier reading had found. The table gives each with its failing case.
        strip and back (run 021)
      - sign-off's slack items; ``make extraction-compare`` and ``make
        fill-timing`` (runs 018, 020 and 021)
+   * - C7
+     - Two strip maps shared by the even and the odd ring slots let the
+       first record of a window two slots later take over the map of a
+       window not yet searched, which was then read in record order. The
+       crowded window took 62 cycles, and a seed at strip 63 behind 28
+       records 81, when other layers had sent two later windows before the
+       window's last end marker
+     - high
+     - One strip map a ring slot, which only the window in that slot
+       writes (*Specification*, section 4)
+     - ``latency`` run, later-window cases (2 to 6 later windows, layers 1
+       and 4 last); ``make bench-faults`` runs it on maps shared by slots of
+       one parity, which must fail
+   * - C8
+     - With one map a slot the top started at 53.5% utilization against
+       52%. The top registered every bus and setting bit a second time
+       beside each tile (2,008 bits), although the tile registers each of
+       these inputs at its pin
+     - medium
+     - The table strip's registers and the register file drive the tiles'
+       pins, and the tile's input budgets follow (*Specification*,
+       section 9.3); the top starts at 52.4%
+     - the floorplan check's utilization item; ``make top-flat`` times the
+       strip and the settings into each tile
 
 6. Spare cells and metal-only changes
 =====================================

@@ -22,9 +22,9 @@ set table_master   RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Bands of logic beside the macros, the plain channel between tiles and the
 # room at the ends of the tile row and between the store columns. The band
-# over the tiles carries the coefficient bus along the strip and each
-# tile's register stage, the one between the table rows the SRAM pins and
-# their capture registers.
+# over the tiles carries the coefficient bus along the strip to the tiles'
+# pins, the one between the table rows the SRAM pins and their capture
+# registers.
 set bottom_strip   100.0
 set tile_channel   40.0
 set tile_end       60.0
