@@ -34,6 +34,7 @@ repair_design
 # below must leave them as placed
 source $flow_dir/spares.tcl
 detailed_placement
+hold_spare_groups
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal
 detailed_placement

@@ -218,3 +218,35 @@ set spare_total [expr {$group * $group_area}]
 puts [format "spares: %d groups of %d cells, %.0f um2, %.2f%% of %.0f um2 of standard cells; flops on %s and %s" \
   $group [expr {[llength $spare_names] / max($group, 1)}] $spare_total [expr {100.0 * $spare_total / $std_area}] \
   $std_area [$spare_clock_net getName] [$spare_reset_net getName]]
+
+# ----------------------------------------------------------------
+# Groups held in place
+# ----------------------------------------------------------------
+# Once legalized with the rest, every spare is held where it stands. The
+# timing repair that follows adds a thousand buffers, and the legalization
+# after it had pushed the wide spare flops out of full neighbourhoods: in
+# the top's first layout of run 028 a flop ended 250 um from its group.
+proc hold_spare_groups {} {
+  global spare_names
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach name $spare_names {
+    regexp {^(spare_[0-9]+)_} $name -> prefix
+    dict lappend groups $prefix [$block findInst $name]
+  }
+  set widest 0
+  dict for {prefix insts} $groups {
+    set xs [lmap inst $insts {[$inst getBBox] xMin}]
+    set ys [lmap inst $insts {[$inst getBBox] yMin}]
+    set centre_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set centre_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set widest [expr {max($widest, abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y))}]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts [format "spares: %d cells held in place, at most %.1f um from the median of their group" \
+    [llength $spare_names] [expr {double($widest) / $dbu}]]
+}
