@@ -32,11 +32,13 @@ foreach iterm [$flop getITerms] {
 }
 odb::dbInst_destroy $flop
 
-# Every spare xnor gate moved to the lower left corner of the core
+# Every spare xnor gate moved to the lower left corner of the core. The
+# placement holds spares in place, which forbids the move.
 foreach group $groups {
   set gate [$block findInst spare_${group}_xnor]
   if {$gate ne "NULL"} {
     $gate setDoNotTouch 0
+    $gate setPlacementStatus PLACED
     $gate setLocation [$core xMin] [$core yMin]
   }
 }
