@@ -446,3 +446,42 @@ kit's deck. Area is the cell area of the layout.
      - not measured
      - 0
      - 2,124,526 (cells)
+   * - 027
+     - ``rpc_fitter``
+     - 92b9ed6
+     - Release 1.4 with two strip maps shared by the ring slots (51.8%
+       starting utilization), reset leaves split at 600 um and the fix
+       stage's capacitance rule; SIGNOFF PASS at both levels, every own
+       check, ``--release`` passes. The shared maps let later windows take
+       a window's latency to 62 and 81 cycles (run 028)
+     - +0.226
+     - 0
+     - +0.107
+     - 1,916 tracks on 1,323 edges against the adjusted capacity, 0 at full
+     - 0
+     - 1,818,800 (cells)
+   * - 028
+     - ``rpc_fitter``
+     - 40354b2
+     - First layout with one strip map a slot and no bus registers beside
+       the tiles (52.4%): ``spares`` fails (a spare flop set 250 um from
+       its group, 361 um at worst) and sign-off's port skew (0.503 ns at
+       the head of scan chain 4); sign-off stopped in its DRC
+     - +0.174 (flow)
+     - 0
+     - +0.038 (flow)
+     - 1,219 tracks on 902 edges (flow's route), 0 at full
+     - not run
+     - not measured
+   * - 028
+     - ``rpc_fitter``
+     - 555befa
+     - Release 1.4, spares held after the first legalization; SIGNOFF
+       PASS at both levels, every own check on the layout (``check-faults``
+       passed again at a775e81 after its planted input was mended)
+     - +0.301
+     - 0
+     - +0.101
+     - 331 tracks on 234 edges against the adjusted capacity, 0 at full
+     - 0
+     - 1,860,342 (cells)
