@@ -12,13 +12,11 @@ RPC Cluster Timing Fitter: Integration Notes
 
 ``rpc_fitter`` is one hard block in IHP SG13G2. It holds the four ``fit_tile``
 partitions and ten SRAMs, merged into its GDS, and it is placed in the chip
-as one macro beside the TDC block. These notes describe release 1.4 (run 026,
-commit 65b83a6). Each figure names the run that measured it, and runs before
-025 were made on earlier releases. Release 1.4 is not signed off. The
-sign-off command gives SIGNOFF PASS for ``fit_tile`` and ``rpc_fitter``, and
-every own check passes but the coupled-noise estimate on the reset nets,
-which gives one net of the top's core reset tree 0.522 of the supply
-against 0.50 (section 8).
+as one macro beside the TDC block. These notes describe release 1.4 (run 028,
+commit 555befa). Each figure names the run that measured it, and runs before
+025 were made on earlier releases. The sign-off command gives SIGNOFF PASS
+for ``fit_tile`` and ``rpc_fitter``, and every own check passes on the
+layout.
 
 2. Hand-off views
 =================
@@ -209,13 +207,13 @@ share.
 
    * - Level
      - Share
-     - Measured, run 026
+     - Measured, run 028
    * - ``fit_tile``
      - 1.2%
-     - 0.058%
+     - 0.057%
    * - ``rpc_fitter``
      - 1.8%
-     - 0.093% (1.12 mV)
+     - 0.070% (0.84 mV)
 
 6. Clocks
 =========
@@ -224,10 +222,10 @@ share.
 and enter on the bottom edge. In shift mode both run at 25 MHz. Each has its
 own tree inside the block.
 
-In release 1.4 (run 026) sign-off's clock latency of ``clk`` at the top, the
-mean arrival at its registers counted from the clock port, is 3.173 ns at the
-slow corner, 2.008 ns at the typical and 1.352 ns at the fast corner, and that
-of ``cfg_clk`` is 1.883, 1.215 and 0.834 ns. The ``clk`` latency is the
+In release 1.4 (run 028) sign-off's clock latency of ``clk`` at the top, the
+mean arrival at its port registers counted from the clock port, is 3.560 ns
+at the slow corner, 2.224 ns at the typical and 1.468 ns at the fast corner,
+and that of ``cfg_clk`` is 1.546, 1.043 and 0.746 ns. The ``clk`` latency is the
 insertion delay from which the port budgets of section 7 count. ``make
 top-clocks`` times the arrival at every register and SRAM clock pin on
 sign-off's parasitics. The table gives its figures for release 1.4, with a
@@ -240,17 +238,17 @@ positive offset for a tile whose median comes after the top's.
      - Slow (ns)
      - Fast (ns)
    * - Median arrival at the top's registers
-     - 3.291
-     - 1.400
+     - 3.710
+     - 1.531
    * - Spread of the top's registers
-     - 1.203
-     - 0.576
+     - 0.424
+     - 0.192
    * - Tiles' register medians against the top's
-     - +0.017 to +0.086
-     - +0.005 to +0.033
+     - -0.069 to +0.149
+     - -0.027 to +0.108
    * - Lead of the 16 SRAM port clocks over the top's median
-     - 0.918 to 1.057
-     - 0.373 to 0.451
+     - 0.898 to 1.028
+     - 0.351 to 0.426
 
 Each tile's clock pin is delayed towards the top's median on the tree stage's
 estimates. The SRAMs give read data 5.15 to 5.40 ns after their clock at the
@@ -258,27 +256,26 @@ slow corner, so their port clocks are tapped about 1.0 ns ahead of the
 registers' leaves (*Specification*, section 11.5). A tap that the tree
 stage finds late moves up the tree, and the tree buffer that drives a tap
 takes the tap's size. ``make top-clocks`` expects a lead of 0.75 to 1.25 ns
-at the slow corner. Run 026 recorded no latency for the tile from its own
+at the slow corner. Run 028 recorded no latency for the tile from its own
 port in the top.
 
 After routing, the flow's ``fix`` stage gives a clock pin whose slew exceeds
 130 ps at the typical corner a repeater of its leaf buffer's size beside it,
 on the leaf net, so that the parent net and the other branches keep their
-load. In run 026 it put repeaters at the clock pins of layer 2's store, of
-one dispatcher register and of three coefficient bus registers. The same
-stage gives a register next to a data port whose clock comes more than
-0.35 ns after the mean of those registers the net above its leaf (two in
-run 026, ``u_output_merger.track_sent`` and one input register of layer 0),
-and puts buf_4 delay buffers in front of an SRAM that leads the register
-median by more than 1.1 ns on the flow's wires (eleven at seven SRAMs in
-run 026). It acts on data paths by rule and logs each edit: on
-paths under 0.15 ns of setup slack at the slow
-corner with the fill's load, a load at the end of a repeater run far longer
-than the straight line gets a repeater of its own, and slow repeaters take a
-larger size. In run 021 the output merger's clock gate enable, which the
-stall register reached through 23 repeaters and 5.7 mm of wire, took one
-inverter beside the register, and four buffers behind ``hit5_data[18]``
-took larger sizes.
+load. In run 028 it put repeaters at the clock pins of the stores of layers 4
+and 5. The same stage gives a register next to a data port whose clock comes
+more than 0.35 ns after the mean of those registers the net above its leaf
+(none in run 028; the registers at the scan ports are not counted, while
+sign-off counts them), and puts buf_4 delay buffers in front of an SRAM that
+leads the register median by more than 1.1 ns on the flow's wires (one each at
+the stores of layers 1 and 3 in run 028). It acts on data paths by rule and
+logs each edit: on paths under 0.15 ns of setup slack at the slow corner with
+the fill's load, a load at the end of a repeater run far longer than the
+straight line gets a repeater of its own, and slow repeaters take a larger
+size. In run 021 the output merger's clock gate enable, which the stall
+register reached through 23 repeaters and 5.7 mm of wire, took one inverter
+beside the register, and four buffers behind ``hit5_data[18]`` took larger
+sizes.
 
 7. Port budgets
 ===============
@@ -418,13 +415,12 @@ fastest edge of an aggressor's driver into its own wire. The Liberty gives
 no noise immunity for ``RESET_B``, so the limit is half the supply. ``make
 reset-coupling`` runs the estimate, and ``make reset-coupling-fault`` shows
 it failing on a copy of the extraction with one reset tree net's coupling
-raised. In release 1.4 (run 026) it covers 3,083 nets of the top, and one
-fails: ``reset_tree1_0_8_net``, driven by a buf_16, with 335 fF to ground
-and 411 fF coupled, at 0.522 of the supply with an aggressor edge of
-9.0 ps. The next net stands at 0.268. The estimate takes every neighbour
-as switching together at the design's fastest edge, so it is an upper
-bound, but no simulation of the reset pins' noise immunity was run and the
-net is not cleared.
+raised. In release 1.4 (run 028) it covers 2,538 nets of the top, the
+worst at 0.211 of the supply. The reset tree splits a leaf whose sinks span
+more than 600 um, since a 4.4 mm leaf had reached 0.522 in run 026. The
+estimate takes every neighbour as switching together at the design's
+fastest edge, so it is an upper bound; no simulation of the reset pins'
+noise immunity was run.
 
 9. Test
 =======
@@ -554,12 +550,14 @@ the spare cells among them, and no cell is added, removed or moved. The
 frozen design's RTL and scripts stay as they are, so that ``make`` rebuilds
 the release, and the patch stage works on that release's ``final.def``.
 
-The top carries 219 spare groups and the tile 68, set down so that every
+The top carries 216 spare groups and the tile 68, set down so that every
 free row site lies within 200 um of a whole group at the top and 120 um in
 the tile (Specification, section 11.8). A cell that global placement leaves
 over a macro places no group, since its group would be legalized far from
-it (run 025). In release 1.4 every cell lies within 184.1 um of a spare of
-each kind at the top and 112.4 um in the tile (run 026). The hand-off folder of each level
+it (run 025), and every spare is held where the first legalization sets
+it (run 028). In release 1.4 every cell lies within 187.9 um of a spare of
+each kind at the top and 111.1 um in the tile (run 028). The hand-off
+folder of each level
 lists every spare with its master, placed origin and group
 (``LEVEL_spares.txt``, section 2.1), from which a patch takes its spares.
 

@@ -90,10 +90,9 @@ Hits dropped for strip order (*Interface*, section 2) take no part in
 clustering. The record index is the SRAM address within the window
 (address = 32 x ring slot + index). The clusterer also keeps, for each window
 in the ring, the window number, the record count and the strip of its first
-record. Two 64-bit strip maps, with a 1 at the strip of each record, serve the
-eight ring slots: slots of even number share one map and slots of odd number
-the other. The first record of a window takes the map over from the window
-two slots before it, and each map names the slot that holds it.
+record, and a 64-bit strip map with a 1 at the strip of each record. Each ring
+slot has its own map, which only the records of the window in that slot write,
+so no later window changes the map of a window that waits for its search.
 
 5. Candidate builder
 ====================
@@ -118,11 +117,8 @@ Records are sorted by strip within a window, at most one a strip. The strip
 map of a window (section 4) gives the builder the index of each record from
 the strips below it. It searches each layer from the first record of
 ``strip_s - ROAD_STRIPS`` or above and reads only the records inside the strip
-road. A window whose map has been taken over, which needs two later windows
-with records on that layer while it is searched, is read in record order from
-where its search stands, and each search ends on the first record beyond the
-road or the window's last record. The candidates are the same, and only the
-number of reads grows.
+road. The reads of a window therefore depend on its own records alone, and
+never on later windows of the ring.
 
 6. Coefficients
 ===============
@@ -266,8 +262,8 @@ The top holds these units. Each is one module in its own file.
      - Four ``sram_coef`` read in parallel, register access while drained
    * - ``coefficient_bus``
      - 1
-     - Capture registers at the SRAM pins and one register stage toward
-       each tile
+     - Capture registers at the SRAM pins and the strip registers that
+       drive all four tiles
    * - ``output_merger``
      - 1
      - Per-tile result queues, round robin, output skid buffer
@@ -346,7 +342,41 @@ Settings come from ``register_file`` as registered signals: ``run``,
 ``cluster_window``, ``road_strips``, ``road_position``, ``residual_cut``,
 ``velocity`` (6 x 8), ``offset`` (6 x 13) and ``radius`` (6 x 12).
 
-9.3 Size
+9.3 Tile pins
+-------------
+
+The tile registers every input at its pin but ``stall``, which goes straight
+to its clock gates. Its constraints give each pin the budget below, counted
+from the mean clock arrival at the tile's registers, with a minimum of 0.0 ns
+everywhere. The table strip's registers drive the four tiles' bus pins, and
+the register file drives their setting pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Other end at the top
+     - Budget (ns)
+   * - ``fit_*``
+     - Strip registers in the table strip, up to 2 mm of wire
+     - 3.0 in
+   * - ``setting_*``
+     - Register file in the left leg, up to 4 mm of wire
+     - 4.0 in
+   * - ``rst_n``
+     - Reset copy beside the tile
+     - 1.0 in
+   * - ``stall``
+     - Stall copy beside the tile
+     - 0.8 in
+   * - ``res_*``, ``refit_*``
+     - Output merger's capture and the dispatcher's refit queue
+     - 2.5 out
+   * - ``test_mode``, ``scan_in*``, ``scan_out*``
+     - Chain links at the top
+     - 1.0 (10.0 in ``shift``)
+
+9.4 Size
 --------
 
 The planned size of the top's own logic is 67,000 cells, buffers and tie cells
@@ -354,15 +384,16 @@ aside. The synthesis of the RTL frozen for release 1.1 gives 66,373 (run
 013). Release 1.2 moves the freeze to commit fd803b9, whose registered
 selection in the output merger, head registers in the clusterers and
 address decode in the register file add about 1,200 cells (67,579 in run
-019, build H, before the decode). Release 1.4 adds the clusterers' two
-strip maps and the builder's road counts, and its top holds 70,018 cells,
-buffers and tie cells aside (72,529 after synthesis, run 027). The first
-estimate of 15,000 took the candidate builder for one search engine and the
-clusterers for plain comparators. The builder instead runs one road search per
-non-seed layer in parallel, each over eight cluster records with their window
-and position compares, and each clusterer keeps a group index for each of its
-eight windows in the ring (two shared strip maps since release 1.4). The coefficient bus also carries one 256-bit copy to
-each tile's register stage beside the capture registers. The table below shows
+019, build H, before the decode). Release 1.4 adds a strip map for each
+window of each clusterer's ring and the builder's road counts, and removes
+the bus registers that the top kept beside each tile; its top holds
+76,444 cells, buffers and tie cells aside (80,012 after synthesis, run 028).
+The first estimate of 15,000 took the candidate builder for one search engine
+and the clusterers for plain comparators. The builder instead runs one road
+search per non-seed layer in parallel, each over eight cluster records with
+their window and position compares, and each clusterer keeps a group index
+for each of its eight windows in the ring (a 64-bit strip map since release
+1.4). The table below shows
 how the cells divide between the units. The shares come from a synthesis that
 keeps the hierarchy (run 014, 64,943 cells in all, open synthesis with the kit's slow
 library), since the flow's own synthesis flattens the top.
@@ -451,24 +482,28 @@ build at three lanes.
      - 10
    * - Further records in the fullest road, at most 2 x ``ROAD_STRIPS``
      - 0 to 6
-   * - Dispatch, table read, capture, strip and tile register stages
-     - 6
+   * - Dispatch, table read, capture and strip registers, to the tile's
+       input registers
+     - 5
    * - First pass, residuals and refit decision, to ``refit_valid``
      - 12
    * - Refit request to the refit word in the tile's input register
-     - 9
+     - 8
    * - Refit pass, rounding and saturation, to ``res_valid``
      - 10
    * - Merger capture, queue and output skid buffer, to ``trk_valid``
      - 3
    * - Total
-     - 50 to 56
+     - 48 to 54
 
-The latency run measures 52 cycles at ``ROAD_STRIPS`` 1 and 56 at 3 with
+The latency run measures 50 cycles at ``ROAD_STRIPS`` 1 and 54 at 3 with
 every strip of the road and of the group below it filled on every other
-layer, for each place of the seed in its group, and at most 53 on its other
-isolated windows (runs/025_release_signoff.rst). At ``ROAD_STRIPS`` 3 the
-chain has no cycle to spare at three lanes. With six lanes the fit stages are
+layer, for each place of the seed in its group, and at most 48 on its other
+isolated windows. The same crowded window takes 54 cycles, and a seed at
+strip 63 behind 31 records on every other layer 51, when one layer sends the
+window's last end marker after the other layers, the seed layer among them,
+have sent up to six later windows with records. At ``ROAD_STRIPS`` 3 the chain
+has two cycles to spare at three lanes. With six lanes the fit stages are
 three cycles shorter each.
 
 11. Floorplan and power grid
@@ -499,7 +534,7 @@ same way at 885.12 x 937.44 um, the size that 60% gave. The floorplan check
 fails it beyond half a point from 52% at the top and 60% in the tile.
 
 The table below gives the outline and the utilization of release 1.4 at
-the floorplan, before spares and repair (run 027).
+the floorplan, before spares and repair (run 028).
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +548,9 @@ the floorplan, before spares and repair (run 027).
    * - Core area of the L
      - 10.74 mm2
    * - Instance area
-     - 5.56 mm2
+     - 5.63 mm2
    * - Utilization on the L, floorplan
-     - 51.8%
+     - 52.4%
    * - Tile die
      - 885.12 x 937.44 um (0.83 mm2)
    * - Tile utilization, floorplan
@@ -542,7 +577,8 @@ within the rows, so the table names where each unit is pulled, not a fence.
      - ``u_tile0`` to ``u_tile3`` left to right, plain channels of 39.84 um
    * - Band over the tiles
      - 240 um
-     - Coefficient bus along the strip, each tile's register stage
+     - Coefficient bus along the strip to the tiles' pins, its strip
+       registers
    * - Table rows
      - 2 x 64.36 um and a 160 um band
      - Coefficient SRAMs, their capture registers, dispatcher
@@ -799,7 +835,11 @@ share goes where the placed cells are densest. A cell that global
 placement has left over a macro counts for the area but places no group,
 because legalization would move its group far from it: in release 1.4's
 first layout 23 such groups ended up to 517 um from their sites (run 025).
-The table below gives the amount at each level in release 1.4 (run 026).
+Once the first legalization has set the groups down, every spare is held
+where it stands, so that the repair's buffers and every later legalization
+go round the groups: the legalization after the place stage's repair had
+pushed spare flip-flops up to 273 um from their groups (run 028). The table
+below gives the amount at each level in release 1.4 (run 028).
 
 .. list-table::
    :header-rows: 1
@@ -809,19 +849,19 @@ The table below gives the amount at each level in release 1.4 (run 026).
      - Top
    * - Groups
      - 68
-     - 219
+     - 216
    * - Cells
      - 1,292
-     - 4,161
+     - 4,104
    * - Area (um2)
      - 14,929
-     - 48,080
+     - 47,421
    * - Share of the standard-cell area, placed
-     - 2.91%
-     - 2.58%
+     - 2.90%
+     - 2.88%
    * - Share of the standard-cell area, finished
-     - 2.66%
-     - 2.26%
+     - 2.65%
+     - 2.55%
    * - Bound on the distance to a whole group (um)
      - 120
      - 200
@@ -830,8 +870,8 @@ The table below gives the amount at each level in release 1.4 (run 026).
      - 35
 
 The share is judged on the finished layout, where the clock tree and repair
-have added 10 to 18% of cell area. In the tile it lies a little above 2.5%
-because the cover takes in every free row site. The first layout with spares covered only
+have added 10 to 18% of cell area. At both levels it lies a little above
+2.5% because the cover takes in every free row site. The first layout with spares covered only
 the placed cells (187 groups at the top, 2.2%), and there the antenna diodes
 at the tiles' pins and the repair and clock buffers in the channels lay up to
 361 um from a group.
