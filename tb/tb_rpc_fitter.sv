@@ -140,6 +140,7 @@ module tb_rpc_fitter;
   longint       last_hit_cycle = 0;
   longint       last_activity_cycle = 0;
   longint       word_cycles [$];
+  logic [63:0]  word_log [$];
   int           hit_transfers = 0;
 
   // Layer state seen at the ports, for the stop rule
@@ -311,6 +312,7 @@ module tb_rpc_fitter;
       if (trk_ready === 1'b1) begin
         board.receive(trk_data, cycle);
         word_cycles.push_back(cycle);
+        word_log.push_back(trk_data);
         last_activity_cycle = cycle;
         track_held = 1'b0;
       end else begin
@@ -1010,6 +1012,8 @@ module tb_rpc_fitter;
     $display("FIGURE latency_later_windows_cycles %0d", later_worst);
     $display("FIGURE latency_cycles %0d", worst);
     check_counters();
+    tile_order_case();
+    check_counters();
     check_accounting();
   endtask
 
@@ -1229,6 +1233,51 @@ module tb_rpc_fitter;
           later_window_case(seed_strip, crowd, later, LATE_LAYERS[entry], latency);
           if (latency > worst) worst = latency;
         end
+      end
+    end
+  endtask
+
+  // ===============================================================
+  // Candidates of one tile in the order sent
+  // ===============================================================
+  // Eight straight tracks in one window, eight strips apart, none refitted.
+  // A table write while drained clears the held rows, so the first
+  // candidate reads row 0x3F into one tile and the other seven reuse it
+  // there, one credit each. Their words must leave in index order.
+  task automatic tile_order_case();
+    window_scene scene;
+    int first_word;
+    int number;
+    int index;
+    logic [63:0] word;
+    string order;
+
+    stop_and_drain();
+    write_register(ADDR_TABLE + 16'(ROW_WORDS * 6'h3F), model.read_setting(ADDR_TABLE + 16'(ROW_WORDS * 6'h3F)));
+    set_run(1'b1);
+    first_word = word_log.size();
+    number = window_counter & 255;
+    scene = new(window_counter);
+    window_counter++;
+    for (int track = 0; track < 8; track++)
+      add_track(scene, 4 + 8 * track, scene_random.range(-600, 600), scene_random.range(-40, 40),
+                scene_random.range(300, 800));
+    scene.close();
+    push_scene(scene);
+    wait_quiet(60);
+
+    order = "";
+    for (int entry = first_word; entry < word_log.size(); entry++) order = {order, $sformatf(" %0d", word_log[entry][8:4])};
+    $display("eight tracks to one tile: indices in the order of their words:%s", order);
+    if (word_log.size() - first_word != 8)
+      bench_error($sformatf("eight tracks in window %0d gave %0d track words", number, word_log.size() - first_word));
+    for (int entry = first_word; entry < word_log.size() && entry < first_word + 8; entry++) begin
+      word = word_log[entry];
+      index = entry - first_word;
+      if (word[9] || word[15:10] != 6'h3F || word[3:0] != 4'(number) || int'(word[8:4]) != index) begin
+        bench_error($sformatf("eight tracks to one tile: word %0d is %s, expected index %0d of window %0d, full mask, no refit",
+                              index, describe_word(word), index, number & 15));
+        break;
       end
     end
   endtask
