@@ -1999,11 +1999,16 @@ module tb_rpc_fitter;
     ready_held_check = 1'b0;
     set_run(1'b1);
 
-    // Layers one, ten and twelve windows apart after rst_n
+    // Layer 0 one, ten and twelve windows behind the others after rst_n
     sink_mode = READY_ALWAYS;
-    stop_far_apart(1);
-    stop_far_apart(10);
-    stop_far_apart(12);
+    stop_far_apart('{1, 0, 0, 0, 0, 0}, 0);
+    stop_far_apart('{10, 0, 0, 0, 0, 0}, 0);
+    stop_far_apart('{12, 0, 0, 0, 0, 0}, 0);
+
+    // Layers 4 and 5 behind layers 0 to 3, still closing windows when RUN is cleared
+    stop_far_apart('{0, 0, 0, 0, 6, 6}, 30);
+    stop_far_apart('{0, 0, 0, 0, 3, 9}, 30);
+    stop_far_apart('{0, 0, 0, 0, 8, 2}, 30);
   endtask
 
   // Withdraw whatever the sources still offer
@@ -2017,41 +2022,63 @@ module tb_rpc_fitter;
     end
   endtask
 
-  // After rst_n, layer 0 synchronizes on the marker of window W-1 and
-  // layers 1 to 5 on that of W+DISTANCE-1, so they pass windows W to
-  // W+DISTANCE-1 at their synchronizing marker. Layer 0 closes those
-  // windows with one hit each, RUN is cleared before layers 1 to 5 keep a
-  // window, and then every source offers the following windows. Every layer
-  // must stop after W+DISTANCE-1, layer 0's DISTANCE windows must be dropped
-  // by alignment, and DRAINED must rise.
-  task automatic stop_far_apart(int distance);
+  // After rst_n, layer L synchronizes on the marker of window
+  // W+DISTANCE-1-LAG[L], DISTANCE being the largest lag, and then closes
+  // windows up to W+DISTANCE-1 with one hit each, the marker PACE cycles
+  // after the hit. The layers without lag pass those windows at their
+  // synchronizing marker. RUN is cleared before those layers keep a window
+  // (with a pace, as soon as every layer is synchronized), and then every
+  // source offers the following windows. Every layer must stop after
+  // W+DISTANCE-1, each lagging layer's windows must be dropped by alignment
+  // and counted, and DRAINED must rise.
+  task automatic stop_far_apart(int lag [LAYERS], int pace);
     window_scene scene;
     logic [31:0] status;
     logic [31:0] data;
+    logic [LAYERS-1:0] lagging;
+    logic [LAYERS-1:0] layers;
+    string name;
+    int distance;
+    int drops;
+    int taken;
     int first;
     int target;
     int low;
     int high;
     int transfers;
+    int leaders_left;
+    int laggards_left;
     longint start;
     longint quiet_since;
     bit drained;
+    bit all_synchronized;
+
+    distance = 0;
+    drops = 0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      lagging[layer] = lag[layer] > 0;
+      drops += lag[layer];
+      if (lag[layer] > distance) distance = lag[layer];
+    end
+    name = $sformatf("layers %0d %0d %0d %0d %0d %0d windows behind", lag[0], lag[1], lag[2], lag[3], lag[4], lag[5]);
 
     pulse_resets(1'b1, 1'b0);
     set_run(1'b1);
     first = window_counter & 255;
-    push_scene(empty_scene(first - 1), 6'b000001);
-    push_scene(empty_scene(first + distance - 1), 6'b111110);
+    for (int layer = 0; layer < LAYERS; layer++)
+      push_scene(empty_scene(first + distance - 1 - lag[layer]), 6'(1 << layer));
     for (int count = 0; count < distance; count++) begin
+      layers = '0;
+      for (int layer = 0; layer < LAYERS; layer++) layers[layer] = lag[layer] >= distance - count;
       scene = new(first + count);
       add_track(scene, 20, scene_random.range(-500, 500), scene_random.range(-40, 40), scene_random.range(0, 800));
-      scene.close();
-      push_scene(scene, 6'b000001);
+      scene.close(pace);
+      push_scene(scene, layers);
     end
     window_counter = first + distance;
     target = (first + distance - 1) & 255;
 
-    // Layers 1 to 5 take their marker; layer 0 takes its windows or stalls
+    // The other layers take their marker; the lagging ones take their windows or stall
     start = cycle;
     quiet_since = cycle;
     transfers = hit_transfers;
@@ -2061,12 +2088,22 @@ module tb_rpc_fitter;
         transfers = hit_transfers;
         quiet_since = cycle;
       end
-      if (source[1].size() + source[2].size() + source[3].size() + source[4].size() + source[5].size() == 0 &&
-          (source[0].size() == 0 || cycle - quiet_since > 200)) break;
+      leaders_left = 0;
+      laggards_left = 0;
+      all_synchronized = 1'b1;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (lagging[layer]) laggards_left += source[layer].size();
+        else leaders_left += source[layer].size();
+        all_synchronized &= synchronized[layer];
+      end
+      if (leaders_left == 0 && (pace > 0 ? all_synchronized : (laggards_left == 0 || cycle - quiet_since > 200))) break;
     end
-    $display("layers %0d windows apart: layer 0 took %0d of its %0d windows, %0d words left on layers 1 to 5, RUN cleared at cycle %0d",
-             distance, (last_marker[0] - first + 1) & 255, distance,
-             source[1].size() + source[2].size() + source[3].size() + source[4].size() + source[5].size(), cycle);
+    taken = 0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (lagging[layer] && synchronized[layer]) taken += (last_marker[layer] - (first + distance - 1 - lag[layer])) & 255;
+    end
+    $display("%s: the lagging layers took %0d of their %0d windows, %0d words left on the others, RUN cleared at cycle %0d",
+             name, taken, drops, leaders_left, cycle);
 
     low = stop_target();
     write_register(ADDR_CONTROL, 32'h0);
@@ -2088,13 +2125,13 @@ module tb_rpc_fitter;
       drained = status[0];
     end
     if (!drained) begin
-      bench_error($sformatf("layers %0d windows apart: DRAINED not set %0d cycles after RUN was cleared (STATUS %08h, target %0d)",
-                            distance, cycle - start, status, target));
+      bench_error($sformatf("%s: DRAINED not set %0d cycles after RUN was cleared (STATUS %08h, target %0d)",
+                            name, cycle - start, status, target));
       read_register(ADDR_WINDOW_DROPS, data);
       for (int layer = 0; layer < LAYERS; layer++)
         $display("layer %0d: last window %0d, inside %0d, synchronized %0d, %0d words queued, hit%0d_ready %0d", layer,
                  last_marker[layer], inside_window[layer], synchronized[layer], source[layer].size(), layer, hit_ready[layer]);
-      $display("WINDOW_DROPS reads %0d, expected %0d; the model dropped %0d", data, distance, model.window_drops);
+      $display("WINDOW_DROPS reads %0d, expected %0d; the model dropped %0d", data, drops, model.window_drops);
       withdraw_sources();
       pulse_resets(1'b1, 1'b0);
       return;
@@ -2102,16 +2139,17 @@ module tb_rpc_fitter;
     if (status[1]) bench_error($sformatf("STATUS %08h shows RUN after RUN was cleared", status));
     stopped_expected = 1'b1;
     check_stop_point(low, high);
-    if (last_marker[0] != target) bench_error($sformatf("layers %0d windows apart stopped after window %0d, expected %0d",
-                                                       distance, last_marker[0], target));
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (last_marker[layer] != target)
+        bench_error($sformatf("%s: layer %0d stopped after window %0d, expected %0d", name, layer, last_marker[layer], target));
+    end
 
-    // Layer 0's copies of the passed windows, dropped and counted
+    // The lagging layers' copies of the passed windows, dropped and counted
     read_register(ADDR_WINDOW_DROPS, data);
-    if (data !== 32'(distance))
-      bench_error($sformatf("layers %0d windows apart: WINDOW_DROPS reads %0d, expected %0d", distance, data, distance));
-    if (model.window_drops != distance)
-      bench_error($sformatf("layers %0d windows apart: the model dropped %0d windows, expected %0d", distance,
-                            model.window_drops, distance));
+    if (data !== 32'(drops))
+      bench_error($sformatf("%s: WINDOW_DROPS reads %0d, expected %0d", name, data, drops));
+    if (model.window_drops != drops)
+      bench_error($sformatf("%s: the model dropped %0d windows, expected %0d", name, model.window_drops, drops));
     check_counters();
 
     // Drained, so a setting and a table word can be written
@@ -2123,8 +2161,7 @@ module tb_rpc_fitter;
     set_run(1'b1);
     wait_quiet();
     if (board.received_since_reset != 3)
-      bench_error($sformatf("layers %0d windows apart: %0d track words from the 3 windows after the stop", distance,
-                            board.received_since_reset));
+      bench_error($sformatf("%s: %0d track words from the 3 windows after the stop", name, board.received_since_reset));
     check_counters();
   endtask
 
