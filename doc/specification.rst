@@ -185,9 +185,11 @@ products: the six products of each of B, A and T, and then, once the slope is
 rounded, six slope-by-radius products. A refit takes the 18 products of its three
 sums. Products of layers outside the mask are formed all the same, with a zero
 hit and a zero weight. With six lanes a first pass occupies the lanes for 4
-cycles and a refit for 3. Lanes are shared by the tile's eight contexts; a new
-first pass starts whenever lanes are free, and a refit starts as soon as its
-word has arrived.
+cycles and a refit for 3. The tile's eight contexts share the lanes, which take
+one context's products each cycle. A refit whose word has arrived goes ahead of
+every first pass, and among refits, and among first passes, the context taken
+first is served first. Candidates of equal work sent to one tile therefore
+leave it in the order in which they were sent.
 
 8. Flow control
 ===============
