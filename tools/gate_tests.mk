@@ -159,7 +159,7 @@ bench_summary = awk -v tag='$(1)' -v run='$(2)' \
          printf "%s: %s %s %s%s\n", tag, verdict, run, account, (reason == "" ? "" : " (" reason ")"); \
          exit verdict != "PASS" }' $(3)
 
-.PHONY: reset-start backpressure latency-run bench-faults
+.PHONY: reset-start backpressure latency-run bench-run bench-faults
 
 reset-start:
 	mkdir -p $(BENCH_BUILD)/reset_start
@@ -189,6 +189,15 @@ latency-run:
 	  > $(BENCH_BUILD)/latency/rtl.log 2>&1 || true; \
 	$(call bench_summary,latency,rtl,$(BENCH_BUILD)/latency/rtl.log)
 
+# One run of the top bench on the RTL, named by its plusargs
+BENCH_RUN ?= +test=drain +seed=8
+
+bench-run:
+	mkdir -p $(BENCH_BUILD)/run
+	$(BENCH_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_TOP_RTL) $(BENCH_FILES) $(BENCH_RUN) \
+	  > $(BENCH_BUILD)/run/rtl.log 2>&1 || true; \
+	$(call bench_summary,bench-run,$(BENCH_RUN),$(BENCH_BUILD)/run/rtl.log)
+
 # Each new bench check on a broken copy of the RTL
 bench-faults:
 	$(call fault_rtl,reset_counters,reset_no_counter_reset.patch)
@@ -206,3 +215,9 @@ bench-faults:
 	$(call fault_rtl,latency,latency_maps_shared.patch)
 	$(call must_fail,latency-run BENCH_BUILD=$(FAULT_BUILD)/latency/run \
 	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/latency/,$(rpc_fitter_RTL))",latency,latency)
+	$(call fault_rtl,age_order,scheduler_age_order_lost.patch)
+	$(call must_fail,latency-run BENCH_BUILD=$(FAULT_BUILD)/age_order/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/age_order/,$(rpc_fitter_RTL))",age_order,latency)
+	$(call fault_rtl,stop_target,stop_target_quad_inverted.patch)
+	$(call must_fail,bench-run BENCH_RUN="+test=drain +seed=8" BENCH_BUILD=$(FAULT_BUILD)/stop_target/run \
+	  BENCH_TOP_RTL="$(addprefix $(FAULT_BUILD)/stop_target/,$(rpc_fitter_RTL))",stop_target,bench-run)
