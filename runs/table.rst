@@ -485,3 +485,15 @@ kit's deck. Area is the cell area of the layout.
      - 331 tracks on 234 edges against the adjusted capacity, 0 at full
      - 0
      - 1,860,342 (cells)
+   * - 029
+     - both
+     - 16136b4
+     - Release 1.4 layout rebuilt from an empty folder (DEFs equal run
+       028's) and signed off again with the tile order and lagging-layer
+       stop checks; SIGNOFF PASS at both levels, every own check
+     - +0.301
+     - 0
+     - +0.101
+     - as run 028
+     - 0
+     - 1,860,342 (cells)
